@@ -1,0 +1,738 @@
+.. ==========================================================================
+.. specification.rst : height-map correction engine specification
+.. ==========================================================================
+
+=============================================
+Height-Map Correction Engine (HMC) Datasheet
+=============================================
+
+1. Design
+=========
+
+The height-map correction engine turns height samples of a mask blank into a
+per-shot focus and deflection correction for the column of an e-beam mask
+writer. Capacitive and optical sensors deliver samples on two valid/ready
+streams in the sensor clock domain. The ingest unit calibrates each sample and
+accumulates it into the sum and count of its node on a 32 x 32 grid. The
+fitter relaxes a grid of heights toward the node means under a thin-plate
+bending penalty. The refresher turns each 4 x 4 neighborhood of heights into
+the 16 coefficients of a bicubic B-spline patch and keeps four patch rows
+ahead of the writing sweep. The evaluator fetches the patch of each shot,
+computes the height and both slopes with time-shared multiply-add units, and
+emits a 64-bit correction exactly 28 core cycles after the shot was accepted.
+
+The block is one flat level, ``hmc``, implemented in IHP SG13G2 at 120 MHz
+with about 32,000 cells and eight SRAM macros. Revision A is taped out first.
+Revision B adds two changes as metal-only ECOs on the revision A routed
+database (section 12).
+
+The port-level behaviour, packet formats, register map and the outcome of
+every conflict are given in the interface description (doc/interface.rst).
+This document gives the architecture, arithmetic, timing and physical plan.
+
+2. Data Flow
+============
+
+The units and their sizes are listed in the following table. The cell
+counts are those of the first synthesis (section 13).
+
+=========================  ======================  ===============================
+Unit                       Module                  Memories
+=========================  ======================  ===============================
+Sensor FIFOs (2)           hmc_sensor_fifo         flip-flops, 8 x 32 each
+Ingest                     hmc_ingest              acc0, acc1 (1P 512x32)
+Fitter                     hmc_fitter              height0 to height3 (1P 256x16)
+Refresher and window       hmc_refresher           patch_lo, patch_hi port A
+Evaluator                  hmc_evaluator, hmc_mac  patch_lo, patch_hi port B
+Configuration and status   hmc_regs
+Clear sequencer            hmc_clear
+Resets and synchronizers   hmc_reset_sync, hmc_sync
+Clock gates                hmc_clock_gate
+Memory wrappers            hmc_acc_ram, hmc_height_ram, hmc_patch_ram
+=========================  ======================  ===============================
+
+The number of multiply-add units is the parameter NUM_MAC (6 to 8). The
+initiation interval is II = ceil(32 / NUM_MAC), that is 4 cycles with eight
+units, 5 with seven and 6 with six. NUM_MAC is reported in the status word.
+
+3. Clocks, Resets and Modes
+===========================
+
+3.1 Clocks
+----------
+
+Two clocks are defined. They are asynchronous to each other.
+
+==========  ==========  ===========  ============================================
+Clock       Period      Frequency    Domain
+==========  ==========  ===========  ============================================
+clk         8.333 ns    120 MHz      Everything but the FIFO write sides
+sens_clk    40 ns       25 MHz       Sensor ports, FIFO write pointers and data
+==========  ==========  ===========  ============================================
+
+Only the two sensor FIFOs, the reset synchronizers and two level
+synchronizers cross between the domains. The FIFO pointers cross in Gray code
+through two-stage synchronizers (hmc_sync). The FIFO data words are written
+in the sens_clk domain and read in the clk domain only at entries that the
+synchronized write pointer shows as full.
+
+3.2 Resets
+----------
+
+Both resets are active low, asserted asynchronously and released through a
+two-stage synchronizer (hmc_reset_sync) in each domain that they reset.
+
+rst_n resets the whole block, both sides of the sensor FIFOs included. It
+reaches the sens_clk domain through its own synchronizer. After rst_n is
+released, the clear sequencer zeroes the accumulator and height memories
+(section 5.5) and the patch window is emptied. While rst_n is low, and until
+the clear ends, shot_ready, sens_cap_ready and sens_opt_ready are low and
+corr_valid is low. The sensor side learns of the clear from a clk flip-flop
+that holds "reset or clearing" (its reset value is 1), synchronized into
+sens_clk.
+
+sens_rst_n resets only the sensor side of the two FIFOs, and only in part. It
+drops both sensor ready outputs at once (their flip-flops are cleared
+asynchronously) and holds them low until two sens_clk edges after its
+release. It does not reset the FIFO write pointers, which stay frozen because
+no transfer is accepted. The clk side sees a synchronized copy of sens_rst_n
+and, while it is asserted, flushes each FIFO by setting its read pointer to
+the synchronized write pointer. No pointer ever jumps across the crossing. A
+sample that was already in a FIFO may still be taken in the first three clk
+cycles after sens_rst_n falls. Later samples still in the FIFO are dropped.
+The grid, the heights, the patch window and the shot path keep running.
+
+The minimum reset lengths are listed in the following table.
+
+============  =========================  ============================================
+Reset         Minimum length             Reason
+============  =========================  ============================================
+rst_n         4 sens_clk periods, 160 ns  The sens_clk synchronizer must see it
+sens_rst_n    2 sens_clk periods, 80 ns   The clk side must see it and flush
+============  =========================  ============================================
+
+Both resets may be asserted and released in any order and at any time with
+respect to either clock. A transfer on a stream is never accepted while the
+logic behind that port is in reset.
+
+3.3 Modes
+---------
+
+The block has two timing modes.
+
+=======  =========  ==========  ==================================================
+Mode     scan_en    test_mode   Clocks
+=======  =========  ==========  ==================================================
+func     0          0           clk 8.333 ns, sens_clk 40 ns
+shift    1          1           clk 40 ns, sens_clk 40 ns
+=======  =========  ==========  ==================================================
+
+test_mode bypasses the reset synchronizers (each domain's reset is then the
+reset pin itself), forces the test enable of every clock gate, and holds the
+memory enable of every SRAM low, so that every flip-flop is controllable and
+observable and the macros are quiet during shift.
+
+4. Arithmetic
+=============
+
+This section defines every computation bit-exactly. ``>>>`` is an arithmetic
+shift right (rounding toward minus infinity). sat16(x) limits x to the range
+-32768 to 32767. All values are two's complement integers.
+
+4.1 Calibration
+---------------
+
+Each sensor has a gain g (unsigned 16 bits, 1.0 = 0x4000) and an offset o
+(signed 16 bits). A sample's raw height r (signed 16 bits) becomes::
+
+    cal = sat16(((r * g) >>> 14) + o)
+
+4.2 Accumulation
+----------------
+
+Each node (row, column) has one 32-bit word: a signed 24-bit sum in bits 23:0
+and an unsigned 8-bit count in bits 31:24. A sample adds cal to the sum and 1
+to the count. A sample whose node already has a count of 255 is dropped and
+the word is unchanged, so that the mean stays consistent. The sum cannot
+overflow, because 255 x 32768 is below 2^23.
+
+4.3 Fitter update
+-----------------
+
+The fitter sweeps the grid in raster order (row 0 first, column 0 first in
+each row) and updates each node in place (Gauss-Seidel). Every value that an
+update reads is the memory's value at the time of that update, so the
+neighbors earlier in raster order are already updated in this sweep. For node
+(r, c) with height h, sum s and count n::
+
+    B  = 20*h - 8*(N + S + E + W) + 2*(NE + NW + SE + SW) + (NN + SS + EE + WW)
+    dd = (n*h - s + dither(k_data)) >>> k_data
+    db = (B + dither(k_bend)) >>> k_bend
+    h' = sat16(h - dd - db)
+
+N is node (r-1, c), S (r+1, c), W (r, c-1) and E (r, c+1), and NN, SS, WW, EE
+lie two nodes away. Neighbors outside the grid are mirrored about the edge
+node: index -1 reads index 1, -2 reads 2, 32 reads 30 and 33 reads 29.
+
+A plain truncating shift would bias every step downward, and a node with few
+samples could stop up to 2^k / n units away from its mean. Each shift
+therefore adds a dither offset that runs through every value from 0 to
+2^k - 1 over 2^k consecutive sweeps, so the average step is exact::
+
+    dither(k) = bit-reversal of the low k bits of sweep_count
+
+sweep_count is the number of sweeps completed since the last reset or clear
+(16 bits, the value in the status word while the sweep runs).
+
+The update converges when the relaxation factor n / 2^k_data + 64 / 2^k_bend
+stays below 2, where 64 is the stencil's largest gain. At a count of 255 this
+gives the stable range below. Writes outside the range are clamped to it.
+
+==========  =======  =======  ========  ==========================================
+Shift       Minimum  Maximum  Reset     Reason for the limits
+==========  =======  =======  ========  ==========================================
+k_data      8        11       8         255 / 256 + 64 / 64 < 2; slower above 11
+k_bend      6        11       8         as above
+==========  =======  =======  ========  ==========================================
+
+The reference model shows convergence to the least-squares solution at both
+ends of the range (model/hmc_model.py, run ``make model-check``).
+
+4.4 Patch coefficients
+----------------------
+
+Patch (i, j), for patch row i and patch column j from 0 to 31, uses the
+heights of node rows i-1 to i+2 and node columns j-1 to j+2, clamped to the
+grid. Its control points are P[a][b] = H[clamp(i-1+b)][clamp(j-1+a)], where a
+runs along x (columns) and b along y (rows). With the integer basis matrix::
+
+    M6 = [[ 1,  4,  1, 0],
+          [-3,  0,  3, 0],
+          [ 3, -6,  3, 0],
+          [-1,  3, -3, 1]]
+
+the refresher computes, for k and l from 0 to 3::
+
+    V[a][l] = sum over b of M6[l][b] * P[a][b]
+    C[k][l] = sum over a of M6[k][a] * V[a][l]
+    Q[k][l] = (C[k][l] + 128) >>> 8
+
+M6 is six times the uniform cubic B-spline basis matrix, so C is 36 times the
+patch's power-basis coefficients. The worst coefficient of a 16-bit height
+map is four times the largest height, so |C| is at most 144 x 32768 and
+|Q| at most 18,432. Q therefore fits in 16 bits with margin, and no height
+map overflows it. The surface that the evaluator computes is
+z(u, v) = sum of Q[k][l] u^k v^l, which is 36/256 of the height surface.
+
+4.5 Evaluation
+--------------
+
+A shot carries x and y (24 bits each). Bits 23:19 select the patch column
+j = x[23:19] and row i = y[23:19]. The fractions are u = x[18:3] and
+v = y[18:3] (unsigned 16 bits, 65536 = 1.0). Every multiply-add is::
+
+    mac(a, b, c, s) = ((a * b + 2^(s-1)) >>> s) + c
+
+with s = 16 for products with u or v and s = 12 for products with a gain. The
+32 operations of a shot are listed in the following table.
+
+=====  ==============================================  ========
+Count  Operation                                       Result
+=====  ==============================================  ========
+4      t1 = mac(Q[k][3], v, Q[k][2], 16), k = 0..3     t1_k
+4      t2 = mac(t1_k, v, Q[k][1], 16)                  t2_k
+4      p_k = mac(t2_k, v, Q[k][0], 16)                 p_k
+4      d1 = mac(3*Q[k][3], v, 2*Q[k][2], 16)           d1_k
+4      q_k = mac(d1_k, v, Q[k][1], 16)                 q_k
+1      z1 = mac(p_3, u, p_2, 16)
+1      z2 = mac(z1, u, p_1, 16)
+1      z = mac(z2, u, p_0, 16)                         z
+1      e1 = mac(p_3, 3*u, 2*p_2, 16)
+1      zu = mac(e1, u, p_1, 16)                        z_u
+1      f1 = mac(q_3, u, q_2, 16)
+1      f2 = mac(f1, u, q_1, 16)
+1      zv = mac(f2, u, q_0, 16)                        z_v
+1      focus = sat16(mac(z, K_FOCUS, OFFSET_FOCUS, 12))
+1      magx = sat16(mac(zu, K_MAGX, 0, 12))
+1      magy = sat16(mac(zv, K_MAGY, 0, 12))
+1      rot = sat16(mac(zv - zu, K_ROT, 0, 12))
+=====  ==============================================  ========
+
+The difference zv - zu is formed by an adder outside the multiply-add units.
+Gains are signed 16 bits with 12 fraction bits (4096 = 1.0).
+
+The value bounds that set the datapath widths follow from the B-spline's
+partition of unity and are listed in the following table. The multiply-add
+units take an 18-bit signed a operand and a 19-bit signed b operand (3u
+needs 19 bits), and produce a 21-bit signed result, so no intermediate
+value wraps.
+
+=======================  ==========  =============================================
+Value                    Bound       Source
+=======================  ==========  =============================================
+Q[k][l]                  18,432      144 x 32768 / 256
+p_k                      9,216       12 x 6 x 32768 / 256
+q_k                      13,824      12 x 9 x 32768 / 256
+t1, t2, d1 (Horner)      92,160      5 x 18,432
+z, z_u, z_v              55,296      six times the largest p_k
+zv - zu                  110,592
+gain products            442,368     before sat16, 21-bit result
+=======================  ==========  =============================================
+
+5. Units
+========
+
+5.1 Sensor FIFOs
+----------------
+
+Each FIFO holds eight 32-bit samples in flip-flops, with 4-bit Gray pointers.
+The write side accepts a sample in each sens_clk cycle in which valid and
+ready are high. Ready is a registered output. It is high when the FIFO has
+room, the sens_clk domain is out of reset, sens_rst_n has been released for
+two sens_clk edges, and the synchronized "reset or clearing" flag is low.
+The read side offers the oldest sample to the ingest.
+
+5.2 Ingest
+----------
+
+A round-robin arbiter takes at most one sample per cycle from the two FIFOs,
+alternating when both hold samples. A sample with any of bits 21:16 set is
+dropped and sets the sticky status bit RSVD_SAMPLE. Otherwise it is
+calibrated (section 4.1) and accumulated (section 4.2) into its node. Memory
+acc0 holds the even columns and acc1 the odd ones, at address
+{row[4:0], column[4:1]}.
+
+The update is a read, an add and a write. The macro gives read data 6.4 ns
+after the clock at the slow corner, so the read data is registered at the
+macro's pins before the add. The write follows the read by two cycles, so one
+macro takes at most one sample every two cycles. Both sensors at full rate
+into one column parity need 50 Msamples/s of the macro's 60, or 0.42 per
+cycle. A sample that meets an update of the same node still in flight takes
+the newer sum from a bypass that is as deep as the updates in flight (two),
+so the loop through the macro is one adder and one multiplexer, closed in one
+cycle. When the target macro is taken by a higher-priority user, the ingest
+waits, and the FIFOs absorb the delay.
+
+The count-saturation compare (count = 255) drops the sample in revision A.
+Revision B also uses it to set a sticky status bit (section 12).
+
+5.3 Fitter
+----------
+
+Node heights are 16 bits in the units of a calibrated sample, held in four
+banks. Bank {row[0], column[0]} holds the node at address
+{row[4:1], column[4:1]}, so any 2 x 2 block of nodes hits each bank once.
+
+A window of registers holds the 5 x 5 neighborhood of the node being updated.
+Each step reads one new column of five heights (mirrored at the edges), reads
+the node's accumulator word, computes the update (section 4.3) and writes the
+new height to memory and into the window. The new column and the written node
+have the same column parity, so three reads and the write fall on one bank,
+and the fitter updates one node every four cycles when the banks are free.
+The next node's update uses the new height of this one, so the update of one
+node is computed within those four cycles.
+
+FIT_CTRL selects stop, run continuously, or run a given number of sweeps.
+Every start begins a new sweep at node 0 with the window reloaded from
+memory. A stop takes effect at the next node boundary. sweep_count counts
+completed sweeps.
+
+The fitter has the lowest priority on the height banks and the accumulators.
+With the refresher at its full rate (a quarter of each bank) and packets at
+their maximum (a quarter of one macro), the fitter still gets half of every
+bank, so it updates a node in at most eight cycles and a sweep of 1024 nodes
+takes at most 8,200 cycles (68 us).
+
+5.4 Refresher and patch window
+------------------------------
+
+The patch window holds four patch rows in two 2P macros (patch_lo and
+patch_hi, 512 x 32 each). Patch row r is stored in slot r mod 4. One read of
+both macros at address {slot[1:0], column[4:0], k[1:0]} returns row k of the
+patch's coefficients: patch_lo holds {Q[k][1], Q[k][0]} and patch_hi holds
+{Q[k][3], Q[k][2]}.
+
+The window follows the sweep. SWEEP_START sets the first row F and the
+direction. For an ascending sweep the window base starts at min(F, 28), rows
+base to base + 3 are resident, and the base then moves to
+max(base, min(last_row - 1, 28)), where last_row is the row of the last shot
+that hit the window. A descending sweep is the mirror image: rows base - 3 to
+base are resident, the base starts at max(F, 3) and moves to
+min(base, max(last_row + 1, 3)). The base never moves back except by
+SWEEP_START, so a sweep that straddles a row boundary never evicts a row that
+it returns to. A shot that misses the window does not change last_row.
+
+Each slot has a filled flag. A slot's flag is cleared when the slot is
+emptied (reset, clear, SWEEP_START) or assigned to a new row. It is set only
+when a fill has written all 32 patches of the slot's row since that event. A
+patch write that started before it never counts.
+
+The refresher chooses its next patch each time it is about to start one.
+Filling comes first: the resident row nearest to last_row in the sweep
+direction (before the first hit, the row F) that is not filled, continuing
+its fill from the next column. Then, when REFRESH_CTRL allows it, the
+resident filled rows are rewritten with fresh heights, round robin, one whole
+row at a time.
+
+For each patch the refresher reads the new column of four heights (two
+cycles on two banks) and keeps the column transforms V of the last four
+columns, so a patch costs one column of reads except at the start of a row,
+which reads four. A patch is written whole, in four consecutive cycles on
+port A, k = 3 first, the order in which the evaluator reads it. The start of
+a patch write is allowed by a grant from the evaluator, which gates the write
+enable of the first word and is sampled only there. A refused fill start is
+tried again on the next cycle. A refused rewrite start abandons the rest of
+that row's rewrite, and the refresher moves on to the next row.
+
+In revision A the grant is refused only in the cycle in which a shot of the
+same slot enters the block (cycle 1, the input register). A patch write that starts exactly three cycles after
+the acceptance of a shot with the same slot and column writes each word in
+the cycle in which that shot reads it, and the read data is undefined. Earlier
+starts give the shot the new patch and later starts the old one, whole in
+both cases. Revision A therefore allows rewrites only while no shots stream
+(REFRESH_CTRL.REWRITE = 0 during a sweep). Fills never meet a fetch, because
+no shot reads a slot that is not filled.
+
+REFRESH_PASSES counts the patch rows written completely, fills and rewrites.
+
+5.5 Clear sequencer
+-------------------
+
+A clear starts after rst_n is released and on a write to CLEAR. It first
+stops the ingest from taking samples and lets every ingest update, fitter
+node and refresher patch in flight finish. The sequencer then has sole use of
+the six single-port macros and writes zero to every word, 512 cycles. At the
+end the patch window returns to its reset state (base 0, ascending, every
+slot empty, no last_row), sweep_count and REFRESH_PASSES return to 0, the
+fitter restarts at node 0 if FIT_CTRL says run, and the refresher fills from
+an empty window. shot_ready and the sensor readies are low from the cycle
+after the clear command is decoded until the clear ends.
+
+5.6 Evaluator
+-------------
+
+A packet is accepted at most once every II cycles. shot_ready is a registered
+output, low during II spacing, in reset and clearing, and while the row after
+last_row in the sweep direction (before the first hit, the row F) lies in
+the grid and is not filled. A sweep that moves at most one row ahead of
+last_row, and never behind the base, therefore never misses.
+
+The cycles of the evaluator pipeline are counted from the transfer, which
+happens at the end of cycle 0. They are listed in the following table for
+eight units.
+
+=========  =====================================================================
+Cycle      Stage
+=========  =====================================================================
+1          Input register at the west edge
+2          Decode, hit test, configuration writes of group C, status sampled
+3          Packet memory access (accumulators or heights)
+3 to 6     Patch reads on port B, row k in cycle 6 - k
+4 to 7     Patch data registered at the macros' pins
+5 to 8     Coefficients registered at the operand multiplexers
+6 to 21    Row polynomials, z, slopes and corrections
+17         Gain writes and gain reads (group E)
+22 to 27   Saturation, formatting and a fixed delay
+28         corr_valid at the east-edge output register
+=========  =====================================================================
+
+The multiply-add units are pipelined in two stages. A result register feeds
+every unit's operand multiplexer, so a result can be used two cycles after
+issue. The operations of section 4.5 are placed by a modulo schedule with
+initiation interval II, fixed in a table (rtl/hmc_schedule_pkg.sv, generated
+by model/hmc_schedule.py). Values that must live longer than one cycle are
+held in delay registers that the schedule allocates. Patch row 3 is read
+first, because Horner's rule in u starts from p_3.
+
+Read and write packets travel the same pipeline, so responses keep the order
+of requests and also leave at cycle 28. A packet's memory access takes its
+port in cycle 3, ahead of every other user. The evaluator announces it in
+cycle 1, so that the ingest never starts an update whose write would fall in
+that cycle.
+
+The evaluator keeps the slot and a valid bit of each shot in cycles 1 to 6 in
+registers, for the patch addresses. Revision B's grant uses them (section 12).
+
+5.7 Configuration and status
+----------------------------
+
+hmc_regs holds the calibration gains and offsets, the fitter shifts and run
+control, the refresher control, SWEEP_START, the correction gains and the
+focus offset, and the sticky status bits. Registers of group C take a write
+at the end of cycle 2 of the write packet, and group E (the correction gains
+and the focus offset) at the end of cycle 17, the stage that uses them. A
+read samples a register in the cycle in which a write to it would take
+effect, so a write applies to exactly the packets accepted after it, and a
+read returns the last value written before it.
+
+5.8 Unit Interfaces
+-------------------
+
+The units are joined in hmc.sv, which is the list of every internal signal.
+The timing rules of the shared interfaces are listed in the following table.
+Cycle numbers are those of the evaluator pipeline (section 5.6).
+
+========================  ===============================================================
+Interface                 Rule
+========================  ===============================================================
+c_wr, c_addr, c_wdata     Group C write in cycle 2 of the packet, taken at its end
+c_rdata                   Combinational read of the register or status word at c_addr,
+                          sampled by the evaluator in cycle 2
+e_wr, e_addr, e_wdata     Group E write in cycle 17, taken at its end
+e_rdata                   Combinational read of a group E register at e_addr, cycle 17
+fit_start, sweep_start,   One-cycle pulses decoded combinationally from c_wr in cycle 2,
+clear_start               so that the window and the clear flag change at its end
+pkt_acc_notice[1:0]       Cycle 1: acc0 or acc1 will be taken by a packet in cycle 3
+pkt_acc_*, pkt_hgt_*      Cycle 3: request on the macro pins, always granted
+pkt_acc_rdata, _hgt_      Cycle 5: the registered read data of the cycle-3 read
+fit_acc_*, ref_hgt_*      req held until gnt, which is combinational. Read data is
+                          valid two cycles after the granted cycle
+clr_acc_*, clr_hgt_*      Writes of zero. The sequencer drives them only after every
+                          unit reported idle with hold asserted
+hold, idle, restart       hold asks a unit to finish what is in flight and stop. idle
+                          answers that it has. restart (clear_done) is a one-cycle pulse
+                          at the end of the clear
+hit, hit_row              Cycle 2 of a shot that hits the window. last_row changes at
+                          its end
+slot_row, slot_filled     The row assigned to each slot and its filled flag, from
+                          registers
+next_ready                From registers: the row that shot_ready waits for is filled,
+                          or there is none
+start_req, start_slot,    start_req is high in the cycle of a patch's first word.
+start_gnt                 start_gnt is combinational from the evaluator's cycle 1 to 6
+                          registers, and the first word is written only with it
+patch_a_*                 Port A write, 64 bits, both macros at one address
+patch_b_*, patch_rdata    Port B read in cycle 3 to 6, registered data two cycles later
+========================  ===============================================================
+
+6. Memories
+===========
+
+The eight macros are listed in the following table.
+
+================  =================================  =======================  ===================================
+Instance          Macro                              Use                      Users by priority
+================  =================================  =======================  ===================================
+acc0, acc1        RM_IHPSG13_1P_512x32_c2_bm_bist    Sums and counts          packet, clear, ingest, fitter
+height0..height3  RM_IHPSG13_1P_256x16_c2_bm_bist    Heights, 2 x 2 banks     packet, clear, refresher, fitter
+patch_lo, _hi     RM_IHPSG13_2P_512x32_c2_bm_bist    Patch window             port A refresher, port B evaluator
+================  =================================  =======================  ===================================
+
+Each macro is behind a wrapper that ties the BIST inputs off, ties A_DLY and
+B_DLY to 1, uses full bit masks, and holds MEN low in test mode. At the slow
+corner the macros give read data 5.0 ns (256x16), 6.4 ns (1P 512x32) and
+6.6 ns (2P 512x32) after the clock, so every read is registered at the
+macro's pins with no logic in between.
+
+The port budgets are listed in the following table, as shares of port
+cycles.
+
+==================  ===========================================  =========
+Macro               Users and their largest share                Fitter
+==================  ===========================================  =========
+acc0 or acc1        ingest 83%, packets 25%                      the rest
+height bank         refresher 25%, packets 25%                   the rest
+patch port A        refresher 100% (4 of every 4 cycles)
+patch port B        evaluator, 4 reads every II cycles
+==================  ===========================================  =========
+
+The ingest figure is the worst case, both sensors at full rate into one
+column parity. Packets and the ingest together can exceed a macro's port, in
+which case the ingest waits and the FIFOs fill. The fitter reads sums that
+may lack updates still in flight, and the order between them is free.
+
+The 2P macro has no conflict handling. The project's simulation model of it
+(tests/models/RM_IHPSG13_2P_512x32_c2_bm_bist.sv) returns X for a read that meets a
+write of the same address in one cycle, so the testbench sees such a hazard.
+
+7. Floorplan
+============
+
+7.1 Outline
+-----------
+
+Starting utilization is the standard-cell area after scan insertion, spare
+cells and tie cells, before the clock tree and repair, over the core area
+less the macros and their halos. It is 53%. The outline is about 1.6 : 1,
+wide in x, along the shot flow from the west edge to the east edge.
+
+The planning figures are listed in the following table. They are replaced by
+the measured areas at RTL freeze.
+
+=========================================  =============
+Item                                       Area (um2)
+=========================================  =============
+Synthesized cells (plan)                   580,000
+After scan (63.5 against 49.0 a flop),     660,000
+spares and ties
+Macros (2 x 79,720 + 4 x 28,127 +          573,000
+2 x 150,650)
+Halos of 40 um                             220,000
+Core at 53%                                2,050,000
+=========================================  =============
+
+The core is then about 1,810 x 1,130 um.
+
+7.2 Regions
+-----------
+
+The SRAMs block Metal1 to Metal4, and every signal pin of every macro lies on
+its bottom edge. Metal5 runs horizontally, so a signal can cross a macro only
+east to west, and a macro that is not flush with an edge cuts the region
+behind it off in y. Every macro is therefore flush with an edge of the core,
+or faces another macro across a channel, with its pins facing the logic that
+uses them.
+
+The regions are shown in the following sketch (north up)::
+
+    +-------------+--------------------+---------------------------------------------+
+    | acc0 (R0)   | sensor pins, FIFOs |          patch_hi (R0, pins south)          |
+    |  ingest     |     fitter         |                                             |
+    | acc1 (MX)   |                    |   evaluator: pin registers, MAC array,      |
+    | shot pins   | config, refresher  |   schedule, correction           corr pins  |
+    | height2/3 (R0)  fitter channel   |                                             |
+    | height0/1 (MX) | clk, test pins  |          patch_lo (MX, pins north)          |
+    +-------------+--------------------+---------------------------------------------+
+
+The two patch macros face each other across the evaluator's channel, so both
+halves of the 64-bit coefficient bus leave their pins into the channel and no
+bus crosses a macro. The multiply-add units sit in the channel and to the west
+of its mouth. The refresher's write bus enters the channel from the west. The
+accumulator pair faces the ingest, and the height banks face the fitter.
+Halos are at least 40 um, and no standard-cell row shorter than 14 um is left
+beside a macro. The orientation of each macro follows from its pins. In R0 the pins are on
+the macro's south edge, and in MX on its north edge.
+
+7.3 Pins
+--------
+
+The pins are placed by edge as listed in the following table.
+
+=======  ========================================================
+Edge     Pins
+=======  ========================================================
+west     shot_valid, shot_ready, shot_tag, shot_data
+east     corr_valid, corr_tag, corr_data
+north    sens_clk, sens_rst_n, sens_cap_*, sens_opt_*
+south    clk, rst_n, scan_en, test_mode, scan_in, scan_out
+=======  ========================================================
+
+8. Clock, Power, Scan and Spares
+================================
+
+8.1 Clock
+---------
+
+clk enters at the middle of the south edge and sens_clk on the north edge.
+The trees are built by the flow with a skew bound. The macros' clock pins are
+tapped about 0.5 ns ahead of the mean register arrival, which gives the read
+paths that margin and raises hold slack into the macros. Their hold times at
+the slow corner are 0.85 ns on the address and 1.03 ns (2P) or 0.91 ns
+(1P 512x32) on data and mask. After OCV the early tap is worth about 0.33 ns,
+so about 0.5 ns of hold buffering is budgeted on each of the roughly 190 data
+inputs that are not tied.
+
+Clock gates (sg13g2_slgcp_1 behind hmc_clock_gate) gate the multiply-add
+pipeline when no shot is in flight, the fitter's datapath when it is stopped,
+and the configuration registers.
+
+8.2 Power grid
+--------------
+
+The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
+straps, and the block's supply pins are on TopMetal1. TopMetal2 is left to
+the chip. Each macro gets Metal5 straps across its Metal4 supply pins. The
+strap pitch is sized from the workload's power for a static drop within 3%
+on each rail.
+
+8.3 Scan
+--------
+
+Scan flip-flops replace every flip-flop after the floorplan, and the chains
+are stitched by location after global placement. There are eight chains,
+seven on clk and one on sens_clk, so that no chain crosses a clock domain.
+The chains of each clock are balanced within 10%, and none ends on a
+synchronizer's first stage. scan_en is distributed by a buffer tree.
+
+8.4 Spare cells
+---------------
+
+Spare clusters are placed on a staggered grid before clock tree synthesis,
+so that every point of the standard-cell area lies within 100 um (straight
+line) of a cluster. Their area is 3% of the cell area. A cluster holds logic
+gates (NAND2, NOR2, inverter, MUX2, AND-OR) and one scan flip-flop, whose
+clock is on a leaf of clk, whose reset is the core reset, and which is
+stitched into a chain. Gate inputs are tied.
+
+9. Timing Budgets
+=================
+
+The timing targets are listed in the following table. They hold at the slow
+corner (1.08 V, 125 C) and the fast corner, with 5% OCV.
+
+=================================  =============================================
+Item                               Value
+=================================  =============================================
+clk, sens_clk                      8.333 ns, 40 ns; 40 ns for both in shift mode
+Uncertainty                        0.25 ns setup, 0.05 ns hold
+OCV                                5% early and late
+shot_*                             3.8 ns input and output delay, on clk
+corr_*                             4.2 ns output delay, on clk
+sens_*                             16 ns input and output delay, on sens_clk
+scan_*                             40% of the clock in each mode
+Crossings and asynchronous inputs  set_max_delay of at most 8.0 ns
+Drivers and loads                  sg13g2_buf_4, 20 fF on every port
+=================================  =============================================
+
+Every port is registered at its edge. A 2P read leaves
+8.333 - 0.25 - 6.6 x 1.05 = 1.15 ns for the wire and the capture register's
+setup, before the early macro clock. The multiply-add stage, the stencil sum
+and the B-spline transform are each split so that no stage holds more than
+one multiplier or one adder tree.
+
+10. Names
+=========
+
+The level is ``hmc`` and its modes are ``func`` and ``shift``. The clocks are
+``clk`` and ``sens_clk``. Port names start with ``shot_``, ``corr_``,
+``sens_`` and ``scan_``. The testbench prints the figures ``shot_cycles``
+(mean cycles between accepted shots in the sustained workload),
+``mac_units`` (read from the status word) and ``latency_cycles``.
+
+11. Verification
+================
+
+The reference model (model/hmc_model.py) implements sections 4 and 5.4
+bit-exactly and generates the testbench's vectors. The self-checking
+testbench (tb/hmc_tb.sv) is written from this specification and the
+interface description. Its runs and what each covers are listed in
+tb/README.rst.
+
+12. Revision B
+==============
+
+Two changes are approved after revision A is taped out. Each is a metal-only
+ECO of at most 30 gates, built from spares and existing cells.
+
+The first refuses the start of a patch write while a shot of the same slot is
+anywhere from its first cycle in the block (cycle 1) to its last patch read
+(cycle 6). The evaluator's slot and valid registers of cycles 1 to 6 already exist in
+revision A, so the change needs six 2-bit compares, an OR and a gate on the
+grant, about 22 gates. The refresher already moves on when a rewrite start is
+refused, so it is never held on a row that shots keep reading.
+
+The second sets the sticky status bit COUNT_SAT when a sample meets a node
+whose count has saturated. The compare exists in revision A. The status bit
+is driven in revision A through a kept gate with a tied input, so the ECO
+connects a spare flip-flop's output to it, with the existing
+write-one-to-clear strobe. The spare flip-flop already has its clock on a
+leaf of clk, its reset on the core reset and its scan connection, so only its
+D input and output change.
+
+A testbench case for each change fails on revision A and passes on
+revision B.
+
+13. Measured Results
+====================
+
+This section is filled in from the runs recorded in runs/.
