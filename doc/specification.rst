@@ -195,8 +195,13 @@ k_data      8        11       8         255 / 256 + 64 / 64 < 2; slower above 11
 k_bend      6        11       8         as above
 ==========  =======  =======  ========  ==========================================
 
-The reference model shows convergence to the least-squares solution at both
-ends of the range (model/hmc_model.py, run ``make model-check``).
+The reference model sweeps the grid at both ends of the range, with counts of
+255 and of 1, and compares the heights with the least-squares solution of the
+same energy (``make model-check``). At a count of 255 the RMS error stays
+within 2 units. At a count of 1 the data term moves a height by 1/2048 per
+sweep at k_data = 11, and the dithered integer steps settle up to 1% of the
+solution's RMS away from it (17 units against 1,940 at k_data = 11 and
+k_bend = 6), which is the stated bound there.
 
 4.4 Patch coefficients
 ----------------------
@@ -271,12 +276,12 @@ value wraps.
 Value                    Bound       Source
 =======================  ==========  =============================================
 Q[k][l]                  18,432      144 x 32768 / 256
-p_k                      9,216       12 x 6 x 32768 / 256
-q_k                      13,824      12 x 9 x 32768 / 256
+p_k                      9,220       12 x 6 x 32768 / 256, plus rounding
+q_k                      13,830      12 x 9 x 32768 / 256, plus rounding
 t1, t2, d1 (Horner)      92,160      5 x 18,432
 z, z_u, z_v              55,296      six times the largest p_k
 zv - zu                  110,592
-gain products            442,368     before sat16, 21-bit result
+gain products            917,504     110,592 x 8 + 32,768, before sat16
 =======================  ==========  =============================================
 
 5. Units
