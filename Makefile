@@ -1,0 +1,99 @@
+# =============================================================================
+# Makefile : build, layout and check targets of hmc
+# =============================================================================
+
+NUM_CORES    ?= 4
+PYTHON       ?= python3
+BUILD        := build/hmc
+STAMPS       := $(BUILD)/stamps
+
+RTL_FILES    ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+FUNC_SDC     := constraints/func.sdc
+SDC_FILES    := $(wildcard constraints/*.sdc)
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_KIT     := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS        := RM_IHPSG13_1P_512x32_c2_bm_bist \
+                RM_IHPSG13_1P_256x16_c2_bm_bist \
+                RM_IHPSG13_2P_512x32_c2_bm_bist
+SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+                $(foreach m,$(SRAMS),$(SRAM_KIT)/lef/$(m).lef)
+
+include tools/tools.mk
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+
+# A stage runs again only when the contents of its inputs, or the words
+# given, differ from those recorded in its stamp; file dates do not count.
+# $(call stage,NAME,INPUT FILES,WORDS,OUTPUT FILES)
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum | cut -c1-64 ); \
+	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ] && ls $(4) > /dev/null 2>&1; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1) && $(MAKE) --no-print-directory do-$(1) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk scripts/cell_count.py
+EQUIV_INPUTS     = $(RTL_FILES) $(EQUIV_TOOL_FILES)
+FLOORPLAN_INPUTS = $(BUILD)/synth/hmc.v $(SDC_FILES) tools/tools.mk flow/config.mk flow/floorplan.tcl \
+                   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/export.tcl
+PLACE_INPUTS     = $(BUILD)/floorplan/hmc.odb tools/tools.mk flow/config.mk flow/pins.tcl \
+                   flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/supplies.tcl \
+                   flow/timing.tcl
+IMAGE_INPUTS     = $(BUILD)/place/hmc.def flow/image.tcl
+
+.PHONY: synth floorplan place equiv equiv-place image check-floorplan layout-checks ci-flow
+
+# -----------------------------------------------------------------------------
+# Synthesis and equivalence
+# -----------------------------------------------------------------------------
+
+synth:
+	$(call stage,synth,$(SYNTH_INPUTS),$(RTL_FILES),$(BUILD)/synth/hmc.v)
+
+equiv: synth
+	$(call stage,equiv-synth,$(BUILD)/synth/hmc.v $(EQUIV_INPUTS),$(RTL_FILES),$(BUILD)/equiv/synth/run.log)
+
+equiv-place: place
+	$(call stage,equiv-place,$(BUILD)/place/hmc.v $(EQUIV_INPUTS) tools/drop_port.py,$(RTL_FILES),$(BUILD)/equiv/place/run.log)
+
+# -----------------------------------------------------------------------------
+# Layout
+# -----------------------------------------------------------------------------
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),,$(BUILD)/floorplan/hmc.def)
+
+place: floorplan
+	$(call stage,place,$(PLACE_INPUTS),,$(BUILD)/place/hmc.def $(BUILD)/scan/chains.txt)
+
+image: place
+	$(call stage,image,$(IMAGE_INPUTS),,$(BUILD)/place/hmc.png)
+
+.PHONY: do-image
+do-image:
+	HMC_LEFS="$(LEFS)" HMC_DEF=$(BUILD)/place/hmc.def HMC_IMAGE=$(BUILD)/place/hmc.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1
+
+# -----------------------------------------------------------------------------
+# Checks
+# -----------------------------------------------------------------------------
+
+check-floorplan: place
+	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/hmc.def \
+	  --global-def $(BUILD)/place/global.def --chains $(BUILD)/scan/chains.txt \
+	  --config flow/config.mk --floorplan flow/floorplan.tcl --lef $(LEFS)
+
+layout-checks: place
+	@$(MAKE) --no-print-directory do-layout-checks
+
+ci-flow: layout-checks
+	@$(MAKE) --no-print-directory equiv-place

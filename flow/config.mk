@@ -1,0 +1,87 @@
+# =============================================================================
+# config.mk : OpenROAD-flow-scripts settings of hmc
+# =============================================================================
+
+HMC_ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+HMC_BUILD ?= $(HMC_ROOT)/build/hmc
+SRAM_KIT   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAMS      = RM_IHPSG13_1P_512x32_c2_bm_bist \
+             RM_IHPSG13_1P_256x16_c2_bm_bist \
+             RM_IHPSG13_2P_512x32_c2_bm_bist
+
+# -----------------------------------------------------------------------------
+# Design
+# -----------------------------------------------------------------------------
+
+export DESIGN_NAME         = hmc
+export DESIGN_NICKNAME     = hmc
+export PLATFORM            = ihp-sg13g2
+
+export SYNTH_NETLIST_FILES = $(HMC_BUILD)/synth/hmc.v
+export SDC_FILE            = $(HMC_ROOT)/constraints/func.sdc
+
+# Own names, which the flow leaves alone in every stage
+export HMC_FLOW            = $(HMC_ROOT)/flow
+export HMC_SDC             = $(SDC_FILE)
+export HMC_SCAN_CHAINS     = $(HMC_BUILD)/scan/chains.txt
+
+export ADDITIONAL_LEFS     = $(foreach m,$(SRAMS),$(SRAM_KIT)/lef/$(m).lef)
+export ADDITIONAL_GDS      = $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds)
+
+export SLOW_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                             $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+export FAST_LIB_FILES      = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                             $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
+export TYP_LIB_FILES       = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                             $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_typ_1p20V_25C.lib)
+export LIB_FILES           = $(SLOW_LIB_FILES)
+export CORNERS             = slow fast
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+# The outline comes from the parameter block of floorplan.tcl
+export PRE_FLOORPLAN_TCL   = $(HMC_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL  = $(HMC_FLOW)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(HMC_FLOW)/macros.tcl
+export MACRO_PLACE_HALO    = 40 40
+export TAPCELL_TCL         = $(HMC_FLOW)/rows.tcl
+export PDN_TCL             = $(HMC_FLOW)/pdn.tcl
+
+# Synthesis buffers go, and repair builds its own
+export REMOVE_ABC_BUFFERS  = 1
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(HMC_FLOW)/pins.tcl
+export POST_GLOBAL_PLACE_TCL = $(HMC_FLOW)/place_post.tcl
+export POST_RESIZE_TCL       = $(HMC_FLOW)/supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(HMC_FLOW)/supplies.tcl
+
+# Timing-driven placement does not run with the scan flip-flops of this kit
+export GPL_TIMING_DRIVEN      = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY_LB_ADDON = 0.20
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+# Liberty's fanout limit of 8 binds the clock tree too
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+
+# Port budgets follow the built tree, so the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(HMC_FLOW)/cts_post.tcl
+export HOLD_SLACK_MARGIN      = 0.1
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER      = Metal2
+export MAX_ROUTING_LAYER      = Metal5

@@ -1,0 +1,95 @@
+# =============================================================================
+# floorplan.tcl : outline, macro regions and pin segments of hmc
+# =============================================================================
+
+# -----------------------------------------------------------------------------
+# Sizing
+# -----------------------------------------------------------------------------
+
+# Starting utilization is the standard-cell area after scan, spares and ties,
+# before the clock tree and repair, over the core less the macros and halos.
+#
+#   cells after scan, spares and ties   660,000 um2   plan, 63.5 um2 a flop
+#   macros   2 x 79,720 + 4 x 28,127
+#            + 2 x 150,650               573,248 um2
+#   halos of 40 um inside the core       245,687 um2   regions below
+#   core at 53%   660,000 / 0.53 + 573,248 + 245,687 = 2,064,206 um2
+#
+# At 1.6 : 1 that is 1,817 x 1,136 um. The core starts at the planned
+# 1,810 x 1,130 um, snapped to 3770 sites and 299 rows (2,045,246 um2),
+# which leaves 1,226,310 um2 for cells and starts at 53.8%. Replace
+# cell_area by the measured area at RTL freeze and resize the core.
+set ::floorplan(cell_area)      660000.0
+set ::floorplan(target)         0.53
+
+set ::floorplan(site_width)     0.48
+set ::floorplan(row_height)     3.78
+set ::floorplan(grid)           0.005
+
+# Core
+set ::floorplan(core_width)     1809.60
+set ::floorplan(core_height)    1130.22
+
+# Die margin of 21 sites and 3 rows, also on the Metal2 and Metal3 tracks
+set ::floorplan(margin_x)       10.08
+set ::floorplan(margin_y)       11.34
+
+# -----------------------------------------------------------------------------
+# Macro regions, in core coordinates
+# -----------------------------------------------------------------------------
+
+set ::floorplan(halo)           40.0
+set ::floorplan(min_row)        14.0
+
+# West column, north to south: acc0 flush with the north-west corner, the
+# ingest channel of 161.64 um, acc1 facing acc0, the shot pins, height2 and
+# height3, the fitter channel of 160.94 um, and height0 and height1 flush
+# with the south edge. Each channel holds two halos and about 80 um of rows,
+# and the halos of banks side by side meet in their 80 um gap. Macros that
+# are not flush start on a row boundary. The patch macros lie on the site
+# grid, 0.43 um short of the east edge and inside their halos there.
+#
+# Each entry: instance pattern, orientation, x, y (lower left after the turn)
+set ::floorplan(macros) [list \
+  [list u_ingest.u_acc0.u_macro    R0 0.00    938.88] \
+  [list u_ingest.u_acc1.u_macro    MX 0.00    585.90] \
+  [list u_fitter.u_height0.u_macro MX 0.00    0.00]   \
+  [list u_fitter.u_height1.u_macro MX 316.80  0.00]   \
+  [list u_fitter.u_height2.u_macro R0 0.00    279.72] \
+  [list u_fitter.u_height3.u_macro R0 316.80  279.72] \
+  [list u_patch_hi.u_macro         R0 1123.68 910.45] \
+  [list u_patch_lo.u_macro         MX 1123.68 0.00]   \
+]
+
+# -----------------------------------------------------------------------------
+# Pin segments, in core coordinates along each edge
+# -----------------------------------------------------------------------------
+
+# Each entry: port prefix, edge, from, to. Shot pins lie between height2/3
+# and acc1, corrections in the mouth of the evaluator channel, sensor pins
+# between acc0 and patch_hi, and clk at the middle of the south edge with
+# the reset and test pins beside it. An entry whose ends agree is one pin.
+set ::floorplan(pins) [list \
+  [list shot_ left   398.50  585.90] \
+  [list corr_ right  219.77  910.45] \
+  [list sens_ top    416.64  1123.68] \
+  [list clk   bottom 904.80  904.80] \
+  [list rst_n bottom 804.80  1004.80] \
+  [list scan_ bottom 804.80  1004.80] \
+  [list test_ bottom 804.80  1004.80] \
+]
+
+# -----------------------------------------------------------------------------
+# Outline
+# -----------------------------------------------------------------------------
+
+set die_width  [expr {$::floorplan(core_width) + 2 * $::floorplan(margin_x)}]
+set die_height [expr {$::floorplan(core_height) + 2 * $::floorplan(margin_y)}]
+
+set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $::floorplan(margin_x) $::floorplan(margin_y) \
+  [expr {$::floorplan(margin_x) + $::floorplan(core_width)}] \
+  [expr {$::floorplan(margin_y) + $::floorplan(core_height)}]]
+
+# Cells kept for the revision B metal change, which buffer removal would take
+set_dont_touch [get_cells u_regs.u_count_sat_keep]

@@ -1,0 +1,61 @@
+# =============================================================================
+# macros.tcl : SRAM placement and halos
+# =============================================================================
+
+source $::env(HMC_FLOW)/floorplan.tcl
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+set core_x [expr {double([$core xMin]) / $dbu}]
+set core_y [expr {double([$core yMin]) / $dbu}]
+set core_ux [expr {double([$core xMax]) / $dbu}]
+set core_uy [expr {double([$core yMax]) / $dbu}]
+set halo $::floorplan(halo)
+
+# Macros by instance name; each pattern must find exactly one block
+set blocked 0.0
+foreach entry $::floorplan(macros) {
+  lassign $entry pattern orient x y
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 901 "Macro pattern $pattern finds [llength $found] instances"
+  }
+  set inst [lindex $found 0]
+  set name [$inst getName]
+
+  place_macro -macro_name $name -location [list [expr {$core_x + $x}] [expr {$core_y + $y}]] \
+    -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+
+  # Halo as a hard placement blockage, clipped to the core
+  set box [$inst getBBox]
+  set x1 [expr {max($core_x, double([$box xMin]) / $dbu - $halo)}]
+  set y1 [expr {max($core_y, double([$box yMin]) / $dbu - $halo)}]
+  set x2 [expr {min($core_ux, double([$box xMax]) / $dbu + $halo)}]
+  set y2 [expr {min($core_uy, double([$box yMax]) / $dbu + $halo)}]
+  create_blockage -region [list $x1 $y1 $x2 $y2] -inst $name
+  set blocked [expr {$blocked + ($x2 - $x1) * ($y2 - $y1)}]
+
+  puts [format "Macro %-28s %-32s %s at %9.3f %9.3f" $name [[$inst getMaster] getName] $orient \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Starting utilization, planned and from the cells as they stand before
+# spares. The halos of this plan do not overlap.
+set cells 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set cells [expr {$cells + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+set free [expr {($core_ux - $core_x) * ($core_uy - $core_y) - $blocked}]
+utl::info FLW 902 [format "Free core %.0f um2: %.1f%% planned from %.0f um2, %.1f%% now from %.0f um2, target %.0f%%" \
+  $free [expr {100 * $::floorplan(cell_area) / $free}] $::floorplan(cell_area) \
+  [expr {100 * $cells / $free}] $cells [expr {100 * $::floorplan(target)}]]
