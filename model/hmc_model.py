@@ -16,7 +16,7 @@ import sys
 GRID  = 32
 NODES = GRID * GRID
 
-NUM_MAC = 8
+NUM_MAC = 6
 VERSION = 1
 
 TAG_SHOT  = 0

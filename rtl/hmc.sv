@@ -3,7 +3,7 @@
 // ============================================================================
 
 module hmc #(
-  parameter int NUM_MAC = 8
+  parameter int NUM_MAC = 6
 ) (
   input  logic        clk,
   input  logic        rst_n,
