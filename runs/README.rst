@@ -1,0 +1,20 @@
+.. ==========================================================================
+.. README.rst : table of the layout runs
+.. ==========================================================================
+
+Runs
+====
+
+The runs that decided something are listed in the following table, with a
+record of each in this folder. Timing is at the slow corner in func mode.
+Hold is the worst hold slack, overflow the global-route overflow and DRC the
+router's violation count.
+
+=====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
+Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC          Cell area um2
+=====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
+001    synthesis   8 and 6    n/a       n/a       n/a         n/a         n/a          551,076 / 480,128
+002a   placement   8          -1.39     -18.07    -0.48       not run     not run      640,694
+002b   placement   6          -1.02     -4.14     -0.55       not run     not run      587,154
+002c   placement   6          +0.18     0.00      -0.50       not run     not run      587,122
+=====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
