@@ -124,8 +124,8 @@ shot_ready is a registered output. It is low:
 * in the II - 1 cycles after each transfer (II = 4 with eight units);
 * while rst_n is low, and until the clear that follows it ends;
 * from the cycle after a CLEAR write is decoded until that clear ends;
-* while the next row in the sweep direction lies in the grid and is not
-  filled. The next row is last_row + 1 (ascending) or last_row - 1
+* while REFRESH_CTRL.FILL is set and the next row in the sweep direction
+  lies in the grid and is not filled. The next row is last_row + 1 (ascending) or last_row - 1
   (descending), and before the first hit after reset, clear or SWEEP_START
   it is the first row of the sweep.
 
@@ -184,9 +184,10 @@ Address   Name          Group  Reset     Fields
 0x14      OFFSET_FOCUS  E      00000000  [15:0] signed offset of the focus field
 ========  ============  =====  ========  ========================================================
 
-FIT_SHIFT reads back the clamped values. FIT_CTRL and SWEEP_START read back
-the last value written (FIT_CTRL with bits 31:16 zero, SWEEP_START with only
-bits 8 and 4:0). Reserved bits of every register read 0.
+FIT_SHIFT reads back the clamped values. FIT_CTRL reads back bits 15:0 as
+written, and SWEEP_START bits 8 and 4:0. The other reserved bits of every
+register read 0. The register space is addr[15:12] = 0 with addr[9:8] = 0,
+so addresses 0x0100 to 0x03FF are unmapped.
 
 A write to FIT_CTRL with mode 1 or 2 starts a new sweep at node 0. Mode 2
 runs the given number of sweeps (0 runs none) and then stops. A write with
@@ -211,9 +212,11 @@ Bits     Field            Reset    Meaning
 5        FIT_RUNNING      0        The fitter is sweeping
 6        REFRESHING       0        The refresher is writing a patch
 15:7     Reserved         0
-20:16    LAST_ROW         0        Row of the last hit
+20:16    LAST_ROW         0        Row of the last hit (0 after reset; undefined
+                                   while LAST_VALID is 0 after SWEEP_START)
 21       LAST_VALID       0        A hit happened since reset, clear or SWEEP_START
 22       DESCENDING       0        Sweep direction
+23       Reserved         0
 28:24    BASE             0        Window base row
 31:29    Reserved         0
 47:32    SWEEP_COUNT      0        Fitter sweeps completed since reset or clear
@@ -273,6 +276,7 @@ following table.
 ==============================  ============================================================
 Meeting                         Outcome
 ==============================  ============================================================
+CLEAR write during a clear      Ignored
 CLEAR write and samples         Samples in the FIFOs wait and are accumulated into the
                                 cleared grid after the clear. The sensor readies are low
                                 from the decode until the clear ends
@@ -310,8 +314,8 @@ Meeting                         Outcome
 ==============================  ============================================================
 sens_rst_n during a transfer    The ready outputs fall asynchronously. A sample transferred
                                 before the fall is kept, or dropped by the flush (order
-                                free). No later sample is accepted until two sens_clk
-                                edges after the release
+                                free). No later sample is accepted before the fourth
+                                sens_clk edge after the release
 sens_rst_n and samples in the   Taken if popped within three clk cycles after sens_rst_n
 FIFO                            falls, dropped otherwise. Every sample taken is whole and
                                 taken once

@@ -93,11 +93,13 @@ sens_clk.
 
 sens_rst_n resets only the sensor side of the two FIFOs, and only in part. It
 drops both sensor ready outputs at once (their flip-flops are cleared
-asynchronously) and holds them low until two sens_clk edges after its
-release. It does not reset the FIFO write pointers, which stay frozen because
-no transfer is accepted. The clk side sees a synchronized copy of sens_rst_n
-and, while it is asserted, flushes each FIFO by setting its read pointer to
-the synchronized write pointer. No pointer ever jumps across the crossing. A
+asynchronously) and holds them low until the third sens_clk edge after its
+release, so the first transfer can come at the fourth edge. It does not
+reset the FIFO write pointers, which stay frozen because no transfer is
+accepted. The clk side sees a synchronized copy of sens_rst_n and, while it
+is asserted, flushes each FIFO by stepping its read pointer, one entry a
+cycle, up to the synchronized write pointer. No pointer ever moves by more
+than one Gray step across the crossing, and eight cycles empty a FIFO. A
 sample that was already in a FIFO may still be taken in the first three clk
 cycles after sens_rst_n falls. Later samples still in the FIFO are dropped.
 The grid, the heights, the patch window and the shot path keep running.
@@ -313,9 +315,14 @@ macro's pins before the add. The write follows the read by two cycles, so one
 macro takes at most one sample every two cycles. Both sensors at full rate
 into one column parity need 50 Msamples/s of the macro's 60, or 0.42 per
 cycle. A sample that meets an update of the same node still in flight takes
-the newer sum from a bypass that is as deep as the updates in flight (two),
-so the loop through the macro is one adder and one multiplexer, closed in one
-cycle. When the target macro is taken by a higher-priority user, the ingest
+the newer sum from a bypass. Two updates of one macro can be in flight, and
+the write follows the read by exactly two cycles, so only the update one
+cycle ahead can be missed by the read, and one register of the previous
+result serves as the bypass. The loop through the macro is one adder and one
+multiplexer, closed in one cycle. A sample takes the gain and offset in force
+when it is popped. An update starts on a macro only when its read and its
+write both fall in free cycles: no packet (announced two cycles ahead), no
+clear and no update two cycles earlier on that macro. Otherwise the ingest
 waits, and the FIFOs absorb the delay.
 
 The count-saturation compare (count = 255) drops the sample in revision A.
@@ -339,14 +346,24 @@ node is computed within those four cycles.
 
 FIT_CTRL selects stop, run continuously, or run a given number of sweeps.
 Every start begins a new sweep at node 0 with the window reloaded from
-memory. A stop takes effect at the next node boundary. sweep_count counts
-completed sweeps.
+memory. A stop or start takes effect when the step in flight ends (a node
+step, or one of the three load steps that open each row), and the pending
+write completes first. An interrupted sweep is not counted. Mode 2 reloads
+its count at each start and after a clear, and with a count of 0 it acts as
+a stop. sweep_count counts completed sweeps. It steps before the write of the
+last node of a sweep, which still uses the old count for its dither.
+
+Each node step reads column c + 3 of rows r - 2 to r + 2 (positions outside
+the grid are not read, the window selects the mirrored taps instead), reads
+the accumulator word of node (r, c + 1), and writes h' of node (r, c - 1).
+The one-node lag of the write puts it on the bank of the reads.
 
 The fitter has the lowest priority on the height banks and the accumulators.
-With the refresher at its full rate (a quarter of each bank) and packets at
-their maximum (a quarter of one macro), the fitter still gets half of every
-bank, so it updates a node in at most eight cycles and a sweep of 1024 nodes
-takes at most 8,200 cycles (68 us).
+A sweep takes 4,384 cycles on free banks, which is 4 cycles a node plus three
+load steps at the start of each row. With the refresher at a quarter of each
+bank and packets at a quarter of one bank, the fitter's unit testbench
+measured 5,770 cycles (48 us), and with the refresher at 70% and the
+accumulator port 85% busy about 17,000 cycles.
 
 5.4 Refresher and patch window
 ------------------------------
@@ -372,12 +389,17 @@ emptied (reset, clear, SWEEP_START) or assigned to a new row. It is set only
 when a fill has written all 32 patches of the slot's row since that event. A
 patch write that started before it never counts.
 
-The refresher chooses its next patch each time it is about to start one.
-Filling comes first: the resident row nearest to last_row in the sweep
-direction (before the first hit, the row F) that is not filled, continuing
-its fill from the next column. Then, when REFRESH_CTRL allows it, the
-resident filled rows are rewritten with fresh heights, round robin, one whole
-row at a time.
+The refresher chooses its next patch when the patch's height reads begin, up
+to two patches ahead of its write. Filling comes first: among the resident
+rows that are not filled, the rows at or ahead of the row that shot_ready
+waits for come first, nearest first, and then the rows behind it, nearest
+first. A fill continues from its slot's next column. Then, when REFRESH_CTRL
+allows it, the resident filled rows are rewritten with fresh heights, round
+robin, one whole row at a time, and after an abandoned rewrite the round
+robin continues at the next slot. A window event (SWEEP_START, a base move,
+a clear), hold, a refused rewrite start or a change of REFRESH_CTRL drops
+the patches chosen but not started, and REFRESH_CTRL is checked again at
+each start.
 
 For each patch the refresher reads the new column of four heights (two
 cycles on two banks) and keeps the column transforms V of the last four
@@ -398,7 +420,10 @@ both cases. Revision A therefore allows rewrites only while no shots stream
 (REFRESH_CTRL.REWRITE = 0 during a sweep). Fills never meet a fetch, because
 no shot reads a slot that is not filled.
 
-REFRESH_PASSES counts the patch rows written completely, fills and rewrites.
+REFRESH_PASSES counts the patch rows written completely: a fill when its
+filled flag sets, a rewrite when its column 31 is written. The base moves in
+the cycle after the hit that moves it. The refresher takes 4 cycles a patch
+along a row, 12 at a row start, and about 138 cycles a row fill.
 
 5.5 Clear sequencer
 -------------------
@@ -417,9 +442,12 @@ after the clear command is decoded until the clear ends.
 -------------
 
 A packet is accepted at most once every II cycles. shot_ready is a registered
-output, low during II spacing, in reset and clearing, and while the row after
-last_row in the sweep direction (before the first hit, the row F) lies in
-the grid and is not filled. A sweep that moves at most one row ahead of
+output, low during II spacing, in reset and clearing, and, while
+REFRESH_CTRL.FILL is set, while the row after last_row in the sweep direction
+(before the first hit, the row F) lies in the grid and is not filled. With
+FILL clear no row can fill, so shots are not held and are answered as misses
+unless their row is still filled. After SWEEP_START the first shot waits for
+row F, and the second for row F + 1, about 138 cycles later. A sweep that moves at most one row ahead of
 last_row, and never behind the base, therefore never misses.
 
 The cycles of the evaluator pipeline are counted from the transfer, which
@@ -456,7 +484,16 @@ cycle 1, so that the ingest never starts an update whose write would fall in
 that cycle.
 
 The evaluator keeps the slot and a valid bit of each shot in cycles 1 to 6 in
-registers, for the patch addresses. Revision B's grant uses them (section 12).
+registers, for the patch addresses. The valid bits of cycles 1 and 2 mark
+every shot, because the hit is known only in cycle 2, and those of cycles 3
+to 6 mark hits. Revision B's grant uses them (section 12).
+
+Each multiply-add unit runs the operations of one shot in II consecutive
+cycles, because packets can arrive at any spacing of II or more. The gains
+pass through a local copy register that is read only in the cycles where the
+schedule uses it, which keeps the cycle-17 ordering of section 5.7. The
+multiply-add array's clock gate is open while a shot is in decode or a hit is
+in cycles 3 to 25 (26 with eight units). Misses do not run the array.
 
 5.7 Configuration and status
 ----------------------------
@@ -542,8 +579,12 @@ patch port B        evaluator, 4 reads every II cycles
 ==================  ===========================================  =========
 
 The ingest figure is the worst case, both sensors at full rate into one
-column parity. Packets and the ingest together can exceed a macro's port, in
-which case the ingest waits and the FIFOs fill. The fitter reads sums that
+column parity. A packet on an accumulator takes its own cycle and the read
+slot two cycles before it, so a stream of accumulator packets at the full
+packet rate leaves the ingest 0.25 updates a cycle, below the 0.42 that
+both sensors need. The ingest then waits and the FIFOs fill, and the sensors
+are held by ready. Packets to the accumulators are for test and
+configuration, not for the writing sweep. The fitter reads sums that
 may lack updates still in flight, and the order between them is free.
 
 The 2P macro has no conflict handling. The project's simulation model of it

@@ -71,6 +71,8 @@ module hmc_refresher (
   logic       start_ok;
   logic       last_word;
 
+  logic window_ready;
+
   hmc_window u_window (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -100,12 +102,16 @@ module hmc_refresher (
     .rewrite_slot         (rewrite_slot),
     .slot_row             (slot_row),
     .slot_filled          (slot_filled),
-    .next_ready           (next_ready),
+    .next_ready           (window_ready),
     .last_row             (last_row),
     .last_valid           (last_valid),
     .descending           (descending),
     .window_base          (window_base)
   );
+
+  // With fills off no row will fill, so shots are not held for one
+  assign next_ready = window_ready | ~fill_en;
+
 
   // --------------------------------------------------------------------------
   // Flush of patches not yet started
