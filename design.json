@@ -64,6 +64,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=2",
       "+test=ingest",
       "+test=fitter",
       "+test=patch",
@@ -72,7 +73,8 @@
       "+test=reset_sens",
       "+test=reset_both",
       "+test=clear",
-      "+test=contention"
+      "+test=contention",
+      "+test=window"
     ]
   },
   "spec": "doc/specification.rst",
