@@ -2,6 +2,7 @@
 # Makefile : build, layout and check targets of hmc
 # =============================================================================
 
+SHELL        := /bin/bash
 NUM_CORES    ?= 4
 PYTHON       ?= python3
 BUILD        := build/hmc
@@ -97,3 +98,50 @@ layout-checks: place
 
 ci-flow: layout-checks
 	@$(MAKE) --no-print-directory equiv-place
+
+# -----------------------------------------------------------------------------
+# Reference model, generated files and the testbench
+# -----------------------------------------------------------------------------
+
+.PHONY: model-check schedule-check vectors-check vectors bench early ci
+
+model-check:
+	$(PYTHON) model/hmc_model.py check
+
+schedule-check:
+	$(PYTHON) model/hmc_schedule.py --compare rtl/hmc_schedule_pkg.sv
+
+vectors:
+	$(PYTHON) model/hmc_vectors.py --out tests/cases
+
+# The committed vectors must be what the generator writes now
+vectors-check:
+	rm -rf $(BUILD)/vectors && mkdir -p $(BUILD)/vectors
+	$(PYTHON) model/hmc_vectors.py --out $(BUILD)/vectors > /dev/null
+	for file in $(BUILD)/vectors/*.hex; do \
+	  tail -n +2 $$file | cmp -s - <(tail -n +2 tests/cases/$$(basename $$file)) || \
+	  { echo "stale vector file: tests/cases/$$(basename $$file)"; exit 1; }; \
+	done
+	@echo "vectors: committed files match the generator"
+
+bench:
+	signoff run signoff/hmc.toml --only lock,design,bench
+
+early: place
+	signoff run signoff/hmc.toml --early $(BUILD)/place/hmc.def
+
+# -----------------------------------------------------------------------------
+# Continuous integration
+# -----------------------------------------------------------------------------
+
+CI_STEPS = bench vectors-check schedule-check model-check ci-flow early check-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
