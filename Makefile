@@ -125,7 +125,7 @@ vectors-check:
 	@echo "vectors: committed files match the generator"
 
 bench:
-	signoff run signoff/hmc.toml --only lock,design,bench
+	signoff run signoff/hmc.toml --only lock,design,bench --out build/signoff/hmc.bench
 
 early: place
 	signoff run signoff/hmc.toml --early $(BUILD)/place/hmc.def

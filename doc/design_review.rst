@@ -13,52 +13,54 @@ The architecture was reviewed before design work by readers who had only the
 requirements and the plan, and a second reading of the plan added cases S1
 to S3. Each finding, its fix and the test or run that covers it are listed
 in the following table. Severity S is serious and M minor. The Status
-column says whether the covering test has been run on the current design.
+column says whether the covering test has been run on the current design
+and passed there (bench: ``make bench``; model: ``make model-check``;
+floorplan: ``make check-floorplan``, run 002 c).
 
 =====  ===========================================  ===  ==========================================  ==========================  ==========
 ID     Failing case                                 Sev  Fix                                         Covered by                  Status
 =====  ===========================================  ===  ==========================================  ==========================  ==========
-R1     A sweep crossing a row boundary evicts the   S    SWEEP_START sets the direction, the base    bench run workload,          open
+R1     A sweep crossing a row boundary evicts the   S    SWEEP_START sets the direction, the base    bench run workload,          passes
        row it returns to, so shot_ready waits for        never moves back, shot_ready waits only     bench run patch
        a full refill on every crossing                   for the next row                            (shot_cycles)
 R2     A word-by-word hold tears a patch while      S    Atomic four-word patch writes in read       revision B bench case        open
        shots stream                                      order, grant sampled before the first
                                                          word, revision B refuses starts during
                                                          cycles 1 to 6 of a same-slot shot
-R3     A read packet finds no free port cycle on a  S    Packets take their port in one fixed        bench run contention         open
+R3     A read packet finds no free port cycle on a  S    Packets take their port in one fixed        bench run contention         passes
        shared macro before its response is due           cycle at top priority; the refresher
                                                          reads only the new column
-R4     A clear or stop in mid-operation writes      S    A clear drains every unit first and then    bench run clear              open
+R4     A clear or stop in mid-operation writes      S    A clear drains every unit first and then    bench run clear              passes
        stale sums or heights back                        owns the macros; the fitter restarts at
                                                          node 0; a stop acts at a node boundary
-R5     sens_rst_n alone resets the write pointer    S    sens_rst_n drops ready and freezes the      bench run reset_sens         open
+R5     sens_rst_n alone resets the write pointer    S    sens_rst_n drops ready and freezes the      bench run reset_sens         passes
        and the clk side pops stale samples               write pointer; the clk side flushes by
                                                          copying the synchronized write pointer
-R6     The outline ignored scan, spares, ties and   S    Utilization defined on the post-scan        CI floorplan check           open
+R6     The outline ignored scan, spares, ties and   S    Utilization defined on the post-scan        CI floorplan check           passes
        halos and starts at 61%                           area over core less macros and halos
-R7     When a register write takes effect is        M    Group C at cycle 2, group E at cycle 17,    bench run regs               open
+R7     When a register write takes effect is        M    Group C at cycle 2, group E at cycle 17,    bench run regs               passes
        undefined                                         reads at the same cycle
-R8     Tag 3, write slots, miss data and refresh    M    Each outcome defined; RSVD_SAMPLE flags     bench runs regs, patch       open
+R8     Tag 3, write slots, miss data and refresh    M    Each outcome defined; RSVD_SAMPLE flags     bench runs regs, patch       passes
        progress are undefined                            reserved bits; REFRESH_PASSES in status
-R9     The fitter diverges at saturated counts      M    Stable range stated and writes clamped      model check, bench run       open
+R9     The fitter diverges at saturated counts      M    Stable range stated and writes clamped      model check, bench run       passes
                                                                                                      fitter
-R10    Patch coefficients overflow 16 bits          M    Coefficients scaled by 1/256 of the         model check, bench run       open
+R10    Patch coefficients overflow 16 bits          M    Coefficients scaled by 1/256 of the         model check, bench run       passes
                                                          36-fold integer transform                   patch
-R11    A miss test by range passes a half-filled    M    Per-slot filled flags decide misses and     bench run patch              open
+R11    A miss test by range passes a half-filled    M    Per-slot filled flags decide misses and     bench run patch              passes
        row                                               readiness
-R12    Sensor readies rise during the clear after   M    A clk flag holding reset or clearing,       bench runs reset_core,       open
+R12    Sensor readies rise during the clear after   M    A clk flag holding reset or clearing,       bench runs reset_core,       passes
        reset                                             synchronized into sens_clk                  reset_both
-R13    Ingest rate and bypass depth misstated       M    Write two cycles after the read, bypass     bench runs ingest,           open
+R13    Ingest rate and bypass depth misstated       M    Write two cycles after the read, bypass     bench runs ingest,           passes
                                                          two deep                                    contention
-R14    SRAM data and mask hold is 1.03 ns at the    M    Hold buffering budgeted on about 190        first full layout pass       open
+R14    SRAM data and mask hold is 1.03 ns at the    M    Hold buffering budgeted on about 190        first full layout pass       not run
        slow corner, not 0.85                             inputs
-R15    The z chain had no slack                     M    Row 3 read first, results feed the          schedule check, latency      open
+R15    The z chain had no slack                     M    Row 3 read first, results feed the          schedule check, latency      passes
                                                          operand multiplexers directly               check on every correction
-S1     A window miss, or a shot in row 31, holds    S    Only hits set last_row; shot_ready waits    bench run patch              open
+S1     A window miss, or a shot in row 31, holds    S    Only hits set last_row; shot_ready waits    bench run patch              passes
        shot_ready low until reset                        only for a row inside the grid
-S2     Truncating fitter shifts leave heights up    S    A dither offset that runs through every     model check, bench run       open
+S2     Truncating fitter shifts leave heights up    S    A dither offset that runs through every     model check, bench run       passes
        to 2^k / n units from their mean                  value of the shift over 2^k sweeps          fitter
-S3     A patch write in progress marks a newly      S    A slot's flag is set only by a fill of all  refresher unit test,         open
-       assigned, unfilled slot as filled                 32 patches started after its last           bench run patch
+S3     A patch write in progress marks a newly      S    A slot's flag is set only by a fill of all  bench run window            passes
+       assigned, unfilled slot as filled                 32 patches started after its last           (SWEEP_START in a fill)
                                                          assignment
 =====  ===========================================  ===  ==========================================  ==========================  ==========

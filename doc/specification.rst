@@ -36,20 +36,20 @@ This document gives the architecture, arithmetic, timing and physical plan.
 The units and their sizes are listed in the following table. The cell
 counts are those of the first synthesis (section 13).
 
-=========================  ======================  ===============================
-Unit                       Module                  Memories
-=========================  ======================  ===============================
-Sensor FIFOs (2)           hmc_sensor_fifo         flip-flops, 8 x 32 each
-Ingest                     hmc_ingest              acc0, acc1 (1P 512x32)
-Fitter                     hmc_fitter              height0 to height3 (1P 256x16)
-Refresher and window       hmc_refresher           patch_lo, patch_hi port A
-Evaluator                  hmc_evaluator, hmc_mac  patch_lo, patch_hi port B
-Configuration and status   hmc_regs
-Clear sequencer            hmc_clear
-Resets and synchronizers   hmc_reset_sync, hmc_sync
-Clock gates                hmc_clock_gate
-Memory wrappers            hmc_acc_ram, hmc_height_ram, hmc_patch_ram
-=========================  ======================  ===============================
+========================  ==================================================================  ==============================
+Unit                      Module                                                              Memories
+========================  ==================================================================  ==============================
+Sensor FIFOs (2)          hmc_sensor_fifo                                                     flip-flops, 8 x 32 each
+Ingest                    hmc_ingest, hmc_ingest_arbiter                                      acc0, acc1 (1P 512x32)
+Fitter                    hmc_fitter, hmc_fitter_window, hmc_fitter_update                    height0 to height3 (1P 256x16)
+Refresher and window      hmc_refresher, hmc_refresher_column, hmc_refresher_row, hmc_window  patch_lo, patch_hi port A
+Evaluator                 hmc_evaluator, hmc_eval_array, hmc_mac                              patch_lo, patch_hi port B
+Configuration and status  hmc_regs
+Clear sequencer           hmc_clear
+Resets and synchronizers  hmc_reset_sync, hmc_sync
+Clock gates               hmc_clock_gate
+Memory wrappers           hmc_acc_ram, hmc_height_ram, hmc_patch_ram
+========================  ==================================================================  ==============================
 
 The number of multiply-add units is the parameter NUM_MAC (6 to 8). The
 initiation interval is II = ceil(32 / NUM_MAC), that is 4 cycles with eight
@@ -106,12 +106,12 @@ The grid, the heights, the patch window and the shot path keep running.
 
 The minimum reset lengths are listed in the following table.
 
-============  =========================  ============================================
-Reset         Minimum length             Reason
-============  =========================  ============================================
-rst_n         4 sens_clk periods, 160 ns  The sens_clk synchronizer must see it
-sens_rst_n    2 sens_clk periods, 80 ns   The clk side must see it and flush
-============  =========================  ============================================
+============  ===========================  ============================================
+Reset         Minimum length               Reason
+============  ===========================  ============================================
+rst_n         4 sens_clk periods, 160 ns   The sens_clk synchronizer must see it
+sens_rst_n    2 sens_clk periods, 80 ns    The clk side must see it and flush
+============  ===========================  ============================================
 
 Both resets may be asserted and released in any order and at any time with
 respect to either clock. A transfer on a stream is never accepted while the
@@ -226,8 +226,8 @@ the refresher computes, for k and l from 0 to 3::
 
 M6 is six times the uniform cubic B-spline basis matrix, so C is 36 times the
 patch's power-basis coefficients. The worst coefficient of a 16-bit height
-map is four times the largest height, so |C| is at most 144 x 32768 and
-|Q| at most 18,432. Q therefore fits in 16 bits with margin, and no height
+map is four times the largest height, so the magnitude of C is at most
+144 x 32768 and that of Q at most 18,432. Q therefore fits in 16 bits with margin, and no height
 map overflows it. The surface that the evaluator computes is
 z(u, v) = sum of Q[k][l] u^k v^l, which is 36/256 of the height surface.
 
@@ -243,27 +243,27 @@ v = y[18:3] (unsigned 16 bits, 65536 = 1.0). Every multiply-add is::
 with s = 16 for products with u or v and s = 12 for products with a gain. The
 32 operations of a shot are listed in the following table.
 
-=====  ==============================================  ========
-Count  Operation                                       Result
-=====  ==============================================  ========
-4      t1 = mac(Q[k][3], v, Q[k][2], 16), k = 0..3     t1_k
-4      t2 = mac(t1_k, v, Q[k][1], 16)                  t2_k
-4      p_k = mac(t2_k, v, Q[k][0], 16)                 p_k
-4      d1 = mac(3*Q[k][3], v, 2*Q[k][2], 16)           d1_k
-4      q_k = mac(d1_k, v, Q[k][1], 16)                 q_k
+=====  ==================================================  ========
+Count  Operation                                           Result
+=====  ==================================================  ========
+4      t1 = mac(Q[k][3], v, Q[k][2], 16), k = 0..3         t1_k
+4      t2 = mac(t1_k, v, Q[k][1], 16)                      t2_k
+4      p_k = mac(t2_k, v, Q[k][0], 16)                     p_k
+4      d1 = mac(3*Q[k][3], v, 2*Q[k][2], 16)               d1_k
+4      q_k = mac(d1_k, v, Q[k][1], 16)                     q_k
 1      z1 = mac(p_3, u, p_2, 16)
 1      z2 = mac(z1, u, p_1, 16)
-1      z = mac(z2, u, p_0, 16)                         z
+1      z = mac(z2, u, p_0, 16)                             z
 1      e1 = mac(p_3, 3*u, 2*p_2, 16)
-1      zu = mac(e1, u, p_1, 16)                        z_u
+1      zu = mac(e1, u, p_1, 16)                            z_u
 1      f1 = mac(q_3, u, q_2, 16)
 1      f2 = mac(f1, u, q_1, 16)
-1      zv = mac(f2, u, q_0, 16)                        z_v
-1      focus = sat16(mac(z, K_FOCUS, OFFSET_FOCUS, 12))
+1      zv = mac(f2, u, q_0, 16)                            z_v
+1      focus = sat16(mac(z, K_FOCUS, OFFSET_FOCUS, 12))    focus
 1      magx = sat16(mac(zu, K_MAGX, 0, 12))
 1      magy = sat16(mac(zv, K_MAGY, 0, 12))
 1      rot = sat16(mac(zv - zu, K_ROT, 0, 12))
-=====  ==============================================  ========
+=====  ==================================================  ========
 
 The difference zv - zu is formed by an adder outside the multiply-add units.
 Gains are signed 16 bits with 12 fraction bits (4096 = 1.0).
