@@ -95,7 +95,7 @@ do-equiv-synth:
 	  -o $(BUILD)/equiv/synth/in/ref.v --findings $(BUILD)/equiv/synth/in/ref.found $(RTL_FILES) \
 	  > $(BUILD)/equiv/synth/ref.log 2>&1
 	$(call eq_job,$(BUILD)/equiv/synth,)
-	cd "$$(realpath $(BUILD))/eqcheck/synth" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	cd "$$(realpath $(BUILD))/equiv/synth" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E "Verdict" run.log; exit $$status
 
 # Scan is held off, and the scan outputs, which the RTL ties low, are taken
@@ -109,5 +109,5 @@ do-equiv-place:
 	  -o $(BUILD)/equiv/place/in/ref.v --findings $(BUILD)/equiv/place/in/ref.found $(RTL_FILES) \
 	  > $(BUILD)/equiv/place/ref.log 2>&1
 	$(call eq_job,$(BUILD)/equiv/place,'constants: {scan_en: 0}')
-	cd "$$(realpath $(BUILD))/eqcheck/place" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	cd "$$(realpath $(BUILD))/equiv/place" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E "Verdict" run.log; exit $$status
