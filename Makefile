@@ -100,6 +100,26 @@ ci-flow: layout-checks
 	@$(MAKE) --no-print-directory equiv-place
 
 # -----------------------------------------------------------------------------
+# Gate-level checks
+# -----------------------------------------------------------------------------
+
+# These read the netlist as it is and never rebuild the layout. The routed
+# netlist is taken once it exists, the placed one before.
+GATE_NETLIST ?= $(firstword $(wildcard $(BUILD)/final/hmc.v) $(BUILD)/place/hmc.v)
+SCAN_CHAINS  ?= $(BUILD)/scan/chains.txt
+GATE_OUT     ?= $(BUILD)/gate
+CELL_MODELS  := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+MACRO_MODELS := $(wildcard tests/models/*.sv)
+SIM_SEED     ?= 1
+
+.PHONY: scan-sim xcheck
+
+scan-sim: do-scan-sim
+
+xcheck: do-xcheck
+
+# -----------------------------------------------------------------------------
 # Reference model, generated files and the testbench
 # -----------------------------------------------------------------------------
 
@@ -125,7 +145,7 @@ vectors-check:
 	@echo "vectors: committed files match the generator"
 
 bench:
-	signoff run signoff/hmc.toml --only lock,design,bench --out build/signoff/hmc.bench
+	signoff run signoff/hmc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/hmc.bench
 
 early: place
 	signoff run signoff/hmc.toml --early $(BUILD)/place/hmc.def

@@ -57,7 +57,7 @@ simulation and equivalence.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test command: testbench, generated files, model check, flow through placement with its checks and equivalence, early sign-off, floorplan check |
+| `make ci` | The CI test command: testbench with coverage and mutants, generated files, model check, flow through placement with its checks and equivalence, early sign-off, floorplan check |
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
 | `make model-check` | Convergence, worst coefficient and datapath bounds of the reference model |
