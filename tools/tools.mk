@@ -1,5 +1,5 @@
 # =============================================================================
-# tools.mk : gatesyn, laypnr and eqcheck steps of the build
+# tools.mk : gatesyn, laypnr, eqcheck and poppy steps of the build
 # =============================================================================
 
 GATESYN   ?= gatesyn
@@ -111,3 +111,45 @@ do-equiv-place:
 	$(call eq_job,$(BUILD)/equiv/place,'constants: {scan_en: 0}')
 	cd "$$(realpath $(BUILD))/equiv/place" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E "Verdict" run.log; exit $$status
+
+# -----------------------------------------------------------------------------
+# Gate-level simulation
+# -----------------------------------------------------------------------------
+
+POPPY      ?= poppy
+
+# The kit's cell models run from X without their specify blocks
+POPPY_GATE  = $(POPPY) sim --threads $(NUM_CORES) --build-threads $(NUM_CORES) -nospecify --seed $(SIM_SEED)
+
+# A run passes only with exit status 0 and a closing line of no failures.
+# $(call gate_sim,LOG,ARGUMENTS)
+define gate_sim
+$(POPPY_GATE) $(2) > $(1) 2>&1; status=$$?; \
+  grep -E "^(PASS|FAIL)|^[0-9]+ passed" $(1); \
+  if [ $$status -ne 0 ] || ! grep -qE "^[0-9]+ passed, 0 failed$$" $(1); then \
+    grep -qE "^[0-9]+ passed" $(1) || tail -5 $(1); false; fi
+endef
+
+SCAN_PLUSARGS = $$(awk '$$1 == "chain" {printf "+length_%d=%d +clock_%d=%s ", $$2, $$4, $$2, $$3}' $(SCAN_CHAINS))
+
+.PHONY: do-scan-sim do-xcheck
+do-scan-sim:
+	@test -f "$(GATE_NETLIST)" || { echo "FAIL no netlist $(GATE_NETLIST)"; exit 1; }
+	@test -f "$(SCAN_CHAINS)" || { echo "FAIL no chains file $(SCAN_CHAINS)"; exit 1; }
+	@mkdir -p $(GATE_OUT)
+	@echo "scan-sim: $(GATE_NETLIST), $(SCAN_CHAINS)"
+	@$(call gate_sim,$(GATE_OUT)/scan.log,--top hmc_scan_tb $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(GATE_NETLIST) tests/scan/hmc_scan_tb.sv $(SCAN_PLUSARGS))
+
+# The RTL and the netlist each run, and either failing fails the target
+do-xcheck:
+	@test -f "$(GATE_NETLIST)" || { echo "FAIL no netlist $(GATE_NETLIST)"; exit 1; }
+	@mkdir -p $(GATE_OUT)
+	@failed=0; \
+	echo "xcheck: RTL"; \
+	( $(call gate_sim,$(GATE_OUT)/xcheck_rtl.log,--top hmc_xcheck_tb $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(RTL_FILES) tests/xcheck/hmc_xcheck_tb.sv) ) || failed=1; \
+	echo "xcheck: $(GATE_NETLIST)"; \
+	( $(call gate_sim,$(GATE_OUT)/xcheck_netlist.log,--top hmc_xcheck_tb $(CELL_MODELS) $(MACRO_MODELS) \
+	  $(GATE_NETLIST) tests/xcheck/hmc_xcheck_tb.sv) ) || failed=1; \
+	exit $$failed
