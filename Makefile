@@ -154,7 +154,7 @@ early: place
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = bench vectors-check schedule-check model-check ci-flow early check-floorplan
+CI_STEPS = bench vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck
 
 ci:
 	@passed=0; failed=0; \

@@ -699,6 +699,9 @@ are stitched by location after global placement. There are eight chains,
 seven on clk and one on sens_clk, so that no chain crosses a clock domain.
 The chains of each clock are balanced within 10%, and none ends on a
 synchronizer's first stage. scan_en is distributed by a buffer tree.
+Each scan_out is the last flip-flop of its chain through a buffer, with no
+lock-up latch, so a bit shifted in appears after exactly the chain's length
+in shift cycles. Both resets stay high during shift.
 
 8.4 Spare cells
 ---------------
