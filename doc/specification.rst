@@ -113,6 +113,11 @@ rst_n         4 sens_clk periods, 160 ns   The sens_clk synchronizer must see it
 sens_rst_n    2 sens_clk periods, 80 ns    The clk side must see it and flush
 ============  ===========================  ============================================
 
+With no packet waiting and REFRESH_CTRL at its reset value, shot_ready rises
+at the 663rd rising edge of clk after the release of rst_n (two edges of the
+reset synchronizer, the clear of 512 cycles and the fill of row 0), so the
+first transfer can come at the 664th edge.
+
 Both resets may be asserted and released in any order and at any time with
 respect to either clock. A transfer on a stream is never accepted while the
 logic behind that port is in reset.
@@ -412,7 +417,9 @@ tried again on the next cycle. A refused rewrite start abandons the rest of
 that row's rewrite, and the refresher moves on to the next row.
 
 In revision A the grant is refused only in the cycle in which a shot of the
-same slot enters the block (cycle 1, the input register). A patch write that starts exactly three cycles after
+same slot enters the block (cycle 1, the input register). The slot is that
+of the shot's row, whether the shot hits or misses and whether its row is
+resident or not. A patch write that starts exactly three cycles after
 the acceptance of a shot with the same slot and column writes each word in
 the cycle in which that shot reads it, and the read data is undefined. Earlier
 starts give the shot the new patch and later starts the old one, whole in
@@ -580,10 +587,12 @@ patch port B        evaluator, 4 reads every II cycles
 
 The ingest figure is the worst case, both sensors at full rate into one
 column parity. A packet on an accumulator takes its own cycle and the read
-slot two cycles before it, so a stream of accumulator packets at the full
-packet rate leaves the ingest 0.25 updates a cycle, below the 0.42 that
-both sensors need. The ingest then waits and the FIFOs fill, and the sensors
-are held by ready. Packets to the accumulators are for test and
+slot two cycles before it. With eight units (II = 4) a stream of accumulator
+packets at the full packet rate leaves the ingest 0.25 updates a cycle,
+below the 0.42 that both sensors need, so the ingest waits, the FIFOs fill
+and the sensors are held by ready. With six units (II = 6) the ingest keeps
+5 updates in 12 cycles, 0.417 a cycle, which is just above the sensors' rate,
+so the FIFOs do not fill. Packets to the accumulators are for test and
 configuration, not for the writing sweep. The fitter reads sums that
 may lack updates still in flight, and the order between them is free.
 

@@ -32,6 +32,10 @@ module hmc_tb;
   // closer than this to a sensor reset or a clear may go either way.
   localparam real POP_MARGIN_NS  = 160.0;
 
+  // shot_ready rises at this rising clk edge after the release of rst_n,
+  // once the clear has run and row 0 is filled
+  localparam int  RESET_READY    = 663;
+
   localparam logic [63:0] STREAM_END = 64'hFFFF_FFFF_FFFF_FFFF;
   localparam logic [63:0] ALL_BITS   = 64'hFFFF_FFFF_FFFF_FFFF;
 
@@ -158,6 +162,7 @@ module hmc_tb;
   longint         ready_low_from     = 0;
   longint         ready_low_until    = 0;
   bit             awaiting_ready     = 1'b0;
+  longint         release_cycle      = 0;
   longint         first_ready_cycle  = 0;
   longint         clear_decode_cycle = -1;
   real            clear_decode_ns    = 0.0;
@@ -327,6 +332,7 @@ module hmc_tb;
 
     // Reset release opens the clear window
     if (rst_n && !rst_n_last) begin
+      release_cycle   = cycle;
       ready_low_from  = cycle;
       ready_low_until = cycle + CLEAR_CYCLES;
       awaiting_ready  = 1'b1;
@@ -365,6 +371,10 @@ module hmc_tb;
     if (rst_n && shot_ready && awaiting_ready) begin
       first_ready_cycle = cycle;
       awaiting_ready    = 1'b0;
+      if (checks_armed && cycle - release_cycle != longint'(RESET_READY)) begin
+        fail($sformatf("shot_ready rose %0d cycles after the release of rst_n, expected %0d",
+                       cycle - release_cycle, RESET_READY));
+      end
     end
 
     // Transfer
@@ -2042,6 +2052,65 @@ module hmc_tb;
     $display("CHECK node %0d: 240 samples from both sensors, packet load %0d", node, load);
   endtask
 
+  // Two sweeps in one FIT_CTRL command while both sensors keep the odd-column
+  // macro busy. The samples go to nodes whose count is already 255, so the
+  // ingest reads and drops them, every sum stays as written and the heights
+  // after the sweeps are exact.
+  task automatic sweeps_under_ingest(input int k_data, input int k_bend);
+    int          nodes_cap[$];
+    int          nodes_opt[$];
+    int          count;
+    int          samples_before;
+    logic [15:0] raw;
+
+    for (int node = 0; node < NODES; node++) begin
+      count = (node % 2 == 1 && node >= 24 * GRID) ? 255 : random_range(0, 254);
+      write_height(node, random_range(-9000, 9000));
+      write_acc(node, {8'(count), 24'(count * random_range(-9000, 9000))});
+    end
+    for (int node = 24 * GRID + 1; node < NODES; node += 2) begin
+      if (node < 28 * GRID) begin
+        nodes_cap.push_back(node);
+      end else begin
+        nodes_opt.push_back(node);
+      end
+    end
+    clear_stream(0);
+    clear_stream(1);
+    for (int index = 0; index < 4000; index++) begin
+      raw = 16'(random_word());
+      stream[0].push_back({32'd0, 10'(nodes_cap[index % nodes_cap.size()]), 6'd0, raw});
+      raw = 16'(random_word());
+      stream[1].push_back({32'd0, 10'(nodes_opt[index % nodes_opt.size()]), 6'd0, raw});
+    end
+
+    read_check({8'h00, REG_STATUS}, 64'd0, 64'h0000_FFFF_0000_0020);
+    write_register(REG_FIT_SHIFT, {20'd0, 4'(k_bend), 4'd0, 4'(k_data)});
+    samples_before = sample_xfer_count[0] + sample_xfer_count[1];
+    start_streams();
+    wait_cycles(40);
+    write_register(REG_FIT_CTRL, 32'h0000_0202);
+    wait_quiet();
+    if (!stream_running[0] || !stream_running[1]) begin
+      fail("the sample streams ended before the sweeps");
+    end
+    abort_streams();
+    wait_cycles(64);
+
+    model.sweep(k_data, k_bend, 0);
+    model.sweep(k_data, k_bend, 1);
+    for (int node = 0; node < NODES; node++) begin
+      expect_height(node);
+    end
+    foreach (nodes_cap[index]) begin
+      expect_acc(nodes_cap[index]);
+      expect_acc(nodes_opt[index]);
+    end
+    read_check({8'h00, REG_STATUS}, {16'd0, 16'd2, 32'd0}, 64'h0000_FFFF_0000_0030);
+    $display("CHECK two sweeps at k_data %0d k_bend %0d against %0d samples on saturated nodes",
+             k_data, k_bend, sample_xfer_count[0] + sample_xfer_count[1] - samples_before);
+  endtask
+
   task automatic test_contention();
     int          set_a[$];
     int          nodes_cap[$];
@@ -2148,6 +2217,9 @@ module hmc_tb;
       end
     end
     $display("CHECK height reads against six window fills");
+
+    // Sweeps while the ingest holds the odd-column macro
+    sweeps_under_ingest(9, 7);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2233,6 +2305,23 @@ module hmc_tb;
     send_miss_shot(5);
     expect_window_settled();
 
+    // Misses into the slot of each row while it fills. A shot in the input
+    // register refuses the start of a patch of its slot, and the fill starts
+    // it again in the next cycle.
+    start_sweep(0, 1'b0);
+    while (!shot_ready) begin
+      @(negedge clk);
+    end
+    for (int count = 0; count < 48; count++) begin
+      wait_cycles(ii - 1 + random_range(0, 3));
+      send_miss_shot(4 * random_range(1, 7) + 1 + count / 16);
+    end
+    expect_window_settled();
+    for (int count = 0; count < 8; count++) begin
+      send_hit_shot(pick_sweep_row(3), accepted);
+    end
+    expect_window_settled();
+
     // A new sweep start during the fill of row 1 never marks the patches of
     // row 1 for row 9, which shares its slot. Row 0 is complete by then,
     // because shot_ready waits for it.
@@ -2281,6 +2370,20 @@ module hmc_tb;
     end while (int'(status[55:48]) >= passes_before && waited < 200);
     if (waited >= 200) begin
       fail("REFRESH_PASSES did not wrap");
+    end
+
+    // Misses into slot 0 while the rewrites run. A refused rewrite start
+    // abandons the rest of row 20, and the rewrites go on with the next slot.
+    passes_before = int'(status[55:48]);
+    for (int count = 0; count < 160; count++) begin
+      wait_cycles(ii - 1 + random_range(0, 3));
+      row = 4 * random_range(0, 7);
+      send_miss_shot((row == 20) ? 28 : row);
+    end
+    read_status(status);
+    if (8'(status[55:48] - 8'(passes_before)) < 8'd3) begin
+      fail($sformatf("REFRESH_PASSES %0d to %0d across rewrites with misses", passes_before,
+                     status[55:48]));
     end
     write_register(REG_REFRESH_CTRL, 32'h0000_0001);
     wait_cycles(64);
