@@ -10,11 +10,16 @@ EQUIV_TOOL_FILES = tools/eqcheck.yaml tools/tools.mk
 
 ORFS_WORK     = $(BUILD)/orfs
 ORFS_RESULTS  = $(ORFS_WORK)/results/ihp-sg13g2/hmc/base
+ORFS_LOGS     = $(ORFS_WORK)/logs/ihp-sg13g2/hmc/base
+
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-                HMC_BUILD=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES)
+                HMC_BUILD=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+                HMC_CTS_ARGS='-max_skew $$(HMC_CTS_MAX_SKEW)'
 
-LAYOUT_ENV    = HMC_SLOW_LIBS="$(SLOW_LIBS)" HMC_PLATFORM=$(PLATFORM_DIR) HMC_SDC=$(FUNC_SDC)
+LAYOUT_ENV    = HMC_SLOW_LIBS="$(SLOW_LIBS)" HMC_PLATFORM=$(PLATFORM_DIR) HMC_FLOW=$(CURDIR)/flow \
+                HMC_SDC=$(FUNC_SDC)
 
 # -----------------------------------------------------------------------------
 # Synthesis
@@ -60,6 +65,70 @@ do-place:
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/timing.tcl > $(BUILD)/place/timing.txt 2>&1
 	grep -E "^(wns|tns|worst)" $(BUILD)/place/timing.txt
 
+# -----------------------------------------------------------------------------
+# Clock tree, routing and the final layout
+# -----------------------------------------------------------------------------
+
+# Timing of a database in one mode at one corner, added to a report
+# $(call timing,REPORT,DATABASE,WIRES,MODE,CORNER,LIBRARIES)
+define timing
+	$(LAYOUT_ENV) HMC_LIBS="$(6)" HMC_CORNER=$(5) HMC_SDC=constraints/$(4).sdc HMC_DB=$(2) \
+	  HMC_WIRES=$(3) HMC_SPEF=$(dir $(1))hmc.spef \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/report.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+# Each stage leaves its database, constraints, DEF, netlist, timing in both
+# modes and a picture.
+# $(call save_stage,STAGE,DATABASE,CONSTRAINTS,WIRES)
+define save_stage
+	mkdir -p $(BUILD)/$(1)
+	cp $(ORFS_RESULTS)/$(2) $(BUILD)/$(1)/hmc.odb
+	cp $(ORFS_RESULTS)/$(3) $(BUILD)/$(1)/hmc.sdc
+	HMC_DB=$(BUILD)/$(1)/hmc.odb HMC_DEF=$(BUILD)/$(1)/hmc.def HMC_NETLIST=$(BUILD)/$(1)/hmc.v \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/export.tcl > $(BUILD)/$(1)/export.log 2>&1
+	rm -f $(BUILD)/$(1)/timing_func.txt $(BUILD)/$(1)/timing_shift.txt
+	$(call timing,$(BUILD)/$(1)/timing_func.txt,$(BUILD)/$(1)/hmc.odb,$(4),func,slow,$(SLOW_LIBS))
+	$(call timing,$(BUILD)/$(1)/timing_func.txt,$(BUILD)/$(1)/hmc.odb,$(4),func,fast,$(FAST_LIBS))
+	$(call timing,$(BUILD)/$(1)/timing_shift.txt,$(BUILD)/$(1)/hmc.odb,$(4),shift,slow,$(SLOW_LIBS))
+	$(call timing,$(BUILD)/$(1)/timing_shift.txt,$(BUILD)/$(1)/hmc.odb,$(4),shift,fast,$(FAST_LIBS))
+	grep -E "^(corner|worst slack|tns)" $(BUILD)/$(1)/timing_func.txt
+	$(call picture,$(1))
+endef
+
+# Each stage starts again from the database that the stage before saved
+.PHONY: do-cts do-route do-final
+do-cts:
+	rm -rf $(ORFS_RESULTS)/4_* $(BUILD)/cts
+	cp $(BUILD)/place/hmc.odb $(ORFS_RESULTS)/3_place.odb
+	cp $(FUNC_SDC) $(ORFS_RESULTS)/3_place.sdc
+	$(ORFS) do-cts
+	grep -E "CTS-0901|FLW-0963" $(ORFS_LOGS)/4_1_cts.log
+	$(call save_stage,cts,4_cts.odb,4_cts.sdc,placement)
+
+# The global route is timed before the detailed route starts
+do-route:
+	rm -rf $(ORFS_RESULTS)/5_* $(BUILD)/route
+	cp $(BUILD)/cts/hmc.odb $(ORFS_RESULTS)/4_cts.odb
+	cp $(BUILD)/cts/hmc.sdc $(ORFS_RESULTS)/4_cts.sdc
+	$(ORFS) do-5_1_grt
+	mkdir -p $(BUILD)/route
+	$(call timing,$(BUILD)/route/timing_global.txt,$(ORFS_RESULTS)/5_1_grt.odb,global,func,slow,$(SLOW_LIBS))
+	$(call timing,$(BUILD)/route/timing_global.txt,$(ORFS_RESULTS)/5_1_grt.odb,global,func,fast,$(FAST_LIBS))
+	grep -E "^(corner|worst slack|tns)" $(BUILD)/route/timing_global.txt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route
+	$(call save_stage,route,5_2_route.odb,5_1_grt.sdc,extracted)
+
+do-final:
+	rm -rf $(ORFS_RESULTS)/5_3_* $(ORFS_RESULTS)/5_route.* $(ORFS_RESULTS)/6_* $(BUILD)/final
+	cp $(BUILD)/route/hmc.odb $(ORFS_RESULTS)/5_2_route.odb
+	cp $(BUILD)/route/hmc.sdc $(ORFS_RESULTS)/5_1_grt.sdc
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+	$(call save_stage,final,6_final.odb,6_final.sdc,extracted)
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final/hmc.def
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/hmc.v
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/hmc.gds
+
 # Warnings of names that match nothing count as failures
 do-layout-checks:
 	$(LAYOUT_ENV) HMC_DB=$(BUILD)/place/hmc.odb \
@@ -99,18 +168,26 @@ do-equiv-synth:
 	  status=$$?; grep -E "Verdict" run.log; exit $$status
 
 # Scan is held off, and the scan outputs, which the RTL ties low, are taken
-# off both sides.
-do-equiv-place:
-	rm -rf $(BUILD)/equiv/place
-	mkdir -p $(BUILD)/equiv/place/in
-	$(PYTHON) tools/drop_port.py scan_out $(BUILD)/place/hmc.v > $(BUILD)/equiv/place/in/hmc.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/place/in/stages
+# off both sides. $(call eq_layout,STAGE) proves build/hmc/STAGE/hmc.v.
+define eq_layout
+	rm -rf $(BUILD)/equiv/$(1)
+	mkdir -p $(BUILD)/equiv/$(1)/in
+	$(PYTHON) tools/drop_port.py scan_out $(BUILD)/$(1)/hmc.v > $(BUILD)/equiv/$(1)/in/hmc.v
+	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/$(1)/in/stages
 	$(GATESYN) ref --top hmc $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  -o $(BUILD)/equiv/place/in/ref.v --findings $(BUILD)/equiv/place/in/ref.found $(RTL_FILES) \
-	  > $(BUILD)/equiv/place/ref.log 2>&1
-	$(call eq_job,$(BUILD)/equiv/place,'constants: {scan_en: 0}')
-	cd "$$(realpath $(BUILD))/equiv/place" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  -o $(BUILD)/equiv/$(1)/in/ref.v --findings $(BUILD)/equiv/$(1)/in/ref.found $(RTL_FILES) \
+	  > $(BUILD)/equiv/$(1)/ref.log 2>&1
+	$(call eq_job,$(BUILD)/equiv/$(1),'constants: {scan_en: 0}')
+	cd "$$(realpath $(BUILD))/equiv/$(1)" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E "Verdict" run.log; exit $$status
+endef
+
+.PHONY: do-equiv-final
+do-equiv-place:
+	$(call eq_layout,place)
+
+do-equiv-final:
+	$(call eq_layout,final)
 
 # -----------------------------------------------------------------------------
 # Gate-level simulation
