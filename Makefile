@@ -4,6 +4,7 @@
 
 SHELL        := /bin/bash
 NUM_CORES    ?= 4
+ROUTE_CORES  ?= $(NUM_CORES)
 PYTHON       ?= python3
 BUILD        := build/hmc
 STAMPS       := $(BUILD)/stamps
@@ -20,6 +21,8 @@ SRAMS        := RM_IHPSG13_1P_512x32_c2_bm_bist \
                 RM_IHPSG13_2P_512x32_c2_bm_bist
 SLOW_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
                 $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_slow_1p08V_125C.lib)
+FAST_LIBS    := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_fast_1p32V_m55C.lib)
 LEFS         := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
                 $(foreach m,$(SRAMS),$(SRAM_KIT)/lef/$(m).lef)
 
@@ -45,13 +48,19 @@ endef
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk scripts/cell_count.py
 EQUIV_INPUTS     = $(RTL_FILES) $(EQUIV_TOOL_FILES)
 FLOORPLAN_INPUTS = $(BUILD)/synth/hmc.v $(SDC_FILES) tools/tools.mk flow/config.mk flow/floorplan.tcl \
-                   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/export.tcl
+                   flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/export.tcl
 PLACE_INPUTS     = $(BUILD)/floorplan/hmc.odb tools/tools.mk flow/config.mk flow/pins.tcl \
                    flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/supplies.tcl \
                    flow/timing.tcl
 IMAGE_INPUTS     = $(BUILD)/place/hmc.def flow/image.tcl
+REPORT_INPUTS    = $(SDC_FILES) tools/tools.mk flow/config.mk flow/export.tcl flow/report.tcl \
+                   flow/arrival.tcl flow/image.tcl
+CTS_INPUTS       = $(BUILD)/place/hmc.odb $(REPORT_INPUTS) flow/cts_pre.tcl flow/cts_post.tcl \
+                   flow/macro_clock.tcl
+ROUTE_INPUTS     = $(BUILD)/cts/hmc.odb $(BUILD)/cts/hmc.sdc $(REPORT_INPUTS) flow/grt_pre.tcl
+FINAL_INPUTS     = $(BUILD)/route/hmc.odb $(BUILD)/route/hmc.sdc $(REPORT_INPUTS)
 
-.PHONY: synth floorplan place equiv equiv-place image check-floorplan layout-checks ci-flow
+.PHONY: synth floorplan place cts route final equiv equiv-place image check-floorplan layout-checks ci-flow
 
 # -----------------------------------------------------------------------------
 # Synthesis and equivalence
@@ -66,6 +75,9 @@ equiv: synth
 equiv-place: place
 	$(call stage,equiv-place,$(BUILD)/place/hmc.v $(EQUIV_INPUTS) tools/drop_port.py,$(RTL_FILES),$(BUILD)/equiv/place/run.log)
 
+equiv-final: final
+	$(call stage,equiv-final,$(BUILD)/final/hmc.v $(EQUIV_INPUTS) tools/drop_port.py,$(RTL_FILES),$(BUILD)/equiv/final/run.log)
+
 # -----------------------------------------------------------------------------
 # Layout
 # -----------------------------------------------------------------------------
@@ -76,13 +88,27 @@ floorplan: synth
 place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),,$(BUILD)/place/hmc.def $(BUILD)/scan/chains.txt)
 
+cts: place
+	$(call stage,cts,$(CTS_INPUTS),,$(BUILD)/cts/hmc.def)
+
+route: cts
+	$(call stage,route,$(ROUTE_INPUTS),,$(BUILD)/route/hmc.def)
+
+final: route
+	$(call stage,final,$(FINAL_INPUTS),,$(BUILD)/final/hmc.def $(BUILD)/final/hmc.gds $(BUILD)/final/hmc.v)
+
 image: place
 	$(call stage,image,$(IMAGE_INPUTS),,$(BUILD)/place/hmc.png)
 
+# $(call picture,STAGE)
+define picture
+	HMC_LEFS="$(LEFS)" HMC_DEF=$(BUILD)/$(1)/hmc.def HMC_IMAGE=$(BUILD)/$(1)/hmc.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/image.tcl > $(BUILD)/$(1)/image.log 2>&1
+endef
+
 .PHONY: do-image
 do-image:
-	HMC_LEFS="$(LEFS)" HMC_DEF=$(BUILD)/place/hmc.def HMC_IMAGE=$(BUILD)/place/hmc.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -threads $(NUM_CORES) -exit flow/image.tcl > $(BUILD)/place/image.log 2>&1
+	$(call picture,place)
 
 # -----------------------------------------------------------------------------
 # Checks
@@ -165,3 +191,13 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Sign-off
+# -----------------------------------------------------------------------------
+
+# The whole sign-off of the final layout, then the project's own checks
+.PHONY: signoff
+signoff: final
+	signoff run signoff/hmc.toml -j $(NUM_CORES)
+	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan model-check

@@ -43,6 +43,7 @@ export CORNERS             = slow fast
 
 # The outline comes from the parameter block of floorplan.tcl
 export PRE_FLOORPLAN_TCL   = $(HMC_FLOW)/floorplan.tcl
+export MAKE_TRACKS         = $(HMC_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(HMC_FLOW)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(HMC_FLOW)/macros.tcl
 export MACRO_PLACE_HALO    = 40 40
@@ -70,9 +71,22 @@ export PLACE_DENSITY_LB_ADDON = 0.20
 # Clock tree
 # -----------------------------------------------------------------------------
 
-# Liberty's fanout limit of 8 binds the clock tree too
+# The netlist holds sg13g2_slgcp_1 clock gates, which the platform bars, so
+# its list is replaced without them
+override export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Liberty's fanout limit of 8 binds the clock tree too. CTS_ARGS replaces
+# the flow's own arguments, so they are repeated there, and HMC_CTS_ARGS
+# from tools/tools.mk gives the skew bound to the tree builder.
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 300
+export HMC_CTS_MAX_SKEW       = 0.15
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                                -distance_between_buffers $(CTS_BUF_DISTANCE) $(HMC_CTS_ARGS)
+
+# The macro clock pins leave the register tree and get an early branch
+export PRE_CTS_TCL            = $(HMC_FLOW)/cts_pre.tcl
 
 # Port budgets follow the built tree, so the constraints are read again
 export SKIP_CTS_REPAIR_TIMING = 1
@@ -85,3 +99,12 @@ export HOLD_SLACK_MARGIN      = 0.1
 
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
+export PRE_GLOBAL_ROUTE_TCL   = $(HMC_FLOW)/grt_pre.tcl
+
+# -----------------------------------------------------------------------------
+# Fill and stream
+# -----------------------------------------------------------------------------
+
+# Plain fill cells only: the kit's decap cells break rule M1.b
+export FILL_CELLS             = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export GDS_LAYER_MAP          = $(PLATFORM_DIR)/sg13g2.map

@@ -1,6 +1,8 @@
 # =============================================================================
-# cts_post.tcl : constraints read again on the built clock tree
+# cts_post.tcl : macro branch, constraints and repair on the built tree
 # =============================================================================
+
+source $::env(HMC_FLOW)/macro_clock.tcl
 
 # Port budgets count from the mean register arrival, which exists only now
 set ::clock_tree_built 1

@@ -1,5 +1,5 @@
 # =============================================================================
-# image.tcl : picture of the placed layout
+# image.tcl : picture of a saved stage
 # =============================================================================
 
 foreach lef $::env(HMC_LEFS) {

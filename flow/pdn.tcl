@@ -27,7 +27,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 set rail_width       0.44
 set strap_width      1.00
 set strap_pitch      45.36
-set strap_offset     19.89
+set strap_offset     20.79
 set top_width        2.20
 set top_pitch        75.60
 set top_offset       18.90

@@ -12,7 +12,7 @@ set die_uy [expr {double([$die yMax]) / $dbu}]
 
 # Pins on the west and east edges lie on Metal3, those on the north and south
 # edges on Metal2, whose tracks start at the die origin.
-set track_x 0.42
+set track_x 0.48
 
 foreach entry $::floorplan(pins) {
   lassign $entry prefix edge from to

@@ -271,10 +271,10 @@ while {[llength $nodes] > $tree_fanout} {
   set next {}
   set group_index 0
   foreach group [split_groups $nodes $tree_fanout] {
-    set name scan_en_tree_${level}_$group_index
+    # A net may not share its instance's name, which Verilog refuses
     set master [$db findMaster [expr {$level == 0 ? $leaf_buffer : $tree_buffer}]]
-    set buffer [odb::dbInst_create $block $master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $master scan_en_tree_${level}_$group_index]
+    set net [odb::dbNet_create $block scan_en_${level}_$group_index]
     [$buffer findITerm X] connect $net
     set sum_x 0
     set sum_y 0
