@@ -17,4 +17,8 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 002a   placement   8          -1.39     -18.07    -0.48       not run     not run      640,694
 002b   placement   6          -1.02     -4.14     -0.55       not run     not run      587,154
 002c   placement   6          +0.18     0.00      -0.50       not run     not run      587,122
+003a   placement   6          +0.08     0.00      -0.53       not run     not run      590,074
+003b   clock tree  6          +0.748    0.000     +0.264      n/a         n/a          604,190
+003c   route       6          +0.817    0.000     +0.249      0           0            606,843
+003d   sign-off    6          +0.787    0.000     +0.254      n/a         0            606,842
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
