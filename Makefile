@@ -114,6 +114,10 @@ do-image:
 # Checks
 # -----------------------------------------------------------------------------
 
+# Clock skew, insertion delay and the macros' lead, on the final layout
+check-clocks: final
+	@$(MAKE) --no-print-directory do-check-clocks
+
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/hmc.def \
 	  --global-def $(BUILD)/place/global.def --chains $(BUILD)/scan/chains.txt \
@@ -200,4 +204,4 @@ ci:
 .PHONY: signoff
 signoff: final
 	signoff run signoff/hmc.toml -j $(NUM_CORES)
-	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan model-check
+	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-clocks model-check

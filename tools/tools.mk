@@ -230,3 +230,22 @@ do-xcheck:
 	( $(call gate_sim,$(GATE_OUT)/xcheck_netlist.log,--top hmc_xcheck_tb $(CELL_MODELS) $(MACRO_MODELS) \
 	  $(GATE_NETLIST) tests/xcheck/hmc_xcheck_tb.sv) ) || failed=1; \
 	exit $$failed
+
+# -----------------------------------------------------------------------------
+# Clock measurements
+# -----------------------------------------------------------------------------
+
+# $(call clock_check,DATABASE,CORNER,LIBRARIES)
+define clock_check
+	$(LAYOUT_ENV) HMC_LIBS="$(3)" HMC_CORNER=$(2) HMC_DB=$(1) HMC_WIRES=$(CLOCK_WIRES) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit scripts/check_clocks.tcl > $(BUILD)/clocks_$(2).log 2>&1; \
+	  status=$$?; grep -E "^(PASS|FAIL|corner)" $(BUILD)/clocks_$(2).log || tail -5 $(BUILD)/clocks_$(2).log; exit $$status
+endef
+
+CLOCK_DB    ?= $(BUILD)/final/hmc.odb
+CLOCK_WIRES ?= extracted
+
+.PHONY: do-check-clocks
+do-check-clocks:
+	$(call clock_check,$(CLOCK_DB),slow,$(SLOW_LIBS))
+	$(call clock_check,$(CLOCK_DB),fast,$(FAST_LIBS))

@@ -1,0 +1,107 @@
+# =============================================================================
+# check_clocks.tcl : clock skew, insertion delay and macro lead
+# =============================================================================
+
+# One corner a session, with extracted wires on a routed database and
+# estimated ones before routing
+foreach library $::env(HMC_LIBS) {
+  read_liberty $library
+}
+read_db $::env(HMC_DB)
+source $::env(HMC_PLATFORM)/setRC.tcl
+if {$::env(HMC_WIRES) eq "extracted"} {
+  extract_parasitics -ext_model_file $::env(HMC_PLATFORM)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+set ::clock_tree_built 1
+source $::env(HMC_SDC)
+source $::env(HMC_FLOW)/arrival.tcl
+
+# -----------------------------------------------------------------------------
+# Limits
+# -----------------------------------------------------------------------------
+
+# The register trees are built with a skew bound of 0.15 ns; arrivals at the
+# registers may spread by twice that with the gated branches. The macros are
+# tapped about 0.5 ns ahead of the register mean at the slow corner.
+set limit(skew)      0.30
+set limit(lead_min)  0.30
+set limit(lead_max)  0.70
+set corner           $::env(HMC_CORNER)
+
+set failed 0
+proc result {ok name text} {
+  global failed
+  if {$ok} {
+    puts [format "PASS %-22s %s" $name $text]
+  } else {
+    puts [format "FAIL %-22s %s" $name $text]
+    incr failed
+  }
+}
+
+# Rising arrival of a clock at a pin, midway between early and late
+proc clock_arrival {pin clock} {
+  with_output_to_variable text { report_arrival -digits 6 $pin }
+  if {![regexp "\\($clock \\^\\) r\\s+(\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    puts "FAIL arrival               no $clock arrival at [get_full_name $pin]"
+    exit 1
+  }
+  expr {($early + $late) / 2}
+}
+
+# -----------------------------------------------------------------------------
+# Register arrivals by clock
+# -----------------------------------------------------------------------------
+
+foreach clock {clk sens_clk} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [all_registers -clock $clock -edge_triggered] -filter "is_clock == 1"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match RM_IHPSG13_* $master]} {
+      continue
+    }
+    lappend arrivals [clock_arrival $pin $clock]
+  }
+  if {[llength $arrivals] == 0} {
+    result 0 "${clock}_registers" "no register clock pin found"
+    continue
+  }
+  set sorted [lsort -real $arrivals]
+  set low    [lindex $sorted 0]
+  set high   [lindex $sorted end]
+  set sum 0.0
+  foreach value $arrivals {
+    set sum [expr {$sum + $value}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set skew [expr {$high - $low}]
+
+  # A clock with no tree arrives at the same time everywhere
+  result [expr {$low > 0.0}] "${clock}_insertion" \
+    [format "%d pins, insertion %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] $low $high $mean]
+  result [expr {$skew <= $limit(skew)}] "${clock}_skew" \
+    [format "%.3f ns (limit %.2f)" $skew $limit(skew)]
+}
+
+# -----------------------------------------------------------------------------
+# Macro clock pins against the register mean
+# -----------------------------------------------------------------------------
+
+lassign [macro_lead] lead macros registers
+set pins [llength [macro_clock_pins]]
+if {$corner eq "slow"} {
+  result [expr {$pins == 10 && $lead >= $limit(lead_min) && $lead <= $limit(lead_max)}] "macro_lead" \
+    [format "%d macro clock pins at %.3f ns, register mean %.3f ns, lead %.3f ns (limits %.2f to %.2f)" \
+      $pins $macros $registers $lead $limit(lead_min) $limit(lead_max)]
+} else {
+  result [expr {$pins == 10 && $lead > 0.0}] "macro_lead" \
+    [format "%d macro clock pins at %.3f ns, register mean %.3f ns, lead %.3f ns (ahead)" \
+      $pins $macros $registers $lead]
+}
+
+puts "corner $corner: $failed of the checks failed"
+if {$failed > 0} {
+  exit 1
+}
