@@ -15,7 +15,8 @@ to S3. Each finding, its fix and the test or run that covers it are listed
 in the following table. Severity S is serious and M minor. The Status
 column says whether the covering test has been run on the current design
 and passed there (bench: ``make bench``; model: ``make model-check``;
-floorplan: ``make check-floorplan``, run 002 c).
+floorplan: ``make check-floorplan``, run 002 c; hold into the macros: the
+whole sign-off of run 003).
 
 =====  ===========================================  ===  ==========================================  ==========================  ==========
 ID     Failing case                                 Sev  Fix                                         Covered by                  Status
@@ -52,7 +53,7 @@ R12    Sensor readies rise during the clear after   M    A clk flag holding rese
        reset                                             synchronized into sens_clk                  reset_both
 R13    Ingest rate and bypass depth misstated       M    Write two cycles after the read, bypass     bench runs ingest,           passes
                                                          two deep                                    contention
-R14    SRAM data and mask hold is 1.03 ns at the    M    Hold buffering budgeted on about 190        first full layout pass       not run
+R14    SRAM data and mask hold is 1.03 ns at the    M    Hold buffering budgeted on about 190        run 003 sign-off             passes
        slow corner, not 0.85                             inputs
 R15    The z chain had no slack                     M    Row 3 read first, results feed the          schedule check, latency      passes
                                                          operand multiplexers directly               check on every correction

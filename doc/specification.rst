@@ -611,22 +611,24 @@ cells and tie cells, before the clock tree and repair, over the core area
 less the macros and their halos. It is 53%. The outline is about 1.6 : 1,
 wide in x, along the shot flow from the west edge to the east edge.
 
-The planning figures are listed in the following table. They are replaced by
-the measured areas at RTL freeze.
+The outline is fixed at RTL freeze from the measured areas of run 002 c
+(NUM_MAC = 6), which are listed in the following table.
 
-=========================================  =============
-Item                                       Area (um2)
-=========================================  =============
-Synthesized cells (plan)                   580,000
-After scan (63.5 against 49.0 a flop),     660,000
-spares and ties
-Macros (2 x 79,720 + 4 x 28,127 +          573,000
+=========================================  =============  =============
+Item                                       Plan (um2)     Fixed (um2)
+=========================================  =============  =============
+Cells after scan, spares and ties          660,000        587,122
+Macros (2 x 79,720 + 4 x 28,127 +          573,248        573,248
 2 x 150,650)
-Halos of 40 um                             220,000
-Core at 53%                                2,050,000
-=========================================  =============
+Halos of 40 um inside the core             220,000        245,687
+Core                                       2,050,000      1,922,647
+Starting utilization                       53%            53.2%
+=========================================  =============  =============
 
-The core is then about 1,810 x 1,130 um.
+The core is 1,753.92 x 1,096.20 um (3,654 sites of 0.48 um and 290 rows of
+3.78 um, 1.60 : 1), and the die, with a margin of 10.08 um in x and
+11.34 um in y, is 1,774.08 x 1,118.88 um (1.985 mm2). flow/floorplan.tcl
+holds these figures.
 
 7.2 Regions
 -----------
@@ -679,9 +681,15 @@ south    clk, rst_n, scan_en, test_mode, scan_in, scan_out
 ---------
 
 clk enters at the middle of the south edge and sens_clk on the north edge.
-The trees are built by the flow with a skew bound. The macros' clock pins are
-tapped about 0.5 ns ahead of the mean register arrival, which gives the read
-paths that margin and raises hold slack into the macros. Their hold times at
+The trees are built by the flow with a skew bound of 0.15 ns, clusters of 8
+(the kit's fanout limit) and buffers up to 300 um apart. The ten macro clock
+pins (A_CLK of each single-port macro, A_CLK and B_CLK of each two-port
+macro) are taken off the register tree and driven by a branch of their own
+from the clock port, tapped about 0.5 ns ahead of the mean register arrival
+at the slow corner, which gives the read paths that margin and raises hold
+slack into the macros. At the fast corner the same branch leads by about
+0.2 ns. The arrivals of the final layout are measured by
+``make check-clocks``, and run 003 records them. Their hold times at
 the slow corner are 0.85 ns on the address and 1.03 ns (2P) or 0.91 ns
 (1P 512x32) on data and mask. After OCV the early tap is worth about 0.33 ns,
 so about 0.5 ns of hold buffering is budgeted on each of the roughly 190 data
@@ -698,7 +706,9 @@ The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps, and the block's supply pins are on TopMetal1. TopMetal2 is left to
 the chip. Each macro gets Metal5 straps across its Metal4 supply pins. The
 strap pitch is sized from the workload's power for a static drop within 3%
-on each rail.
+on each rail. The block's supplies are assumed to be fed only at the north
+and south ends of each TopMetal1 strap, which is the worst case for the
+chip's grid above.
 
 8.3 Scan
 --------

@@ -9,29 +9,36 @@ with a 64-bit correction exactly 28 cycles after accepting it. It is one flat
 block, `hmc`, in IHP SG13G2 at 120 MHz, with about 32,000 cells and eight
 SRAM macros.
 
-![Placed layout](runs/002_placed.png)
-
-The design is **not signed off**. It has been placed, and the open items
-are listed in `signoff/pending` and below.
+![Routed layout](runs/003_routed.png)
 
 ## Targets and results
 
 The targets of the specification and the measured results are listed
-below. Each figure names the run that made it (records in `runs/`).
+below. Each figure names the run that made it (records in `runs/`); run 003
+is the whole sign-off of the routed layout of commit 570da80 with its flow
+changes, which landed in 5116f56.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, func | 8.333 ns, WNS >= 0 | +0.18 ns placed, ideal clocks, before repair | runs/002 c |
-| Sensor clock | 40 ns | met at placement | runs/002 c |
-| Hold, both corners | >= 0 | -0.50 ns into the patch macros before the clock tree | runs/002 c |
-| Cells | about 32,000 | 32,119 logic cells and 1,519 synthesis buffers (NUM_MAC = 6) | runs/001 |
-| Shot rate | 6 cycles with six units | 6.1 cycles (bench workload) | bench |
-| Latency | exactly 28 cycles | 28 on every response (bench) | bench |
-| Starting utilization | 53% | 53.2% | runs/002 c |
-| Outline | about 1.6 : 1 | 1,753.92 x 1,096.20 um core (1.60 : 1) | runs/002 c |
-| Routing layers | Metal1 to Metal5 | Metal2 to Metal5 set for signals | runs/002 c |
-| Static IR drop | 3% per rail | not measured yet | |
-| Spare cells | 3% of cell area, within 100 um | 2.96%, 94.6 um | runs/002 c |
+| Core clock, func, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.787 ns | 003 sign-off |
+| Hold, func, fast and slow corners | >= 0 | +0.064 ns fast, +0.254 ns slow | 003 sign-off |
+| Shift mode, both clocks at 40 ns | met at both corners | met (every slack item passes) | 003 sign-off |
+| Uncertainty, OCV | 0.25 / 0.05 ns, 5% | in the constraints, checked by sign-off | 003 sign-off |
+| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met; port register skew 0.051 ns (limit 0.5) | 003 sign-off |
+| Latency | exactly 28 cycles | 28 on every response | bench |
+| Shot rate | 6 cycles with six units | 6.0 cycles sustained | bench |
+| Cells | about 32,000 | 32,119 logic cells, 1,519 synthesis buffers (NUM_MAC = 6) | 001 |
+| Starting utilization | 53% | 53.2% | 002 c |
+| Outline | about 1.6 : 1 | core 1,753.92 x 1,096.20 um, die 1.985 mm2 | 002 c |
+| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no signal above | 003 sign-off |
+| Static IR drop | 3% per rail | 0.20% at 31.7 mW | 003 sign-off |
+| Spare cells | 3% of cell area, within 100 um | 2.96%, 92.9 um | 002 c |
+| DRC, LVS | clean | 0 markers (862 rules), LVS clean | 003 sign-off |
+
+The design is **not signed off** yet: the whole sign-off run 003 passed
+every check but `record`, which needs the run's figures committed in
+`runs/signoff.csv`. Not run: metal density fill and the density rules, the
+kit's stricter antenna deck. Revision B is not built.
 
 ## Repository
 
@@ -60,6 +67,7 @@ simulation and equivalence.
 | `make ci` | The CI test command: testbench with coverage and mutants, generated files, model check, flow through placement with its checks and equivalence, early sign-off, floorplan check |
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
+| `make signoff` | Every stage to GDS, the whole sign-off, then the project's own checks (routed equivalence, scan shift, reset check, floorplan, clocks, model) |
 | `make model-check` | Convergence, worst coefficient and datapath bounds of the reference model |
 
 `build/` should be a link to a folder outside the checkout.
