@@ -776,6 +776,10 @@ testbench (tb/hmc_tb.sv) is written from this specification and the
 interface description. Its runs and what each covers are listed in
 tb/README.rst.
 
+The RTL is frozen at commit 28367c9, the last that changed rtl/. From then
+on a change of the RTL needs a reason from a report, a review finding or a
+failing test, and coverage runs in CI with the testbench.
+
 12. Revision B
 ==============
 

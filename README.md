@@ -40,6 +40,10 @@ every check but `record`, which needs the run's figures committed in
 `runs/signoff.csv`. Not run: metal density fill and the density rules, the
 kit's stricter antenna deck. Revision B is not built.
 
+The RTL is frozen at commit 28367c9 and the outline is fixed (core
+1,753.92 x 1,096.20 um, die 1,774.08 x 1,118.88 um). An RTL change now needs
+a reason from a report, a review finding or a failing test.
+
 ## Repository
 
 | Folder | Contents |
