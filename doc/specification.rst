@@ -807,4 +807,21 @@ revision B.
 13. Measured Results
 ====================
 
-This section is filled in from the runs recorded in runs/.
+The results of revision A are those of the whole sign-off of run 004, which
+ended with SIGNOFF PASS, and of the project's own checks on the same layout.
+They are listed in the following table.
+
+=================================  ============================================
+Item                               Result
+=================================  ============================================
+Setup slack, slow corner           +0.787 ns (acc0 read data register)
+Hold slack                         +0.064 ns fast, +0.254 ns slow
+Cells                              32,119 logic and 1,519 synthesis buffers;
+                                   606,842 um2 of placed cells after repair
+Starting utilization               53.2%
+Clock                              clk skew 0.168 ns at 1.28 ns insertion,
+                                   macro lead 0.442 ns (slow corner)
+Static IR drop                     0.20% at 31.7 mW
+Shots                              6.0 cycles apart sustained, 28-cycle latency
+DRC and LVS                        clean
+=================================  ============================================

@@ -21,4 +21,5 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 003b   clock tree  6          +0.748    0.000     +0.264      n/a         n/a          604,190
 003c   route       6          +0.817    0.000     +0.249      0           0            606,843
 003d   sign-off    6          +0.787    0.000     +0.254      n/a         0            606,842
+004    sign-off    6          +0.787    0.000     +0.254      n/a         0            606,842
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============

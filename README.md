@@ -13,32 +13,35 @@ SRAM macros.
 
 ## Targets and results
 
+Revision A is **signed off**: the whole sign-off of the routed layout (run
+004, commit 1da83b2) ends with `SIGNOFF PASS hmc: 30 passed`, and the
+project's own checks pass on the same layout. Revision B, the metal-only
+stepping, is not built yet.
+
 The targets of the specification and the measured results are listed
-below. Each figure names the run that made it (records in `runs/`); run 003
-is the whole sign-off of the routed layout of commit 570da80 with its flow
-changes, which landed in 5116f56.
+below. Each figure names the run that made it (records in `runs/`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, func, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.787 ns | 003 sign-off |
-| Hold, func, fast and slow corners | >= 0 | +0.064 ns fast, +0.254 ns slow | 003 sign-off |
-| Shift mode, both clocks at 40 ns | met at both corners | met (every slack item passes) | 003 sign-off |
-| Uncertainty, OCV | 0.25 / 0.05 ns, 5% | in the constraints, checked by sign-off | 003 sign-off |
-| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met; port register skew 0.051 ns (limit 0.5) | 003 sign-off |
-| Latency | exactly 28 cycles | 28 on every response | bench |
-| Shot rate | 6 cycles with six units | 6.0 cycles sustained | bench |
+| Core clock, func, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.787 ns | 004 |
+| Hold, func, fast and slow corners | >= 0 | +0.064 ns fast, +0.254 ns slow | 004 |
+| Shift mode, both clocks at 40 ns | met at both corners | met (every slack item passes) | 004 |
+| Uncertainty, OCV | 0.25 / 0.05 ns, 5% | in the constraints, checked by sign-off | 004 |
+| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met; port register skew 0.051 ns (limit 0.5) | 003, 004 |
+| Latency | exactly 28 cycles | 28 on every response | bench, 004 |
+| Shot rate | 6 cycles with six units | 6.0 cycles sustained | bench, 004 |
 | Cells | about 32,000 | 32,119 logic cells, 1,519 synthesis buffers (NUM_MAC = 6) | 001 |
 | Starting utilization | 53% | 53.2% | 002 c |
 | Outline | about 1.6 : 1 | core 1,753.92 x 1,096.20 um, die 1.985 mm2 | 002 c |
-| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no signal above | 003 sign-off |
-| Static IR drop | 3% per rail | 0.20% at 31.7 mW | 003 sign-off |
+| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no signal above | 004 |
+| Static IR drop | 3% per rail | 0.20% at 31.7 mW | 003, 004 |
+| Clock | skew bound, macros about 0.5 ns early | clk skew 0.168 ns, macro lead 0.442 ns (slow) | 004 |
 | Spare cells | 3% of cell area, within 100 um | 2.96%, 92.9 um | 002 c |
-| DRC, LVS | clean | 0 markers (862 rules), LVS clean | 003 sign-off |
+| DRC, LVS | clean | 0 markers (862 rules), LVS clean | 004 |
 
-The design is **not signed off** yet: the whole sign-off run 003 passed
-every check but `record`, which needs the run's figures committed in
-`runs/signoff.csv`. Not run: metal density fill and the density rules, the
-kit's stricter antenna deck. Revision B is not built.
+Not run: metal density fill and the density rules, the kit's stricter
+antenna deck, and a crossing search in shift mode. The block is flat, so the
+flat timing across a hierarchy does not apply.
 
 The RTL is frozen at commit 28367c9 and the outline is fixed (core
 1,753.92 x 1,096.20 um, die 1,774.08 x 1,118.88 um). An RTL change now needs
