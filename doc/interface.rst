@@ -279,7 +279,8 @@ Meeting                         Outcome
 CLEAR write during a clear      Ignored
 CLEAR write and samples         Samples in the FIFOs wait and are accumulated into the
                                 cleared grid after the clear. The sensor readies are low
-                                from the decode until the clear ends
+                                from at most the fifth sens_clk edge after the decode
+                                (the flag crosses a synchronizer) until the clear ends
 CLEAR write and the fitter      The node in flight finishes, then the fitter waits. After
                                 the clear it restarts at node 0 if FIT_CTRL says run
 CLEAR write and the refresher   The patch in flight finishes. It never sets a filled flag.
@@ -318,7 +319,13 @@ sens_rst_n during a transfer    The ready outputs fall asynchronously. A sample 
                                 sens_clk edge after the release
 sens_rst_n and samples in the   Taken if popped within three clk cycles after sens_rst_n
 FIFO                            falls, dropped otherwise. Every sample taken is whole and
-                                taken once
+                                taken once. With no packet on the accumulators a sample
+                                is popped within 160 ns of its transfer, so a sample
+                                transferred earlier than that before the fall, or before
+                                a CLEAR is decoded, is always taken (and, for a clear,
+                                erased with the grid). Later ones go either way, in order:
+                                those dropped by a flush are the latest, those erased by a
+                                clear the earliest
 rst_n during a transfer         The sample is lost. Everything restarts from reset
 Both resets together            As rst_n
 ==============================  ============================================================

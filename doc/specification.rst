@@ -440,10 +440,12 @@ stops the ingest from taking samples and lets every ingest update, fitter
 node and refresher patch in flight finish. The sequencer then has sole use of
 the six single-port macros and writes zero to every word, 512 cycles. At the
 end the patch window returns to its reset state (base 0, ascending, every
-slot empty, no last_row), sweep_count and REFRESH_PASSES return to 0, the
+slot empty, no last_row, waiting for row 0 whatever SWEEP_START holds),
+sweep_count and REFRESH_PASSES return to 0, the
 fitter restarts at node 0 if FIT_CTRL says run, and the refresher fills from
-an empty window. shot_ready and the sensor readies are low from the cycle
-after the clear command is decoded until the clear ends.
+an empty window. shot_ready is low from the cycle after the clear command is
+decoded until the clear ends, and the sensor readies from at most five
+sens_clk edges after the decode. Registers and sticky bits keep their values.
 
 5.6 Evaluator
 -------------
