@@ -11,8 +11,9 @@ HMC Design Review
 
 The architecture was reviewed before design work by readers who had only the
 requirements and the plan, and a second reading of the plan added cases S1
-to S3. Each finding, its fix and the test or run that covers it are listed
-in the following table. Severity S is serious and M minor. The Status
+to S3. Cases P1 to P5 were found by the project's own tests and runs. Each
+finding, its fix and the test or run that covers it are listed in the
+following table. Severity S is serious and M minor. The Status
 column says whether the covering test has been run on the current design
 and passed there (bench: ``make bench``; model: ``make model-check``;
 floorplan: ``make check-floorplan``, run 002 c; hold into the macros: the
@@ -64,4 +65,18 @@ S2     Truncating fitter shifts leave heights up    S    A dither offset that ru
 S3     A patch write in progress marks a newly      S    A slot's flag is set only by a fill of all  bench run window            passes
        assigned, unfilled slot as filled                 32 patches started after its last           (SWEEP_START in a fill)
                                                          assignment
+P1     REFRESH_CTRL.FILL cleared, then a            S    shot_ready no longer waits for a fill       bench run window            passes
+       SWEEP_START: shot_ready waits for a row           while FILL is clear
+       that never fills, and only rst_n recovers
+P2     The refresher's height request drove the     M    Registered height requests                  run 002 (placement)         passes
+       fitter's bank arbitration combinationally,
+       28 gate levels, -1.39 ns placed
+P3     The refresher's row transform had two        M    One carry-save sum a coefficient            run 002 c (placement)       passes
+       carry-propagate adders in series,
+       -1.02 ns placed
+P4     Metal5 straps 0.18 um from the rails' via    M    Strap offset of 5.5 rows, mid-row           run 003 (routing)           passes
+       stacks, 611 spacing markers
+P5     scan_en buffers and their nets had equal     M    Nets renamed scan_en_LEVEL_INDEX            run 003 (sign-off)          passes
+       names, the final netlist unreadable and
+       494 nets without parasitics
 =====  ===========================================  ===  ==========================================  ==========================  ==========
