@@ -53,6 +53,14 @@ clock check passes at both corners (``make check-clocks``: clk skew 0.168 ns
 at 1.28 ns insertion, macro lead 0.442 ns, slow corner). The rebuilt final
 DEF equals the one that the sign-off read, but for its header.
 
+``make signoff`` was then run from a clean clone of commit 4b56029 with an empty
+build folder (NUM_CORES = 8). It rebuilt synthesis, floorplan, placement,
+clock tree, routing and the final layout, and in 20 minutes gave
+``SIGNOFF PASS hmc: 30 passed`` again, the routed netlist proved equivalent,
+8 of 8 chains, 7 of 7 reset checks on the RTL and on the final netlist, 11 of
+11 floorplan checks, both clock corners and 23 of 23 model checks. The layout
+rebuilds from the committed files.
+
 Not run: metal density fill and the density rules, the kit's stricter
 antenna deck, and a search of crossings in shift mode (the sign-off command
 does not search it).
