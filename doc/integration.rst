@@ -48,12 +48,13 @@ so the chip times the block's ports against these latencies.
 ==========  =========================  =========================  ============
 Clock       Mean insertion, slow (ns)  Mean insertion, fast (ns)  Skew (slow)
 ==========  =========================  =========================  ============
-clk         1.28                       0.55                       0.168 ns
-sens_clk    0.47                       0.20                       0.044 ns
+clk         1.66                       0.70                       0.098 ns
+sens_clk    0.61                       0.26                       0.052 ns
 ==========  =========================  =========================  ============
 
-The SRAMs' clock pins lead the register mean of clk by 0.44 ns at the slow
-corner and 0.18 ns at the fast corner (``make check-clocks``).
+The SRAMs' clock pins lead the register mean of clk by 0.54 ns at the slow
+corner and 0.21 ns at the fast corner. The figures come from
+``make check-clocks``, with the flow's extraction of the final layout.
 
 clk and sens_clk are asynchronous. rst_n and sens_rst_n are asynchronous,
 active low, at least 160 ns and 80 ns long, and may be asserted and released

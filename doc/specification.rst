@@ -821,8 +821,8 @@ Hold slack                         +0.064 ns fast, +0.254 ns slow
 Cells                              32,119 logic and 1,519 synthesis buffers;
                                    606,842 um2 of placed cells after repair
 Starting utilization               53.2%
-Clock                              clk skew 0.168 ns at 1.28 ns insertion,
-                                   macro lead 0.442 ns (slow corner)
+Clock                              clk skew 0.098 ns at 1.66 ns insertion,
+                                   macro lead 0.537 ns (slow corner)
 Static IR drop                     0.20% at 31.7 mW
 Shots                              6.0 cycles apart sustained, 28-cycle latency
 DRC and LVS                        clean

@@ -49,8 +49,10 @@ proved equal to the RTL with scan_en at 0 (``make equiv-final``), every chain
 shifts its pattern in exactly its length (``make scan-sim``, 8 passed), no
 control output is unknown after reset (``make xcheck``, 7 passed on the RTL
 and on the final netlist), the floorplan check passes (11 of 11), and the
-clock check passes at both corners (``make check-clocks``: clk skew 0.168 ns
-at 1.28 ns insertion, macro lead 0.442 ns, slow corner). The rebuilt final
+clock check passes at both corners (``make check-clocks``: clk skew 0.098 ns
+at 1.66 ns insertion, macro lead 0.537 ns, slow corner, with the flow's
+extraction; a first version of the check read no wires and gave 0.168 ns,
+1.28 ns and 0.442 ns). The rebuilt final
 DEF equals the one that the sign-off read, but for its header.
 
 ``make signoff`` was then run from a clean clone of commit 4b56029 with an empty

@@ -10,7 +10,7 @@ foreach library $::env(HMC_LIBS) {
 read_db $::env(HMC_DB)
 source $::env(HMC_PLATFORM)/setRC.tcl
 if {$::env(HMC_WIRES) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(HMC_PLATFORM)/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::env(HMC_PLATFORM)/rcx_patterns.rules -for_timing
 } else {
   estimate_parasitics -placement
 }

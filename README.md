@@ -35,7 +35,7 @@ below. Each figure names the run that made it (records in `runs/`).
 | Outline | about 1.6 : 1 | core 1,753.92 x 1,096.20 um, die 1.985 mm2 | 002 c |
 | Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no signal above | 004 |
 | Static IR drop | 3% per rail | 0.20% at 31.7 mW | 003, 004 |
-| Clock | skew bound, macros about 0.5 ns early | clk skew 0.168 ns, macro lead 0.442 ns (slow) | 004 |
+| Clock | skew bound, macros about 0.5 ns early | clk skew 0.098 ns, macro lead 0.537 ns (slow) | 004 |
 | Spare cells | 3% of cell area, within 100 um | 2.96%, 92.9 um | 002 c |
 | DRC, LVS | clean | 0 markers (862 rules), LVS clean | 004 |
 
