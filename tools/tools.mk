@@ -249,3 +249,64 @@ CLOCK_WIRES ?= extracted
 do-check-clocks:
 	$(call clock_check,$(CLOCK_DB),slow,$(SLOW_LIBS))
 	$(call clock_check,$(CLOCK_DB),fast,$(FAST_LIBS))
+
+# -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+VIEW_ENV = HMC_DB=$(BUILD)/final/hmc.odb HMC_VIEWS=$(VIEWS) HMC_WORK=$(VIEWS)/work \
+           HMC_PLATFORM=$(PLATFORM_DIR) HMC_CORNERS="slow typ fast" HMC_CAP_FACTORS="$(VIEW_CAP_FACTORS)" \
+           HMC_LIBS_SLOW="$(SLOW_LIBS)" HMC_LIBS_TYP="$(TYP_LIBS)" HMC_LIBS_FAST="$(FAST_LIBS)"
+
+# $(call view,LOG,STEP,SETTINGS)
+define view
+	@echo "views: $(1)"
+	@$(VIEW_ENV) HMC_STEP=$(2) $(3) $(LAYPNR) -threads $(NUM_CORES) -exit flow/views.tcl \
+	  > $(VIEWS)/work/$(1).log 2>&1 || { tail -20 $(VIEWS)/work/$(1).log; exit 1; }
+endef
+
+# Each timing model has a session of its own corner, so that no other
+# corner's libraries or wires can reach it
+.PHONY: do-views
+do-views:
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/work
+	cp $(BUILD)/final/hmc.gds $(BUILD)/final/hmc.v $(VIEWS)/
+	$(call view,abstract,abstract,)
+	$(call view,func,constraints,HMC_MODE=func HMC_SDC=constraints/func.sdc)
+	$(call view,shift,constraints,HMC_MODE=shift HMC_SDC=constraints/shift.sdc)
+	$(call view,model_slow,model,HMC_CORNER=slow)
+	$(call view,model_typ,model,HMC_CORNER=typ)
+	$(call view,model_fast,model,HMC_CORNER=fast)
+	@$(MAKE) --no-print-directory do-check-views
+
+# A check that fails is noted and the others still run. A constraint that
+# names nothing fails its check too.
+# $(call view_check,LOG,CHECK,SETTINGS)
+define view_check
+	$(VIEW_ENV) HMC_CHECK=$(2) $(3) $(LAYPNR) -threads $(NUM_CORES) -exit scripts/check_views.tcl \
+	  > $(VIEWS)/work/check_$(1).log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|arc) " $(VIEWS)/work/check_$(1).log || tail -5 $(VIEWS)/work/check_$(1).log; \
+	  if grep -E "STA-[0-9]+\].*(not found|does nothing)" $(VIEWS)/work/check_$(1).log; then \
+	    printf "FAIL %-22s %s\n" $(1) "constraints name objects that do not exist"; status=1; fi; \
+	  [ $$status -eq 0 ] || echo $(1) >> $(VIEWS)/work/failed
+endef
+
+.PHONY: do-check-views
+do-check-views:
+	@test -d $(VIEWS)/work || { echo "FAIL no views in $(VIEWS)"; exit 1; }
+	@rm -f $(VIEWS)/work/failed
+	@cmp -s $(BUILD)/final/hmc.gds $(VIEWS)/hmc.gds && cmp -s $(BUILD)/final/hmc.v $(VIEWS)/hmc.v \
+	  && echo "PASS copies                 hmc.gds and hmc.v equal the final layout's" \
+	  || { echo "FAIL copies                 hmc.gds or hmc.v differs from the final layout's"; echo copies >> $(VIEWS)/work/failed; }
+	@$(PYTHON) scripts/check_gds.py $(VIEWS)/hmc.gds $(VIEWS)/hmc.lef || echo gds >> $(VIEWS)/work/failed
+	@$(call view_check,abstract,abstract,)
+	@$(call view_check,model_slow,model,HMC_CORNER=slow)
+	@$(call view_check,model_typ,model,HMC_CORNER=typ)
+	@$(call view_check,model_fast,model,HMC_CORNER=fast)
+	@$(call view_check,compare,compare,)
+	@$(call view_check,spef,spef,)
+	@$(foreach mode,func shift,$(foreach corner,slow typ fast,$(call view_check,$(mode)_$(corner),sdc,HMC_MODE=$(mode) HMC_CORNER=$(corner)); ))
+	@if [ -s $(VIEWS)/work/failed ]; then \
+	  echo "views: checks failed in $$(paste -sd ' ' $(VIEWS)/work/failed)"; exit 1; fi
+	@echo "views: every check passed"
