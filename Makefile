@@ -197,6 +197,32 @@ ci:
 	test $$failed -eq 0
 
 # -----------------------------------------------------------------------------
+# Hand-off views
+# -----------------------------------------------------------------------------
+
+# The views are written from the final layout as it is, and this target never
+# rebuilds it. check-views reads back views that exist.
+VIEWS        := $(BUILD)/views
+TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                $(foreach m,$(SRAMS),$(SRAM_KIT)/lib/$(m)_typ_1p20V_25C.lib)
+VIEW_FILES    = hmc.gds hmc.lef hmc.v hmc_func.sdc hmc_shift.sdc \
+                $(foreach corner,slow typ fast,hmc_$(corner).lib hmc_$(corner).spef)
+VIEW_INPUTS   = $(addprefix $(BUILD)/final/,hmc.odb hmc.gds hmc.v) $(SDC_FILES) tools/tools.mk \
+                flow/views.tcl scripts/check_views.tcl scripts/check_gds.py
+
+# Wire capacitance at the slow and fast corners against the typical
+# extraction, the maximum and minimum RC that sign-off times with
+VIEW_CAP_FACTORS := slow 1.12 fast 0.88
+
+.PHONY: views check-views
+
+views: final
+	$(call stage,views,$(VIEW_INPUTS),$(VIEW_CAP_FACTORS),$(addprefix $(VIEWS)/,$(VIEW_FILES)))
+
+check-views:
+	@$(MAKE) --no-print-directory do-check-views
+
+# -----------------------------------------------------------------------------
 # Sign-off
 # -----------------------------------------------------------------------------
 
@@ -204,4 +230,4 @@ ci:
 .PHONY: signoff
 signoff: final
 	signoff run signoff/hmc.toml -j $(NUM_CORES)
-	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-clocks model-check
+	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-clocks model-check views

@@ -104,3 +104,122 @@ of the standard-cell area within 92.9 um of one), the kept buffer
 slot registers of cycles 1 to 6 (HMC Datasheet, section 12). Placement, the
 clock tree and every layer up to Contact stay as in revision A, so the
 block's abstract and its power pins do not change.
+
+7. Hand-off Views
+=================
+
+The views of the block are written from the final layout by ``make views``
+into ``build/hmc/views``, and each is read back there before the target
+passes. The layout is read as it is and never rebuilt. The files are listed
+in the following table.
+
+=============  ============================================  ==============================================
+File           Content                                       How made
+=============  ============================================  ==============================================
+hmc.gds        Final layout, SRAMs merged (47 MB)            Copy of the final stage's stream
+hmc.lef        Abstract: outline, 209 signal pins, VDD and   Written from the final database, with each
+               VSS, antenna areas, obstructions              layer in use obstructed over the whole block
+hmc.v          Final netlist, without fill cells (6.5 MB)    Copy of the final stage's netlist
+hmc_slow.lib   Timing model, 1.08 V, 125 C                   Written at one corner a session from the
+hmc_typ.lib    Timing model, 1.20 V, 25 C                    final database, that corner's cell and SRAM
+hmc_fast.lib   Timing model, 1.32 V, -40 C (SRAMs -55 C)     libraries, its SPEF and hmc_func.sdc
+hmc_typ.spef   Parasitics, typical RC (51 MB)                Extraction of the final layout with the
+                                                             platform's rules
+hmc_slow.spef  Parasitics, maximum RC                        The typical file with capacitance x 1.12
+hmc_fast.spef  Parasitics, minimum RC                        The typical file with capacitance x 0.88
+hmc_func.sdc   Functional mode constraints                   The signed-off constraints, written out on
+hmc_shift.sdc  Shift mode constraints                        the final layout at all three corners
+=============  ============================================  ==============================================
+
+7.1 Abstract
+------------
+
+The outline is the die, 1,774.08 x 1,118.88 um. Every pin of the abstract has
+the layer and box of the layout's own pin, signals on Metal2 and Metal3 at the
+edges of section 1, and VDD and VSS on the 23 TopMetal1 straps of each net.
+Metal1 to TopMetal1 are obstructed over the whole block and TopMetal2 is free.
+Each signal pin carries its antenna areas, so the chip's antenna repair sees
+the gates and drivers behind the block's edge.
+
+7.2 Timing Models
+-----------------
+
+The models are of the functional mode, so scan_en and test_mode have no arcs
+and the shift mode is not modelled. Shift timing at the chip needs flat timing
+with hmc.v, the SPEF files and hmc_shift.sdc. rst_n and sens_rst_n have a
+setup arc to each clock from their 8.0 ns bound and no hold check. The
+constraints' drivers are left out when a model is written, so every arc starts
+at the block's pin and the chip's own driver and wire add to it. The models
+contain the block's clock insertion. The area they give (1,666,678 um2) is
+about that of the instances, fill included, and not the outline's.
+
+Each model is written with its own corner alone loaded. The clock-to-output
+of a few outputs, at 0.1 ns slew on the clock pin and 20 fF on the output, is
+listed in the following table.
+
+============================  ==========  =========  ==========
+Arc                           Slow (ns)   Typ (ns)   Fast (ns)
+============================  ==========  =========  ==========
+clk to corr_valid             2.261       1.402      0.919
+clk to corr_data[63]          2.461       1.524      0.992
+clk to shot_ready             2.549       1.573      1.025
+clk to scan_out[0]            2.251       1.409      0.927
+sens_clk to sens_cap_ready    1.195       0.751      0.495
+sens_clk to scan_out[7]       1.469       0.913      0.600
+============================  ==========  =========  ==========
+
+7.3 Parasitics and Constraints
+------------------------------
+
+The slow and fast SPEF files differ from the typical one only in their
+capacitance unit, which scales every capacitance by 1.12 and 0.88 as the
+sign-off does for maximum and minimum RC. Resistance is the same in all
+three. Each file holds 39,563 nets, among them all 38,713 signal nets that
+have a driver and a load.
+
+The constraints are written with propagated clocks and all three corners
+loaded. Each port budget therefore refers to one register clock pin, which is
+within 1 ps of the mean register arrival at every corner
+(``u_fitter.u_height3.rdata[8]$_DFFE_PP_/CLK`` for clk and
+``u_fifo_opt.entry[4][25]$_DFFE_PP_/CLK`` for sens_clk). The sign-off picks
+that pin at each corner on its own, so its pins differ from these. The
+driving cells name no library, so sg13g2_buf_4 of whichever corner is loaded
+drives the inputs.
+
+7.4 Checks
+----------
+
+The checks of ``make views`` and their results on the final layout are listed
+in the following table. A failing check fails the target. Every check but the
+port count of hmc.v was seen to fail on a damaged copy of its view.
+
+===================  =================================================  ============================
+View                 Check                                              Result
+===================  =================================================  ============================
+hmc.gds, hmc.v       Equal to the final layout's files                  equal
+hmc.gds              One top cell, named as the abstract, over its      hmc, 1,774.08 x 1,118.88 um
+                     outline
+hmc.lef              Size equal to the die                              1,774.08 x 1,118.88 um
+hmc.lef              Every port of hmc.v with its direction, on the     209 of 209
+                     layout's layer and box
+hmc.lef              VDD and VSS on TopMetal1 only                      69 shapes each
+hmc.lef              Obstructions on Metal1 to TopMetal1                all six layers
+hmc_*.lib            Read back alone, every port with its direction     209 at each corner
+hmc_*.lib            Clock-to-output arc to every output                78 at each corner
+hmc_*.lib            Fast clock-to-output below slow at every output    78 of 78, longest 2.805 ns
+                                                                        slow and 1.111 ns fast
+hmc_*.spef           Every signal net with a driver and a load in       38,713 of 38,713 in each
+                     each file                                          file
+hmc_*.spef           Read back at the three corners, capacitance        1.120, 1.000, 0.880
+                     scaled by the corner's factor
+hmc_func.sdc         Read back with the final layout, no name that      setup +0.777, +3.142,
+                     matches nothing, slack at slow, typ and fast       +3.478 ns; hold +0.255,
+                                                                        +0.141, +0.066 ns
+hmc_shift.sdc        As for hmc_func.sdc                                setup +2.337, +4.542,
+                                                                        +5.811 ns; hold +0.255,
+                                                                        +0.141, +0.066 ns
+===================  =================================================  ============================
+
+The functional slack read back is within 10 ps of the sign-off's
+(+0.787 ns setup at the slow corner, +0.064 ns hold at the fast corner),
+which extracts the layout again with the same rules in its own run.
