@@ -75,6 +75,7 @@ simulation and equivalence.
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
 | `make signoff` | Every stage to GDS, the whole sign-off, then the project's own checks (routed equivalence, scan shift, reset check, floorplan, clocks, model) |
+| `make views` | Hand-off views of the final layout: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC (doc/integration.rst) |
 | `make model-check` | Convergence, worst coefficient and datapath bounds of the reference model |
 
 `build/` should be a link to a folder outside the checkout.
