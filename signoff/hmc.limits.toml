@@ -82,3 +82,9 @@ max = 6
 figure = "bench_latency_cycles" # FIGURE latency_cycles: shot accepted to correction valid
 min = 28
 max = 28
+
+# Outline fixed at RTL freeze: die 1,774.08 x 1,118.88 um (1.60 : 1), 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 1984000
+max = 1986000
