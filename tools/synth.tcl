@@ -45,8 +45,12 @@ set_keep_hierarchy {hmc_ingest hmc_fitter hmc_refresher hmc_evaluator hmc_regs}
 read_rtl -top hmc {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
-# Kept for the revision B metal change, and the instantiated clock gates
+# Kept for the revision B metal change, and the instantiated clock gates.
+# The saturation flag register has no reader in revision A, and the grant,
+# the status write strobe and the flag keep their nets by name.
 set_dont_touch [get_cells -hierarchical u_count_sat_keep]
+set_dont_touch [get_nets {start_gnt u_regs/status_wr}]
+set_dont_touch [get_cells u_ingest/count_sat*]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 # -----------------------------------------------------------------------------
