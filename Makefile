@@ -231,3 +231,23 @@ check-views:
 signoff: final
 	signoff run signoff/hmc.toml -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-clocks model-check views
+
+# -----------------------------------------------------------------------------
+# Revision B
+# -----------------------------------------------------------------------------
+
+# rtl/ and tb/ stay revision A's. Revision B's copies are patched under the
+# build folder, and its design description points at them.
+REVB         := build/hmc_b
+REVB_SRC     := $(REVB)/src
+REVB_PATCHES := $(sort $(wildcard eco/*.patch))
+
+.PHONY: revb-sources
+revb-sources:
+	rm -rf $(REVB_SRC)
+	mkdir -p $(REVB_SRC)
+	cp -r rtl tb $(REVB_SRC)/
+	for patch in $(REVB_PATCHES); do \
+	  patch -d $(REVB_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+	$(PYTHON) scripts/revb_design.py --sources $(REVB_SRC) --out $(REVB)/design.json

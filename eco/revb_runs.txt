@@ -1,0 +1,1 @@
+# Bench runs added by revision B, one plusargs entry a line

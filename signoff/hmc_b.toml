@@ -1,0 +1,44 @@
+# ============================================================================
+# hmc_b.toml : sign-off configuration of revision B
+# ============================================================================
+
+include = ["signoff/hmc_b.limits.toml", "signoff/hmc_impl.toml"]
+name    = "hmc_b"
+design  = "build/hmc_b/design.json"
+patience = 3
+
+[vars]
+build = "build/hmc_b"
+
+# The synthesis netlist is that of the patched RTL, which the equivalence
+# check compares with the changed layout
+[files]
+synth = "$build/synth/hmc.v"
+def   = "$build/final/hmc.def"
+gds   = "$build/final/hmc.gds"
+
+# ----------------------------------------------------------------------------
+# Metal-only change of revision A's final layout
+# ----------------------------------------------------------------------------
+
+[frozen]
+start  = "build/hmc/final/hmc.def"
+keep   = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+reason = "revision B changes only wires and vias on Metal1 to Metal5 and reuses placed spare cells"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
