@@ -15,7 +15,7 @@ ORFS_LOGS     = $(ORFS_WORK)/logs/ihp-sg13g2/hmc/base
 # laypnr's tree builder spends skew on timing unless -max_skew bounds it
 ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
-                HMC_BUILD=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
+                HMC_BUILD=$(abspath $(BUILD)) OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(NUM_CORES) \
                 HMC_CTS_ARGS='-max_skew $$(HMC_CTS_MAX_SKEW)'
 
 LAYOUT_ENV    = HMC_SLOW_LIBS="$(SLOW_LIBS)" HMC_PLATFORM=$(PLATFORM_DIR) HMC_FLOW=$(CURDIR)/flow \
