@@ -27,6 +27,8 @@ foreach inst [$block getInsts] {
     }
   }
 
+  # A register kept through dead-logic removal is free again from here
+  $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block $scan_master $name]
   foreach {pin net} $pins {
