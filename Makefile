@@ -123,6 +123,11 @@ check-floorplan: place
 	  --global-def $(BUILD)/place/global.def --chains $(BUILD)/scan/chains.txt \
 	  --config flow/config.mk --floorplan flow/floorplan.tcl --lef $(LEFS)
 
+# Spare reach and share on the final layout
+.PHONY: check-spares
+check-spares: final
+	$(PYTHON) scripts/check_floorplan.py --spares-only --def $(BUILD)/final/hmc.def --lef $(LEFS)
+
 layout-checks: place
 	@$(MAKE) --no-print-directory do-layout-checks
 
@@ -230,7 +235,7 @@ check-views:
 .PHONY: signoff
 signoff: final
 	signoff run signoff/hmc.toml -j $(NUM_CORES)
-	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-clocks model-check views
+	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-spares check-clocks model-check views
 
 # -----------------------------------------------------------------------------
 # Revision B

@@ -27,8 +27,13 @@ set_timing_derate -late  1.05 -net_delay
 # Mode
 # -----------------------------------------------------------------------------
 
-# scan_en selects the scan path of every flip-flop, so the mode fixes it
-set_case_analysis $scan_enable [get_ports scan_en]
+# Shift mode leaves scan_en free, so that its tree to every SE pin and its
+# fall ahead of a capture edge are timed, with the functional side of every
+# scan multiplexer, at the shift period
+if {$scan_enable ne "free"} {
+  # scan_en selects the scan path of every flip-flop, so the mode fixes it
+  set_case_analysis $scan_enable [get_ports scan_en]
+}
 
 # test_mode bypasses the reset synchronizers and forces the clock gates and
 # SRAM enables, so the mode fixes it
@@ -90,23 +95,32 @@ set_output_delay {*}$sensor -max $sensor_budget [get_ports {scan_out[7]}]
 set_output_delay {*}$sensor -min 0.0 [get_ports {scan_out[7]}]
 
 # -----------------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # -----------------------------------------------------------------------------
 
 set reset_ports [get_ports {rst_n sens_rst_n}]
 
-# A zero input delay lets the reset paths be timed, and the bound below
-# takes the place of the clock's
-set_input_delay 0.0 -clock clk      [get_ports rst_n]
-set_input_delay 0.0 -clock sens_clk [get_ports sens_rst_n]
+# With test_mode set the synchronizers are bypassed, and the tester changes
+# both resets within the scan budget after a clk edge, so their recovery and
+# removal are timed at every flip-flop. Functional mode bounds them as
+# asynchronous inputs instead.
+if {$test_enable} {
+  set_input_delay {*}$core -max $scan_budget $reset_ports
+  set_input_delay {*}$core -min 0.0 $reset_ports
+} else {
+  # A zero input delay lets the reset paths be timed, and the bound below
+  # takes the place of the clock's
+  set_input_delay 0.0 -clock clk      [get_ports rst_n]
+  set_input_delay 0.0 -clock sens_clk [get_ports sens_rst_n]
 
-# Both resets are asserted at any time and released through two-stage
-# synchronizers, and sens_rst_n reaches clk through u_flush_sync, so only
-# their delay across the die is bounded
-set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+  # Both resets are asserted at any time and released through two-stage
+  # synchronizers, and sens_rst_n reaches clk through u_flush_sync, so only
+  # their delay across the die is bounded
+  set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
 
-# The resets change at any time, so no hold check applies to them
-set_false_path -hold -from $reset_ports
+  # The resets change at any time, so no hold check applies to them
+  set_false_path -hold -from $reset_ports
+}
 
 # -----------------------------------------------------------------------------
 # Clock domain crossings

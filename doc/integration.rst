@@ -79,8 +79,10 @@ shot_*         clk       3.8 ns input and output delay  every input and output r
 corr_*         clk       4.2 ns output delay            output register at the east edge
 sens_*         sens_clk  16 ns input and output delay   FIFO flip-flops at the north edge
 scan_*         clk       40% of the period              chain ends buffered to the pins
-rst_n,         none      asynchronous                   bounded at 8.0 ns to the
-sens_rst_n                                              synchronizers
+rst_n,         none      asynchronous in functional     bounded at 8.0 ns to the
+sens_rst_n               mode                           synchronizers
+rst_n,         clk       40% of the period in shift     recovery and removal timed at
+sens_rst_n               mode                           every flip-flop
 =============  ========  =============================  ==============================
 
 5. Test
@@ -88,22 +90,70 @@ sens_rst_n                                              synchronizers
 
 The block has eight scan chains, each from scan_in[n] to scan_out[n]. Chains
 0 to 6 are on clk with 552 flip-flops each, and chain 7 is on sens_clk with
-544. In shift mode test_mode and scan_en are 1, both clocks run at 40 ns
-and both resets stay high. Every bit appears at scan_out after exactly its
-chain's length. test_mode also bypasses the reset synchronizers, opens every
-clock gate and holds the SRAMs disabled. The SRAMs' built-in self-test pins
-are tied off inside the block.
+544. During test, test_mode is 1 and both clocks run at 40 ns. Every bit
+appears at scan_out after exactly its chain's length. test_mode also bypasses the
+reset synchronizers, opens every clock gate and holds the SRAMs disabled.
+The SRAMs' built-in self-test pins are tied off inside the block. In
+functional mode scan_en and test_mode must be held at 0.
+
+5.1 Shift Mode Timing
+---------------------
+
+The shift mode (constraints/shift.sdc) holds test_mode at 1 and leaves
+scan_en free, so that it covers the shift and a capture at 40 ns. The
+scan_en tree is timed from the port to the scan enable of every flip-flop
+for both edges, its fall ahead of a capture edge included, and the
+functional side of every scan multiplexer is timed at 40 ns. Because the synchronizers are bypassed,
+rst_n and sens_rst_n reach the reset pin of every flip-flop directly, and
+their recovery and removal are timed there. The tester must change scan_en,
+rst_n and sens_rst_n, like scan_in[0] to scan_in[6], between 0 and 16 ns
+after the mean clk arrival at the registers. In functional mode the resets
+stay asynchronous, with the bound of section 4 and no hold check.
+
+The worst slacks of the shift mode are listed in the following table. They
+were measured with the flow's extraction on a final layout built with these
+constraints and the spares of section 6, and no endpoint is unconstrained in
+either mode.
+
+=======================  ==================================  =========  =========
+Check                    Worst endpoint at the slow corner   Slow (ns)  Fast (ns)
+=======================  ==================================  =========  =========
+Setup, every path        u_ingest.sample_data[5] (FIFO)      +5.634     +7.061
+Hold, every path         u_evaluator.in_data[46]             +0.235     +0.066
+scan_en setup at SE      u_evaluator.corr_data[15]           +18.676    +21.609
+scan_en hold at SE       u_fitter.lane_a_second[6]           +0.560     +0.194
+Recovery                 u_refresher.u_window.slot_row[0]    +17.414    +21.114
+Removal                  u_rst_core.stage2                   +0.686     +0.258
+=======================  ==================================  =========  =========
+
+The flow repairs timing with constraints/func.sdc, in which scan_en is 0,
+so the SE pins and the reset paths of the shift mode get no repair of their
+own. Their hold is met because these inputs count from the mean clock
+arrival and the hold time of the SE pin is negative (-0.10 ns at the fast
+corner). If a later layout misses it, the flow must repair hold with scan_en
+left free.
 
 6. Revision B
 =============
 
 The metal-only revision B uses 80 spare clusters (NAND2, NOR2, inverter,
-MUX2, a21oi and one scan flip-flop each, 2.96% of the cell area, every point
-of the standard-cell area within 92.9 um of one), the kept buffer
+MUX2, a21oi and one scan flip-flop each, every point of the standard-cell
+area within 91.4 um of one), the kept buffer
 ``u_regs.u_count_sat_keep`` that drives status bit 3, and the evaluator's
 slot registers of cycles 1 to 6 (HMC Datasheet, section 12). Placement, the
 clock tree and every layer up to Contact stay as in revision A, so the
 block's abstract and its power pins do not change.
+
+The spares must be at least 3.0% of the standard-cell area of the final
+layout. The share is the area of the spare_* cells over that of every
+standard cell, the spares, ties, buffers and antenna diodes included and the
+fill cells left out (the kit has no tap cells). The clusters are sized at
+global placement, and the other cells grow by about 5% from there to the
+final layout (563,774 to 590,132 um2), so flow/spares.tcl allows for 7%.
+The final layout of section 5.1 holds 18,692 um2 of spares, 3.07% of
+608,824 um2. ``make check-floorplan`` checks the share after global
+placement (3.17% there) and ``make check-spares`` on the final layout, each
+between 3.0% and 3.5%.
 
 7. Hand-off Views
 =================

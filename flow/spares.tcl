@@ -16,7 +16,14 @@ set dbu   [$block getDbUnitsPerMicron]
 set reach       100.0
 set pitch       155.0
 set spread      8.0
+
+# The spares must stay 3% of the final standard-cell area, in which they
+# count and fill does not. From here to the final layout the other cells
+# grew from 563,774 to 589,939 um2 (4.6%, and 5.1% in a second run) by scan
+# buffers, repair, the clock tree and hold buffers, so the budget allows 7%
+# of growth.
 set area_share  0.03
+set growth      1.07
 
 set gate_masters {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1 sg13g2_mux2_1 sg13g2_a21oi_1}
 set flop_master  sg13g2_sdfrbp_1
@@ -36,7 +43,7 @@ foreach row [$block getRows] {
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master isCore]} {
+  if {[$master isCore] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   }
 }
@@ -131,25 +138,21 @@ set flop_area [master_area $db $flop_master $dbu]
 set tie_area  [master_area $db $tie_master $dbu]
 
 # Each cluster starts with one set of gates, and further sets go round the
-# clusters while spares, flip-flops and ties stay within the share of the
-# cell area.
+# clusters until spares, flip-flops and ties reach the budget.
 proc cluster_area {sets set_area set_inputs flop_area tie_area tie_fanout} {
   set ties [expr {int(ceil(double($sets * $set_inputs + 1) / $tie_fanout))}]
   expr {$sets * $set_area + $flop_area + $ties * $tie_area}
 }
 
 set clusters [llength $sites]
-set budget   [expr {$area_share * $cell_area}]
+set budget   [expr {$area_share * $growth * $cell_area / (1.0 - $area_share)}]
 set sets     [lrepeat $clusters 1]
 set total    [expr {$clusters * [cluster_area 1 $set_area $set_inputs $flop_area $tie_area $tie_fanout]}]
 set turn 0
-while {1} {
+while {$total < $budget} {
   set now  [lindex $sets $turn]
   set more [expr {[cluster_area [expr {$now + 1}] $set_area $set_inputs $flop_area $tie_area $tie_fanout]
                   - [cluster_area $now $set_area $set_inputs $flop_area $tie_area $tie_fanout]}]
-  if {$total + $more > $budget} {
-    break
-  }
   lset sets $turn [expr {$now + 1}]
   set total [expr {$total + $more}]
   set turn [expr {($turn + 1) % $clusters}]
@@ -262,6 +265,7 @@ foreach site $sites {
 
 global_connect
 
-utl::info FLW 932 [format "Spares: %d clusters of %d to %d gate sets, %d cells, %.0f um2, %.2f%% of %.0f um2" \
+utl::info FLW 932 [format "Spares: %d clusters of %d to %d gate sets, %d cells, %.0f um2, %.2f%% of %.0f um2, %.2f%% after %.0f%% growth" \
   $clusters [tcl::mathfunc::min {*}$sets] [tcl::mathfunc::max {*}$sets] $added $spare_area \
-  [expr {100.0 * $spare_area / $cell_area}] $cell_area]
+  [expr {100.0 * $spare_area / ($cell_area + $spare_area)}] [expr {$cell_area + $spare_area}] \
+  [expr {100.0 * $spare_area / ($growth * $cell_area + $spare_area)}] [expr {100.0 * ($growth - 1.0)}]]

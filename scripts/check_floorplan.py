@@ -1,16 +1,24 @@
 #!/usr/bin/env python3
 # =============================================================================
-# check_floorplan.py : placed layout against the floorplan and scan plan
+# check_floorplan.py : layouts against the floorplan, scan and spare plan
 # =============================================================================
 """Holds a placed layout to the floorplan and scan targets.
 
-The utilization is measured on the layout after global placement, spares
-and scan stitching, before repair (--global-def); the other checks read the
-placed layout (--def). One line is printed for each check, and the exit
-status is 1 if any check fails or any input cannot be read.
+The utilization and the spare share are measured on the layout after global
+placement, spares and scan stitching, before repair (--global-def); the
+other checks read the placed layout (--def). With --spares-only, --def is
+the final layout and only the spare reach and share are checked there. One
+line is printed for each check, and the exit status is 1 if any check fails
+or any input cannot be read.
+
+The spare share is the area of the spare_* cells over that of every
+standard cell, spares included and fill and tap cells (LEF class CORE
+SPACER or CORE WELLTAP) left out.
 
 To see it fail, give as --def a copy of the placed DEF in which the FIXED
 location of one macro is changed; the macro, flush and halo checks fail.
+With --spares-only, a final layout whose spares were sized at 3% of the
+cells at global placement fails the share.
 """
 
 import argparse
@@ -23,7 +31,8 @@ UTILIZATION_TOLERANCE = 3.0
 CHAIN_BALANCE = 0.10
 SPARE_REACH = 100.0
 SPARE_SHARE = 3.0
-SPARE_TOLERANCE = 0.3
+SPARE_CEILING = 3.5
+EMPTY_CLASSES = ("SPACER", "WELLTAP")
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOP_ROUTING_LAYER = "Metal5"
 DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
@@ -59,9 +68,10 @@ def read_lef_sizes(paths):
         text = read_text(path)
         for name, body in re.findall(r"^MACRO\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             size = re.search(r"SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", body)
-            block = re.search(r"CLASS\s+BLOCK", body)
+            kind = re.search(r"CLASS\s+(\w+)(?:\s+(\w+))?\s*;", body)
             if size:
-                sizes[name] = (float(size.group(1)), float(size.group(2)), bool(block))
+                sizes[name] = (float(size.group(1)), float(size.group(2)),
+                               bool(kind and kind.group(1) == "BLOCK"), kind.group(2) if kind else None)
     if not sizes:
         raise Unreadable("no cell sizes in the LEF files")
     return sizes
@@ -151,7 +161,7 @@ def read_chains(path):
 
 def box_of(component, sizes):
     _, master, x, y, orient = component
-    width, height, _ = sizes[master]
+    width, height = sizes[master][:2]
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x, y, x + width, y + height)
@@ -179,21 +189,74 @@ def on_grid(value, pitch):
 # Checks
 # -----------------------------------------------------------------------------
 
+def check_spares(rows, placed_cells, counted_cells, sizes, verdict):
+    """Reach of the clusters over the rows, and their share of the cell area."""
+    clusters = {}
+    for cell in placed_cells:
+        match = re.match(r"spare_(\d+)_", cell[0])
+        if match:
+            x1, y1, x2, y2 = box_of(cell, sizes)
+            clusters.setdefault(match.group(1), []).append(((x1 + x2) / 2, (y1 + y2) / 2))
+    centers = [(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+               for points in clusters.values()]
+    farthest = 0.0
+    for x, y, length in rows:
+        for step in range(int(length // 10.0) + 1):
+            px = x + min(10.0 * step, length)
+            nearest = min((math.hypot(px - cx, y - cy) for cx, cy in centers), default=math.inf)
+            farthest = max(farthest, nearest)
+    verdict("spare_reach", bool(rows) and farthest <= SPARE_REACH,
+            f"{len(centers)} clusters, every row point within {farthest:.1f} um (limit {SPARE_REACH:.0f})")
+
+    counted = [c for c in counted_cells if sizes[c[1]][3] not in EMPTY_CLASSES]
+    cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in counted)
+    spare_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in counted if c[0].startswith("spare_"))
+    share = 100.0 * spare_area / cell_area if cell_area else 0.0
+    verdict("spare_share", SPARE_SHARE <= share <= SPARE_CEILING,
+            f"{spare_area:.0f} um2 = {share:.2f}% of {cell_area:.0f} um2 of standard cells without fill"
+            f" (at least {SPARE_SHARE:.1f}, at most {SPARE_CEILING:.1f})")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
     parser.add_argument("--def", dest="placed", required=True)
-    parser.add_argument("--global-def", required=True)
-    parser.add_argument("--chains", required=True)
-    parser.add_argument("--config", required=True)
-    parser.add_argument("--floorplan", required=True)
+    parser.add_argument("--spares-only", action="store_true")
+    parser.add_argument("--global-def")
+    parser.add_argument("--chains")
+    parser.add_argument("--config")
+    parser.add_argument("--floorplan")
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
+    missing = [f"--{name.replace('_', '-')}" for name in ("global_def", "chains", "config", "floorplan")
+               if getattr(args, name) is None]
+    if missing and not args.spares_only:
+        parser.error(f"the arguments {', '.join(missing)} are required")
 
     results = []
 
     def verdict(name, ok, detail):
         results.append(ok)
         print(f"{'PASS' if ok else 'FAIL'} {name:<20} {detail}")
+
+    def summary():
+        failed = results.count(False)
+        print(f"{failed} of {len(results)} checks failed")
+        return 1 if failed else 0
+
+    if args.spares_only:
+        try:
+            sizes = read_lef_sizes(args.lef)
+            final = read_def(args.placed)
+        except Unreadable as error:
+            print(f"FAIL {'inputs':<20} {error}")
+            return 1
+        unknown = sorted({c[1] for c in final["components"] if c[1] not in sizes})
+        if unknown:
+            print(f"FAIL {'inputs':<20} no LEF size for {', '.join(unknown[:5])}")
+            return 1
+        cells = [c for c in final["components"] if not sizes[c[1]][2]]
+        check_spares(final["rows"], cells, cells, sizes, verdict)
+        return summary()
 
     try:
         sizes = read_lef_sizes(args.lef)
@@ -247,7 +310,7 @@ def main():
             wrong.append(f"{pattern}: {len(found)} found")
             continue
         name, master, mx, my, morient = found[0]
-        width, height, _ = sizes[master]
+        width, height = sizes[master][:2]
         want_x, want_y = core[0] + x, core[1] + y
         if morient != DEF_ORIENT[orient]:
             wrong.append(f"{name} is {morient}, not {DEF_ORIENT[orient]}")
@@ -316,26 +379,7 @@ def main():
     verdict("chain_ends", not ends and all(c["members"] for c in chains),
             f"{len(ends)} chains end on a synchronizer's first stage {ends if ends else ''}")
 
-    # Spare clusters: reach over the rows and share of the cell area
-    clusters = {}
-    for cell in cells:
-        match = re.match(r"spare_(\d+)_", cell[0])
-        if match:
-            x1, y1, x2, y2 = box_of(cell, sizes)
-            clusters.setdefault(match.group(1), []).append(((x1 + x2) / 2, (y1 + y2) / 2))
-    centers = [(sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
-               for points in clusters.values()]
-    farthest = 0.0
-    for x, y, length in placed["rows"]:
-        for step in range(int(length // 10.0) + 1):
-            px = x + min(10.0 * step, length)
-            nearest = min((math.hypot(px - cx, y - cy) for cx, cy in centers), default=math.inf)
-            farthest = max(farthest, nearest)
-    spare_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in early_cells if c[0].startswith("spare_"))
-    share = 100.0 * spare_area / (cell_area - spare_area) if cell_area > spare_area else 0.0
-    verdict("spares", farthest <= SPARE_REACH and abs(share - SPARE_SHARE) <= SPARE_TOLERANCE,
-            f"{len(centers)} clusters, every row point within {farthest:.1f} um (limit {SPARE_REACH:.0f}),"
-            f" {spare_area:.0f} um2 = {share:.2f}% of the other cells (target {SPARE_SHARE:.0f} +/- {SPARE_TOLERANCE})")
+    check_spares(placed["rows"], cells, early_cells, sizes, verdict)
 
     # Routing layers
     low, high = config["MIN_ROUTING_LAYER"], config["MAX_ROUTING_LAYER"]
@@ -343,9 +387,7 @@ def main():
             and ROUTING_LAYERS.index(low) <= ROUTING_LAYERS.index(high),
             f"signals on {low} to {high} (allowed {ROUTING_LAYERS[0]} to {TOP_ROUTING_LAYER})")
 
-    failed = results.count(False)
-    print(f"{failed} of {len(results)} checks failed")
-    return 1 if failed else 0
+    return summary()
 
 
 if __name__ == "__main__":

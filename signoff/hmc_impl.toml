@@ -60,6 +60,12 @@ modes  = ["func"]
 reason = "sens_rst_n drops the sensor readies through u_rst_ready and reaches clk as a level through the two-stage u_flush_sync"
 
 [[crossing]]
+scheme = "other"
+from   = ["rst_n", "sens_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and in shift mode the tester changes both resets within the scan budget after a clk edge, so recovery and removal are timed at every flip-flop"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_fifo_cap.write_gray", "u_fifo_opt.write_gray", "u_fifo_cap.read_gray", "u_fifo_opt.read_gray",
           "u_clear.clearing"]
@@ -70,6 +76,16 @@ scheme = "qualified"
 from   = ["u_fifo_cap.entry", "u_fifo_opt.entry"]
 to     = ["u_ingest.sample_data"]
 reason = "a FIFO word is read in clk only at an entry that the synchronized write pointer shows full"
+
+# ----------------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------------
+
+# In shift mode the reset is a synchronous test input with the scan budget
+[[timing.port]]
+name      = "rst_n"
+modes     = ["shift"]
+input_pct = [0.0, 40.0]
 
 # ----------------------------------------------------------------------------
 # Supplies
