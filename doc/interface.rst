@@ -247,8 +247,10 @@ Meeting                         Outcome
 ==============================  ============================================================
 Packet and any user, same       The packet takes the port in cycle 3. The other user waits.
 single-port macro
-Packet write and an ingest      Order free: the word ends with the packet's value or with
-update of the same node         the update applied to the old or to the new value
+Packet write and an ingest      Each sample of the node counts before the write and is
+update of the same node         overwritten, or after it and is added to the written word.
+                                Those after it are the latest of the stream, and include
+                                every sample that enters a FIFO after the packet is accepted
 Packet write and a fitter       Order free: the height ends with the packet's value or the
 update of the same node         fitter's. Test heights with the fitter stopped
 Packet read and an ingest       The read returns the word before or after the update

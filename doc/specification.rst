@@ -63,12 +63,15 @@ units, 5 with seven and 6 with six. NUM_MAC is reported in the status word.
 
 Two clocks are defined. They are asynchronous to each other.
 
-==========  ==========  ===========  ============================================
-Clock       Period      Frequency    Domain
-==========  ==========  ===========  ============================================
-clk         8.333 ns    120 MHz      Everything but the FIFO write sides
-sens_clk    40 ns       25 MHz       Sensor ports, FIFO write pointers and data
-==========  ==========  ===========  ============================================
+==========  ==========  ===========  ==========  ============================================
+Clock       Period      Frequency    Tolerance   Domain
+==========  ==========  ===========  ==========  ============================================
+clk         8.333 ns    120 MHz      +/-100 ppm  Everything but the FIFO write sides
+sens_clk    40 ns       25 MHz       +/-100 ppm  Sensor ports, FIFO write pointers and data
+==========  ==========  ===========  ==========  ============================================
+
+The timing is signed off at the periods in the table. The tolerances bound
+the ratio of the two clocks, which sets the FIFO fill rate of section 6.
 
 Only the two sensor FIFOs, the reset synchronizers and two level
 synchronizers cross between the domains. The FIFO pointers cross in Gray code
@@ -329,6 +332,17 @@ when it is popped. An update starts on a macro only when its read and its
 write both fall in free cycles: no packet (announced two cycles ahead), no
 clear and no update two cycles earlier on that macro. Otherwise the ingest
 waits, and the FIFOs absorb the delay.
+
+A packet write to an accumulator word is ordered against the samples of that
+node. Each sample counts either before the write, and is overwritten by it, or
+after it, and is added to the written word. The samples that count after the
+write are the latest ones of the node's stream, and every sample that enters
+a FIFO after the packet has been accepted counts after it. A packet takes its
+macro in its cycle 3, and no update is issued in that cycle or two cycles
+before it. An update issued one cycle before has already read the word, so
+the packet write cancels that update's write, and its sample counts before
+the write. No update is issued in the packet's cycle, so no later sample
+takes the cancelled sum from the bypass. The cancel costs no issue cycle.
 
 The count-saturation compare (count = 255) drops the sample in revision A.
 Revision B also uses it to set a sticky status bit (section 12).
@@ -593,9 +607,15 @@ slot two cycles before it. With eight units (II = 4) a stream of accumulator
 packets at the full packet rate leaves the ingest 0.25 updates a cycle,
 below the 0.42 that both sensors need, so the ingest waits, the FIFOs fill
 and the sensors are held by ready. With six units (II = 6) the ingest keeps
-5 updates in 12 cycles, 0.417 a cycle, which is just above the sensors' rate,
-so the FIFOs do not fill. Packets to the accumulators are for test and
-configuration, not for the writing sweep. The fitter reads sums that
+5 updates in 12 cycles, 0.417 a cycle or 50.002 Msamples/s at 8.333 ns,
+against the sensors' 50.000 Msamples/s at 40 ns. Within the clock
+tolerances of section 3.1 the sensors can be up to 160 ppm faster than the
+ingest. At the full packet rate each FIFO then fills by about one entry in
+30,000 cycles, ready falls when it is full, and the sensors are held until
+room returns, so no sample is lost. Without accumulator packets the ingest
+keeps 0.5 updates a cycle on each macro, and the FIFOs do not fill. Packets
+to the accumulators are for test and configuration, not for the writing
+sweep. The fitter reads sums that
 may lack updates still in flight, and the order between them is free.
 
 The 2P macro has no conflict handling. The project's simulation model of it

@@ -159,6 +159,19 @@ def accumulate(word, cal):
     return ((count + 1) << 24) | total, False
 
 
+def packet_write_results(word, cals):
+    """Words that a packet write can leave behind the samples of its node in
+    flight. Each sample is ordered before the write or after it, and those
+    after it are the last ones of the stream."""
+    results = []
+    for first in range(len(cals) + 1):
+        result = word
+        for cal in cals[first:]:
+            result, _ = accumulate(result, cal)
+        results.append(result)
+    return results
+
+
 def make_word(count, total):
     return (count << 24) | (total & 0xFFFFFF)
 
@@ -544,8 +557,8 @@ class Engine:
 
     def write_memory(self, space, node, data):
         if space == SPACE_ACC:
-            if node in self.pending_nodes:
-                raise ValueError("accumulator written while samples are in flight")
+            # Samples still in flight may be ordered on either side of the
+            # write, so the node stays pending and its reads masked
             self.acc[node] = data & 0xFFFFFFFF
             return
         height = signed(data, 16)

@@ -87,6 +87,8 @@ module hmc_ingest (
   logic [8:0]         write_addr;
   logic signed [15:0] write_cal;
   logic               write_bypass;
+  logic               read_cancel;
+  logic               write_cancel;
   logic [31:0]        stored;
   logic [31:0]        base;
   logic               saturated;
@@ -272,6 +274,24 @@ module hmc_ingest (
     end
   end
 
+  // A packet write lands between the read and the write of an update issued
+  // one cycle before it. That update is cancelled, so its sample counts as
+  // ordered before the packet instead of overwriting it. No update is issued
+  // in the packet's own cycle, so none can take the cancelled sum from the
+  // bypass.
+  assign read_cancel = read_valid
+                     & pkt_req & pkt_we
+                     & (pkt_node[0] == read_macro)
+                     & (pkt_node[9:1] == read_addr);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_cancel <= 1'b0;
+    end else begin
+      write_cancel <= read_cancel;
+    end
+  end
+
   // Count 255 drops the sample
   assign stored    = acc_rdata[write_macro];
   assign base      = write_bypass ? last_word : stored;
@@ -314,7 +334,7 @@ module hmc_ingest (
       .ingest_read       (issue & (cal_node[0] == m)),
       .ingest_read_addr  (cal_node[9:1]),
       .ingest_slot       (write_valid & (write_macro == m)),
-      .ingest_write      (write_valid & (write_macro == m) & ~saturated),
+      .ingest_write      (write_valid & (write_macro == m) & ~saturated & ~write_cancel),
       .ingest_write_addr (write_addr),
       .ingest_wdata      (updated),
       .fit_req           (fit_req & (fit_node[0] == m)),
