@@ -65,16 +65,15 @@
     "plusargs": [
       "+test=workload",
       "+test=workload +seed=2",
-      "+test=ingest",
-      "+test=fitter",
-      "+test=patch",
-      "+test=regs",
+      "+test=ingest,fitter,patch,regs",
       "+test=reset_core",
       "+test=reset_sens",
       "+test=reset_both",
       "+test=clear",
       "+test=contention",
-      "+test=window"
+      "+test=window",
+      "+test=race",
+      "+test=backpressure +clk_ppm=100 +sens_ppm=-99.99"
     ]
   },
   "spec": "doc/specification.rst",

@@ -19,6 +19,7 @@ module hmc_tb;
   localparam int  FILL_CYCLES    = 128;
   localparam real SENS_PERIOD_NS = 40.0;
   localparam real WATCHDOG_NS    = 4.0e6;
+  localparam real PPM_LIMIT      = 100.0;
   localparam int  MAX_PACKETS    = 16384;
   localparam int  MAX_SAMPLES    = 16384;
   localparam int  MAX_ERRORS     = 40;
@@ -26,6 +27,19 @@ module hmc_tb;
   localparam int  RESPONSE_WAIT  = 400;
   localparam int  READY_WAIT     = 40000;
   localparam int  SEGMENT_MIN    = 64;
+
+  // Race run
+  localparam int  RACE_COUNT        = 100;
+  localparam int  RACE_FIRST_OFFSET = 2;
+  localparam int  RACE_OFFSETS      = 16;
+
+  // Backpressure run
+  localparam int  BACKPRESSURE_SAMPLES     = 60000;
+  localparam int  BACKPRESSURE_CYCLES      = 600000;
+  localparam int  BACKPRESSURE_FULL_EDGES  = 3;
+  localparam int  BACKPRESSURE_TAIL        = 16000;
+  localparam real BACKPRESSURE_WATCHDOG_NS = 8.0e6;
+  localparam int  FULL_STRETCH_LIMIT       = 4;
 
   // A sample is assumed popped by the ingest within this time of its
   // transfer while the accumulator ports are free. Samples transferred
@@ -63,13 +77,17 @@ module hmc_tb;
   // Run settings
   // --------------------------------------------------------------------------
 
-  string       test_name     = "workload";
-  int          seed          = 1;
-  real         period_ns     = 8.333;
-  real         clk_low_ns    = 4.166;
-  real         clk_high_ns   = 4.167;
-  real         sens_start_ns = 1.0;
-  logic [31:0] random_state  = 32'h1234_5678;
+  string       test_name      = "workload";
+  int          seed           = 1;
+  real         period_ns      = 8.333;
+  real         clk_low_ns     = 4.166;
+  real         clk_high_ns    = 4.167;
+  real         clk_ppm        = 0.0;
+  real         sens_period_ns = SENS_PERIOD_NS;
+  real         sens_ppm       = 0.0;
+  real         sens_start_ns  = 1.0;
+  real         watchdog_ns    = WATCHDOG_NS;
+  logic [31:0] random_state   = 32'h1234_5678;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -140,6 +158,7 @@ module hmc_tb;
     int          index;
     logic [31:0] sample;
     real         time_ns;
+    longint      cycle;
   } sample_record_t;
 
   hmc_tb_model    model;
@@ -154,6 +173,8 @@ module hmc_tb;
   longint         cycle              = 0;
   longint         xfer_count         = 0;
   longint         last_xfer_cycle    = -1000;
+  real            last_xfer_ns       = 0.0;
+  real            last_clk_rise_ns   = 0.0;
   int             ii                 = 4;
   int             mac_units          = 0;
   bit             traffic_stop       = 1'b0;
@@ -181,6 +202,7 @@ module hmc_tb;
   int             offered_index   [2];
   int             sample_xfer_count [2];
   bit             stream_abort        = 1'b0;
+  bit             stream_stop         = 1'b0;
   longint         sens_edge_count     = 0;
   longint         sens_release_edge   = -10;
   real            sens_low_until_ns   = 0.0;
@@ -191,6 +213,14 @@ module hmc_tb;
   real            cut_time_ns [$];
   int             cut_kind [$];
   logic [31:0]    acc_readback [1024];
+  logic [23:0]    bits_sent [1024];
+  real            last_sens_rise_ns   = 0.0;
+  bit             held_valid [2];
+  logic [31:0]    held_data  [2];
+  int             full_edges [2];
+  int             full_stretch [2];
+  int             full_stretch_max [2];
+  longint         first_full_cycle [2];
 
   // Calibration registers as written
   logic [15:0]    cal_gain   [2];
@@ -262,14 +292,14 @@ module hmc_tb;
     real clk_phase;
     real sens_phase;
     clk_phase  = phase_of(time_ns, 0.0, period_ns);
-    sens_phase = phase_of(time_ns, sens_start_ns, SENS_PERIOD_NS / 2.0);
+    sens_phase = phase_of(time_ns, sens_start_ns, sens_period_ns / 2.0);
     if (clk_phase < 0.02 || clk_phase > period_ns - 0.02) begin
       return 1'b1;
     end
     if (clk_phase > clk_low_ns - 0.02 && clk_phase < clk_low_ns + 0.02) begin
       return 1'b1;
     end
-    if (sens_phase < 0.02 || sens_phase > SENS_PERIOD_NS / 2.0 - 0.02) begin
+    if (sens_phase < 0.02 || sens_phase > sens_period_ns / 2.0 - 0.02) begin
       return 1'b1;
     end
     return 1'b0;
@@ -291,32 +321,43 @@ module hmc_tb;
   // Clocks
   // --------------------------------------------------------------------------
 
+  // Each edge is placed against absolute time. A period that the 1 ps
+  // resolution cannot hold, as with a ppm offset, is then kept on average
+  // with at most 1 ps of jitter.
   task automatic start_clocks();
-    clk_high_ns   = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
-    clk_low_ns    = period_ns - clk_high_ns;
-    sens_start_ns = 1.0 + real'((seed * 7717) % 37000) / 1000.0;
+    period_ns      = period_ns * (1.0 + clk_ppm * 1.0e-6);
+    sens_period_ns = SENS_PERIOD_NS * (1.0 + sens_ppm * 1.0e-6);
+    clk_high_ns    = real'($rtoi(period_ns * 500.0 + 0.5)) / 1000.0;
+    clk_low_ns     = period_ns - clk_high_ns;
+    sens_start_ns  = 1.0 + real'((seed * 7717) % 37000) / 1000.0;
     fork
-      forever begin
-        #(clk_low_ns) clk = 1'b1;
-        #(clk_high_ns) clk = 1'b0;
+      begin
+        real edge_ns;
+        edge_ns = 0.0;
+        forever begin
+          #(edge_ns + clk_low_ns - $realtime) clk = 1'b1;
+          edge_ns = edge_ns + period_ns;
+          #(edge_ns - $realtime) clk = 1'b0;
+        end
       end
       begin
-        #(sens_start_ns);
+        real edge_ns;
+        edge_ns = sens_start_ns;
         forever begin
-          sens_clk = 1'b1;
-          #(SENS_PERIOD_NS / 2.0) sens_clk = 1'b0;
-          #(SENS_PERIOD_NS / 2.0);
+          #(edge_ns - $realtime) sens_clk = 1'b1;
+          #(edge_ns + sens_period_ns / 2.0 - $realtime) sens_clk = 1'b0;
+          edge_ns = edge_ns + sens_period_ns;
         end
       end
     join_none
   endtask
 
-  initial begin : watchdog
-    #(WATCHDOG_NS);
+  task automatic watchdog();
+    #(watchdog_ns);
     $display("ERROR watchdog expired at %0.3f ns in test %s", $realtime, test_name);
     $display("BENCH FAIL");
     $finish;
-  end
+  endtask
 
   // --------------------------------------------------------------------------
   // Core-side monitor
@@ -328,7 +369,8 @@ module hmc_tb;
     logic [15:0] address;
     bit          as_expected;
 
-    cycle = cycle + 1;
+    cycle            = cycle + 1;
+    last_clk_rise_ns = $realtime;
 
     // Reset release opens the clear window
     if (rst_n && !rst_n_last) begin
@@ -380,6 +422,7 @@ module hmc_tb;
     // Transfer
     if (rst_n && shot_valid && shot_ready) begin
       last_xfer_cycle = cycle;
+      last_xfer_ns    = $realtime;
       xfer_count      = xfer_count + 1;
       if (staged.exp_valid != 0) begin
         entry            = staged;
@@ -479,22 +522,98 @@ module hmc_tb;
     record.index   = offered_index[sensor];
     record.sample  = sample;
     record.time_ns = $realtime;
+    record.cycle   = cycle;
     transfers.push_back(record);
     sample_xfer_count[sensor]++;
+    bits_sent[int'(sample[31:22])] |= 24'(sample[15:0]);
+  endfunction
+
+  // Sensor side open for transfers
+  function automatic bit sensor_side_open();
+    if (!rst_n || !sens_rst_n || $realtime <= sens_low_until_ns + 4.0 * sens_period_ns) begin
+      return 1'b0;
+    end
+    if (sens_edge_count <= sens_release_edge + 3) begin
+      return 1'b0;
+    end
+    if (clear_sens_active && $realtime <= clear_sens_end_ns + 3.0 * sens_period_ns) begin
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Sample held until taken
+  function automatic void check_held(int sensor, logic valid, logic ready, logic [31:0] data,
+                                     string name);
+    if (checks_armed && !stream_abort && rst_n && sens_rst_n && held_valid[sensor]
+        && (!valid || data !== held_data[sensor])) begin
+      fail($sformatf("%s sample %h withdrawn while ready was low", name, held_data[sensor]));
+    end
+    held_valid[sensor] = valid && !ready;
+    held_data[sensor]  = data;
+  endfunction
+
+  // Full edges
+  function automatic void count_full(int sensor, logic valid, logic ready);
+    if (valid && !ready && sensor_side_open()) begin
+      if (full_edges[sensor] == 0) begin
+        first_full_cycle[sensor] = cycle;
+      end
+      full_edges[sensor]++;
+      full_stretch[sensor]++;
+      if (full_stretch[sensor] > full_stretch_max[sensor]) begin
+        full_stretch_max[sensor] = full_stretch[sensor];
+      end
+    end else begin
+      full_stretch[sensor] = 0;
+    end
+  endfunction
+
+  function automatic void clear_full_counts();
+    for (int sensor = 0; sensor < 2; sensor++) begin
+      full_edges[sensor]       = 0;
+      full_stretch[sensor]     = 0;
+      full_stretch_max[sensor] = 0;
+      first_full_cycle[sensor] = -1;
+    end
   endfunction
 
   always @(posedge sens_clk) begin : sensor_monitor
-    sens_edge_count = sens_edge_count + 1;
+    sens_edge_count   = sens_edge_count + 1;
+    last_sens_rise_ns = $realtime;
     if (checks_armed) begin
       check_sensor_ready(sens_cap_ready, "sens_cap_ready");
       check_sensor_ready(sens_opt_ready, "sens_opt_ready");
     end
+    check_held(0, sens_cap_valid, sens_cap_ready, sens_cap_data, "sens_cap");
+    check_held(1, sens_opt_valid, sens_opt_ready, sens_opt_data, "sens_opt");
+    count_full(0, sens_cap_valid, sens_cap_ready);
+    count_full(1, sens_opt_valid, sens_opt_ready);
     if (sens_cap_valid && sens_cap_ready) begin
       record_sample(0, sens_cap_data);
     end
     if (sens_opt_valid && sens_opt_ready) begin
       record_sample(1, sens_opt_data);
     end
+  end
+
+  // Ready changes at sens_clk edges
+  function automatic void check_ready_change(logic ready, string name);
+    if (!checks_armed || $realtime == last_sens_rise_ns) begin
+      return;
+    end
+    if (!ready && (!rst_n || !sens_rst_n)) begin
+      return;
+    end
+    fail($sformatf("%s changed to %0d away from a rising sens_clk edge", name, ready));
+  endfunction
+
+  always @(sens_cap_ready) begin
+    check_ready_change(sens_cap_ready, "sens_cap_ready");
+  end
+
+  always @(sens_opt_ready) begin
+    check_ready_change(sens_opt_ready, "sens_opt_ready");
   end
 
   // --------------------------------------------------------------------------
@@ -856,7 +975,7 @@ module hmc_tb;
     logic [63:0] entry;
     int          taken_before;
     int          gap;
-    while (stream_position[sensor] < stream[sensor].size() && !stream_abort) begin
+    while (stream_position[sensor] < stream[sensor].size() && !stream_abort && !stream_stop) begin
       entry = stream[sensor][stream_position[sensor]];
       if (entry == STREAM_END) begin
         break;
@@ -894,6 +1013,7 @@ module hmc_tb;
 
   task automatic start_streams();
     stream_abort = 1'b0;
+    stream_stop  = 1'b0;
     if (stream[0].size() > 0) begin
       stream_running[0] = 1'b1;
       fork
@@ -1194,6 +1314,30 @@ module hmc_tb;
     ii = (32 + mac_units - 1) / mac_units;
     if ((status & ~STATUS_REFRESH_FIELDS & ~STATUS_NUM_MAC_FIELD) != STATUS_RESET_VALUE) begin
       fail($sformatf("status after reset %h", status));
+    end
+  endtask
+
+  // Reset between the tests of a run
+  task automatic restart();
+    logic [63:0] status;
+    wait_responses_idle();
+    wait_cycles(64);
+    step_off_edges();
+    sens_rst_n = 1'b0;
+    assert_core_reset();
+    reset_ledger();
+    clear_stream(0);
+    clear_stream(1);
+    for (int node = 0; node < NODES; node++) begin
+      bits_sent[node] = 24'd0;
+    end
+    #(200.0 + real'(random_range(0, 40000)) / 1000.0);
+    release_sensor_reset();
+    #(real'(random_range(1000, 40000)) / 1000.0);
+    release_core_reset();
+    read_status(status);
+    if ((status & ~STATUS_REFRESH_FIELDS) != (STATUS_RESET_VALUE | (64'(mac_units) << 56))) begin
+      fail($sformatf("status after the reset between tests %h", status));
     end
   endtask
 
@@ -1534,14 +1678,14 @@ module hmc_tb;
           guard++;
         end while (!(sens_cap_valid && sens_cap_ready && sens_opt_valid && sens_opt_ready)
                    && guard < 200);
-        #(SENS_PERIOD_NS / 2.0 - 0.05);
+        #(sens_period_ns / 2.0 - 0.05);
       end
       default: begin
         do begin
           @(negedge sens_clk);
           guard++;
         end while (!(sens_cap_valid && sens_cap_ready) && guard < 200);
-        #(SENS_PERIOD_NS / 2.0 + 0.05);
+        #(sens_period_ns / 2.0 + 0.05);
       end
     endcase
     if (guard >= 200) begin
@@ -1556,6 +1700,93 @@ module hmc_tb;
     release_sensor_reset();
     $display("CHECK sens_rst_n phase %0d at %0.3f ns for %0.3f ns", phase, start_ns,
              $realtime - start_ns);
+  endtask
+
+  // Sensor reset at an offset from an edge at which both sensors transfer.
+  // A negative offset falls before that edge, a positive one after it.
+  task automatic sensor_reset_at_offset(input real offset_ns, input real length_ns);
+    real start_ns;
+    int  guard;
+    guard = 0;
+    do begin
+      @(negedge sens_clk);
+      guard++;
+    end while (!(sens_cap_valid && sens_cap_ready && sens_opt_valid && sens_opt_ready)
+               && guard < 200);
+    if (guard >= 200) begin
+      fail($sformatf("no transfer edge for a sensor reset at %0.3f ns", offset_ns));
+    end
+    #(sens_period_ns / 2.0 + offset_ns);
+    if (!(sens_cap_valid && sens_cap_ready && sens_opt_valid && sens_opt_ready)) begin
+      fail($sformatf("valid or ready low at a sensor reset %0.3f ns from a transfer edge",
+                     offset_ns));
+    end
+    start_ns = $realtime;
+    assert_sensor_reset();
+    hold_until(start_ns + length_ns);
+    release_sensor_reset();
+    $display("CHECK sens_rst_n %0.3f ns from a transfer edge at %0.3f ns for %0.3f ns", offset_ns,
+             start_ns, $realtime - start_ns);
+  endtask
+
+  // Offsets near the edge, then across the period
+  task automatic sensor_resets_near_edges();
+    int  nodes_cap[$];
+    int  nodes_opt[$];
+    real offsets[$];
+
+    reset_ledger();
+    for (int node = 512; node < 1024; node++) begin
+      if (node % 8 == 5) begin
+        nodes_cap.push_back(node);
+      end else if (node % 8 == 6) begin
+        nodes_opt.push_back(node);
+      end
+    end
+    build_marked_stream(0, nodes_cap, 900, 31, 2);
+    build_marked_stream(1, nodes_opt, 900, 37, 1);
+    offsets = '{-0.1, -0.05, -0.02, -0.01, -0.005, -0.002, -0.001,
+                0.001, 0.002, 0.005, 0.01, 0.02, 0.05, 0.1};
+    for (int slice = 0; slice < 8; slice++) begin
+      offsets.push_back(-20.0 + 5.0 * real'(slice) + real'(random_range(200, 4800)) / 1000.0);
+    end
+    start_streams();
+    fork
+      shot_stream_until_samples_done();
+    join_none
+    foreach (offsets[index]) begin
+      wait_sens_cycles(random_range(6, 14));
+      sensor_reset_at_offset(offsets[index], 80.0 + real'(random_range(0, 60000)) / 1000.0);
+    end
+    wait_streams_done();
+    while (traffic_running) begin
+      @(negedge clk);
+    end
+    wait_cycles(64);
+    check_ledger("sensor resets near transfer edges");
+  endtask
+
+  // Whole samples, each once, in their nodes
+  task automatic check_grid_samples();
+    int          ids [NODES];
+    logic [63:0] data;
+    logic [1:0]  tag;
+    bit          ok;
+    int          touched;
+    wait_responses_idle();
+    for (int node = 0; node < NODES; node++) begin
+      read_keep(ADDR_ACC | 16'(node), ids[node]);
+    end
+    touched = 0;
+    for (int node = 0; node < NODES; node++) begin
+      wait_response(ids[node], tag, data, ok);
+      touched += int'(bits_sent[node] != 24'd0);
+      if ((data[23:0] & ~bits_sent[node]) != 24'd0
+          || int'(data[31:24]) != popcount32({8'd0, data[23:0]}) || data[63:32] != 32'd0) begin
+        fail($sformatf("node %0d word %h, samples sent to it %h", node, data, bits_sent[node]));
+      end
+    end
+    $display("CHECK every accumulator word: %0d nodes with samples, the rest zero", touched);
   endtask
 
   // Both sensors into the even-column macro while reads take its port, so
@@ -1632,13 +1863,13 @@ module hmc_tb;
       loaded_sensor_reset(round);
     end
 
+    sensor_resets_near_edges();
+
     read_status(status);
     if (status[STATUS_RSVD_SAMPLE]) begin
       fail("RSVD_SAMPLE set: a torn sample reached the ingest");
     end
-    for (int count = 0; count < 64; count++) begin
-      read_check(ADDR_ACC | 16'(random_range(0, 8 * GRID - 1)), 64'd0, ALL_BITS);
-    end
+    check_grid_samples();
   endtask
 
   // --------------------------------------------------------------------------
@@ -2397,22 +2628,386 @@ module hmc_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Test: accumulator write against the updates of its node
+  // --------------------------------------------------------------------------
+
+  // Fraction of the clk cycle since its rise
+  function automatic real clk_phase_of(real time_ns);
+    return phase_of(time_ns, clk_low_ns, period_ns) / period_ns;
+  endfunction
+
+  function automatic string sensors_name(int sensors);
+    string names [3];
+    names = '{"cap", "opt", "both"};
+    return names[sensors];
+  endfunction
+
+  function automatic int mark_of(logic [31:0] sample);
+    for (int position = 0; position < 15; position++) begin
+      if (sample[position]) begin
+        return position;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Sensors 0 capacitive, 1 optical, 2 both. The write is accepted offset
+  // cycles after the transfer of the node's second sample, and that
+  // transfer falls in the given fifth of the clk cycle.
+  task automatic race_trial(input int sensors, input int offset, input int phase_bin,
+                            input int node, output int after_count, output real phase);
+    int          filler;
+    int          guard;
+    int          reference_mark;
+    int          reference;
+    int          scanned;
+    int          mark;
+    int          taken_count;
+    longint      target;
+    real         reference_ns;
+    real         accept_ns;
+    real         latest_before;
+    real         earliest_after;
+    logic [23:0] written_sum;
+    logic [31:0] written;
+    logic [14:0] marks;
+    logic [14:0] marks_sent;
+    logic [63:0] data;
+    bit          accepted;
+    bit          taken;
+    int          id;
+    string       what;
+
+    what        = $sformatf("race %s offset %0d node %0d", sensors_name(sensors), offset, node);
+    after_count = -1;
+    phase       = 0.0;
+    filler      = (GRID - 1) * GRID + node % 2;
+    written_sum = {2'b01, 7'(node * 37 + 101), 15'd0};
+    written     = {8'(RACE_COUNT), written_sum};
+
+    // Fillers, then marked samples
+    clear_stream(0);
+    clear_stream(1);
+    for (int sensor = 0; sensor < 2; sensor++) begin
+      if (sensors == 2 || sensors == sensor) begin
+        for (int index = 0; index < 2; index++) begin
+          stream[sensor].push_back({32'd0, 10'(filler), 6'd0, 16'(random_range(1, 999))});
+        end
+      end
+    end
+    for (mark = 0; mark < 15; mark++) begin
+      if (sensors == 2) begin
+        stream[mark % 2].push_back({32'd0, marked_sample(node, mark)});
+      end else begin
+        stream[sensors].push_back({32'd0, marked_sample(node, mark)});
+      end
+    end
+    reference_mark = (sensors == 2) ? 2 : 1;
+
+    // The node's second sample is the fourth transfer of the stream
+    guard = 0;
+    do begin
+      @(negedge sens_clk);
+      guard++;
+      reference_ns = last_sens_rise_ns + 4.0 * sens_period_ns;
+    end while (int'($floor(clk_phase_of(reference_ns) * 5.0)) != phase_bin && guard < 20);
+    reset_ledger();
+    start_streams();
+
+    reference = -1;
+    scanned   = 0;
+    guard     = 0;
+    while (reference < 0 && guard < 400) begin
+      @(negedge clk);
+      guard++;
+      for (int index = scanned; index < transfers.size(); index++) begin
+        if (transfers[index].sample == marked_sample(node, reference_mark)) begin
+          reference = index;
+        end
+      end
+      scanned = transfers.size();
+    end
+    if (reference < 0) begin
+      fail($sformatf("%s: the node's second sample was never taken", what));
+      abort_streams();
+      return;
+    end
+    phase  = clk_phase_of(transfers[reference].time_ns);
+    target = transfers[reference].cycle + longint'(offset);
+    if (cycle >= target) begin
+      fail($sformatf("%s: cycle %0d already passed", what, target));
+    end
+    while (cycle < target - 1) begin
+      @(negedge clk);
+    end
+    send_packet(TAG_WRITE, {ADDR_ACC | 16'(node), written}, 0, 2'd0, 64'd0, 64'd0, 1'b0, id,
+                accepted);
+    accept_ns = last_xfer_ns;
+    if (!accepted || last_xfer_cycle != target) begin
+      fail($sformatf("%s: write accepted in cycle %0d, not %0d", what, last_xfer_cycle, target));
+    end
+    wait_streams_done();
+    wait_cycles(40);
+    read_word(ADDR_ACC | 16'(node), data);
+
+    // Written word plus a suffix of the samples
+    if (data[23:15] != written_sum[23:15]) begin
+      fail($sformatf("%s: word %h after the write of %h; the write was lost", what, data[31:0],
+                     written));
+      return;
+    end
+    after_count = 0;
+    marks       = data[14:0];
+    marks_sent  = 15'd0;
+    taken_count = popcount32({17'd0, marks});
+    if (int'(data[31:24]) != RACE_COUNT + taken_count || data[63:32] != 32'd0) begin
+      fail($sformatf("%s: word %h, count is not %0d plus the %0d samples in the sum", what,
+                     data, RACE_COUNT, taken_count));
+    end
+    latest_before  = -1.0;
+    earliest_after = 1.0e30;
+    foreach (transfers[index]) begin
+      if (int'(transfers[index].sample[31:22]) == node) begin
+        mark             = mark_of(transfers[index].sample);
+        taken            = marks[mark];
+        marks_sent[mark] = 1'b1;
+        after_count     += int'(taken);
+        if (!taken && transfers[index].time_ns > accept_ns) begin
+          fail($sformatf("%s: sample %0d, taken %0.3f ns after the write, is missing (word %h)",
+                         what, mark, transfers[index].time_ns - accept_ns, data[31:0]));
+        end
+        if (!taken && transfers[index].time_ns > latest_before) begin
+          latest_before = transfers[index].time_ns;
+        end
+        if (taken && transfers[index].time_ns < earliest_after) begin
+          earliest_after = transfers[index].time_ns;
+        end
+      end
+    end
+    if ((marks & ~marks_sent) != 15'd0) begin
+      fail($sformatf("%s: word %h holds samples that were never sent", what, data[31:0]));
+    end
+    if (latest_before > earliest_after) begin
+      fail($sformatf("%s: word %h, a sample before the write counts and a later one not", what,
+                     data[31:0]));
+    end
+  endtask
+
+  task automatic test_race();
+    int    node;
+    int    after_count;
+    real   phase;
+    int    fewest [RACE_OFFSETS];
+    int    most [RACE_OFFSETS];
+    int    lost [RACE_OFFSETS];
+    bit    phase_seen [5];
+    string summary;
+
+    node = 0;
+    for (int sensors = 0; sensors < 3; sensors++) begin
+      for (int offset_index = 0; offset_index < RACE_OFFSETS; offset_index++) begin
+        fewest[offset_index] = 99;
+        most[offset_index]   = -1;
+        lost[offset_index]   = 0;
+      end
+      for (int bin = 0; bin < 5; bin++) begin
+        phase_seen[bin] = 1'b0;
+      end
+      for (int phase_bin = 0; phase_bin < 5; phase_bin++) begin
+        for (int offset_index = 0; offset_index < RACE_OFFSETS; offset_index++) begin
+          race_trial(sensors, RACE_FIRST_OFFSET + offset_index, phase_bin, node, after_count,
+                     phase);
+          phase_seen[int'($floor(phase * 5.0)) % 5] = 1'b1;
+          if (after_count < 0) begin
+            lost[offset_index]++;
+          end else if (after_count < fewest[offset_index]) begin
+            fewest[offset_index] = after_count;
+          end
+          if (after_count >= 0 && after_count > most[offset_index]) begin
+            most[offset_index] = after_count;
+          end
+          node++;
+        end
+      end
+      summary = "";
+      for (int offset_index = 0; offset_index < RACE_OFFSETS; offset_index++) begin
+        summary = {summary, $sformatf(" %0d:", RACE_FIRST_OFFSET + offset_index)};
+        if (most[offset_index] >= 0) begin
+          summary = {summary, $sformatf("%0d-%0d", 15 - most[offset_index],
+                                        15 - fewest[offset_index])};
+        end
+        if (most[offset_index] >= 0 && lost[offset_index] > 0) begin
+          summary = {summary, "/"};
+        end
+        if (lost[offset_index] > 0) begin
+          summary = {summary, $sformatf("lost%0d", lost[offset_index])};
+        end
+      end
+      for (int bin = 0; bin < 5; bin++) begin
+        if (!phase_seen[bin]) begin
+          fail($sformatf("race, %s: no reference transfer in phase %0d/5 of clk",
+                         sensors_name(sensors), bin));
+        end
+      end
+      $display("CHECK race, %s: samples of 15 before the write, or writes lost, by offset:%s",
+               sensors_name(sensors), summary);
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: FIFO full and backpressure
+  // --------------------------------------------------------------------------
+
+  // Packets on words no sample touches
+  task automatic packets_on_macro(input int targets[$]);
+    int node;
+    traffic_running = 1'b1;
+    while (!traffic_stop) begin
+      node = targets[random_range(0, targets.size() - 1)];
+      if (random_range(0, 9) == 0) begin
+        write_acc(node, {8'(random_range(0, 254)), 24'(random_word())});
+      end else begin
+        expect_acc(node);
+      end
+    end
+    traffic_running = 1'b0;
+  endtask
+
+  // Both sensors into one macro under packets
+  task automatic test_backpressure();
+    int          nodes_cap[$];
+    int          nodes_opt[$];
+    int          targets[$];
+    int          node;
+    int          sensor;
+    longint      start_cycle;
+    longint      full_cycle;
+    longint      tail_edges;
+    logic [15:0] raw;
+    string       name;
+
+    for (int column = 0; column < GRID; column += 2) begin
+      for (int row = 0; row < 15; row++) begin
+        nodes_cap.push_back(row * GRID + column);
+        nodes_opt.push_back((row + 15) * GRID + column);
+      end
+      for (int row = 30; row < GRID; row++) begin
+        targets.push_back(row * GRID + column);
+      end
+    end
+    foreach (targets[index]) begin
+      write_acc(targets[index], {8'(random_range(0, 254)), 24'(random_word())});
+    end
+
+    clear_stream(0);
+    clear_stream(1);
+    for (int index = 0; index < BACKPRESSURE_SAMPLES; index++) begin
+      raw = 16'(random_word());
+      stream[0].push_back({32'd0, 10'(nodes_cap[index % nodes_cap.size()]), 6'd0, raw});
+      raw = 16'(random_word());
+      stream[1].push_back({32'd0, 10'(nodes_opt[index % nodes_opt.size()]), 6'd0, raw});
+    end
+
+    reset_ledger();
+    clear_full_counts();
+    start_cycle = cycle;
+    start_streams();
+    fork
+      packets_on_macro(targets);
+    join_none
+
+    // Until both FIFOs were full
+    while ((full_edges[0] == 0 || full_edges[1] == 0) && stream_running[0] && stream_running[1]
+           && cycle - start_cycle < BACKPRESSURE_CYCLES) begin
+      wait_cycles(256);
+    end
+    full_cycle = cycle;
+    tail_edges = sens_edge_count + BACKPRESSURE_TAIL;
+    while ((full_edges[0] < BACKPRESSURE_FULL_EDGES || full_edges[1] < BACKPRESSURE_FULL_EDGES)
+           && sens_edge_count < tail_edges && stream_running[0] && stream_running[1]) begin
+      wait_cycles(256);
+    end
+    stream_stop = 1'b1;
+    wait_streams_done();
+    stop_traffic();
+    wait_responses_idle();
+    wait_cycles(64);
+
+    for (sensor = 0; sensor < 2; sensor++) begin
+      name = (sensor == 0) ? "sens_cap_ready" : "sens_opt_ready";
+      if (full_edges[sensor] == 0) begin
+        fail($sformatf("%s never low with valid high in %0d cycles", name,
+                       cycle - start_cycle));
+      end else begin
+        $display("CHECK %s low with valid high at %0d edges, first after %0d cycles, longest %0d",
+                 name, full_edges[sensor], first_full_cycle[sensor] - start_cycle,
+                 full_stretch_max[sensor]);
+      end
+      if (full_stretch_max[sensor] > FULL_STRETCH_LIMIT) begin
+        fail($sformatf("%s low with valid high for %0d edges in a row, limit %0d", name,
+                       full_stretch_max[sensor], FULL_STRETCH_LIMIT));
+      end
+    end
+
+    // Exact sums
+    foreach (transfers[index]) begin
+      sensor = transfers[index].sensor;
+      node   = int'(transfers[index].sample[31:22]);
+      model.accumulate(node, calibrate(transfers[index].sample[15:0], cal_gain[sensor],
+                                       cal_offset[sensor]));
+    end
+    foreach (nodes_cap[index]) begin
+      expect_acc(nodes_cap[index]);
+      expect_acc(nodes_opt[index]);
+    end
+    foreach (targets[index]) begin
+      expect_acc(targets[index]);
+    end
+    wait_responses_idle();
+    $display("CHECK backpressure: %0d samples in %0d cycles, %0d after both FIFOs were full",
+             transfers.size(), cycle - start_cycle,
+             (full_edges[0] > 0 && full_edges[1] > 0) ? cycle - full_cycle : 0);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
+  // Comma-separated test list
+  function automatic void split_tests(string list, ref string names[$]);
+    int start;
+    start = 0;
+    for (int position = 0; position <= list.len(); position++) begin
+      if (position == list.len() || list[position] == ",") begin
+        names.push_back(list.substr(start, position - 1));
+        start = position + 1;
+      end
+    end
+  endfunction
+
   initial begin : main
     string plusarg_test;
+    string names[$];
     model = new();
     if ($value$plusargs("test=%s", plusarg_test)) begin
       test_name = plusarg_test;
     end
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("clk_ppm=%f", clk_ppm));
+    void'($value$plusargs("sens_ppm=%f", sens_ppm));
     if (period_ns < 1.0 || period_ns > 100.0) begin
       $display("ERROR period_ns %f out of range", period_ns);
       period_ns = 8.333;
       error_count++;
     end
+    if (clk_ppm < -PPM_LIMIT || clk_ppm > PPM_LIMIT || sens_ppm < -PPM_LIMIT
+        || sens_ppm > PPM_LIMIT) begin
+      $display("ERROR clk_ppm %0.3f or sens_ppm %0.3f outside +/-%0.0f ppm", clk_ppm, sens_ppm,
+               PPM_LIMIT);
+      error_count++;
+    end
+    split_tests(test_name, names);
     random_state = 32'h9E37_79B9 ^ (32'(seed) * 32'h0001_0DCD);
     if (random_state == 32'd0) begin
       random_state = 32'h1;
@@ -2425,26 +3020,44 @@ module hmc_tb;
     end
     for (int node = 0; node < NODES; node++) begin
       acc_readback[node] = 32'd0;
+      bits_sent[node]    = 24'd0;
     end
     staged.exp_valid = 0;
-    $display("RUN test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
+    clear_full_counts();
+    foreach (names[index]) begin
+      if (names[index] == "backpressure") begin
+        watchdog_ns = BACKPRESSURE_WATCHDOG_NS;
+      end
+    end
     start_clocks();
+    $display("RUN test %s seed %0d clk %0.6f ns sens_clk %0.6f ns", test_name, seed, period_ns,
+             sens_period_ns);
+    fork
+      watchdog();
+    join_none
     startup();
 
-    case (test_name)
-      "workload":    test_workload();
-      "ingest":      run_vector_set("ingest");
-      "fitter":      run_vector_set("fitter");
-      "patch":       run_vector_set("patch");
-      "regs":        run_vector_set("regs");
-      "reset_core":  test_reset_core();
-      "reset_sens":  test_reset_sens();
-      "reset_both":  test_reset_both();
-      "clear":       test_clear();
-      "contention":  test_contention();
-      "window":      test_window();
-      default:       fail($sformatf("unknown test %s", test_name));
-    endcase
+    foreach (names[index]) begin
+      if (index > 0) begin
+        restart();
+      end
+      case (names[index])
+        "workload":     test_workload();
+        "ingest":       run_vector_set("ingest");
+        "fitter":       run_vector_set("fitter");
+        "patch":        run_vector_set("patch");
+        "regs":         run_vector_set("regs");
+        "reset_core":   test_reset_core();
+        "reset_sens":   test_reset_sens();
+        "reset_both":   test_reset_both();
+        "clear":        test_clear();
+        "contention":   test_contention();
+        "window":       test_window();
+        "race":         test_race();
+        "backpressure": test_backpressure();
+        default:        fail($sformatf("unknown test %s", names[index]));
+      endcase
+    end
 
     wait_responses_idle();
     wait_cycles(40);
