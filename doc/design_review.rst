@@ -11,7 +11,9 @@ HMC Design Review
 
 The architecture was reviewed before design work by readers who had only the
 requirements and the plan, and a second reading of the plan added cases S1
-to S3. Cases P1 to P5 were found by the project's own tests and runs. Each
+to S5. Cases P1 to P5 were found by the project's own tests and runs, and
+cases C1 to C4 by a reading of the signed-off revision A layout and its
+constraints. Each
 finding, its fix and the test or run that covers it are listed in the
 following table. Severity S is serious and M minor. The Status
 column says whether the covering test has been run on the current design
@@ -65,6 +67,17 @@ S2     Truncating fitter shifts leave heights up    S    A dither offset that ru
 S3     A patch write in progress marks a newly      S    A slot's flag is set only by a fill of all  bench run window            passes
        assigned, unfilled slot as filled                 32 patches started after its last           (SWEEP_START in a fill)
                                                          assignment
+S4     An asynchronous sens_rst_n at a sens_clk     S    None needed: the write side counts in its   bench run reset_sens         passes
+       edge loads part of a FIFO word and                Gray register alone, so a transfer that     (sens_rst_n within 0.1 ns
+       advances the pointer, and the clk side            meets the fall of ready changes one         of an edge in every phase
+       accumulates the mixed word                        flip-flop, and the free entry is written    of a transfer), sign-off
+                                                         on every valid word whatever ready does.    crossings (u_rst_ready)
+                                                         sens_rst_n does not reset the pointers
+S5     A packet write to an accumulator word one    S    The packet write cancels the write of the   bench run race (failed on    passes
+       cycle after an update has read it is              update that read the word one cycle         the RTL before the fix)
+       overwritten by that update                        earlier; that sample counts before the
+                                                         write, and no update is issued in the
+                                                         packet's cycle, so none reads the bypass
 P1     REFRESH_CTRL.FILL cleared, then a            S    shot_ready no longer waits for a fill       bench run window            passes
        SWEEP_START: shot_ready waits for a row           while FILL is clear
        that never fills, and only rst_n recovers
@@ -79,4 +92,16 @@ P4     Metal5 straps 0.18 um from the rails' via    M    Strap offset of 5.5 row
 P5     scan_en buffers and their nets had equal     M    Nets renamed scan_en_LEVEL_INDEX            run 003 (sign-off)          passes
        names, the final netlist unreadable and
        494 nets without parasitics
+C1     The spare share was 2.96% of the cell area   M    Spares sized with 7% growth allowed, and    make check-floorplan,        passes
+       at placement, below 3% of the final cell          the share checked at 3.0% to 3.5% on the    make check-spares, run 005
+       area                                              final layout as well
+C2     No run fills a sensor FIFO, so ready's       M    Clock tolerance of +/-100 ppm stated, the   bench run backpressure       passes
+       fall and the held samples are untested            fill rate at the full packet rate derived
+C3     scan_en is held by case analysis in both     M    Shift mode leaves scan_en free, timing      sign-off slack in shift,     passes
+       modes, so its tree and its fall ahead of a        its tree to every SE pin and the            run 005
+       capture edge are never timed                      functional side of every scan mux at 40 ns
+C4     In shift mode the reset hold false path      M    In shift mode both resets count from the    sign-off slack in shift,     passes
+       removes the removal check of every                mean clk arrival with the scan budget and   run 005
+       flip-flop                                         have no exception, so recovery and removal
+                                                         are timed at every flip-flop
 =====  ===========================================  ===  ==========================================  ==========================  ==========
