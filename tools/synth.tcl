@@ -46,18 +46,27 @@ read_rtl -top hmc {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 
 # Kept for the revision B metal change, and the instantiated clock gates.
-# The saturation flag register has no reader in revision A, and the grant,
-# the status write strobe and the flag keep their nets by name.
+# The saturation flag register and the evaluator's slot registers of cycles
+# 2 to 6 have no reader in revision A, and the grant and the status write
+# strobe keep their nets by name.
 set_dont_touch [get_cells -hierarchical u_count_sat_keep]
 set_dont_touch [get_nets {start_gnt u_regs/status_wr}]
 set_dont_touch [get_cells u_ingest/count_sat*]
+set_dont_touch [get_cells u_evaluator/fetch_slot*]
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
-synthesize -stages $out/stages
+# A later synthesis of changed RTL builds the operators as the file of this
+# one tells, so that the layout of this netlist can be proved against it
+if {[info exists ::env(SYNTH_LIKE)]} {
+  synthesize -stages $out/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out/stages
+}
+report_choices > $out/choices.txt
 
 report_results
 report_cell_usage > $out/cell_usage.txt

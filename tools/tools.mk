@@ -30,6 +30,7 @@ do-synth:
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	  $(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE)) \
 	  $(GATESYN) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-040|Warning" $(BUILD)/synth/synth.log || true
 	$(PYTHON) scripts/cell_count.py $(BUILD)/synth/hmc.v $(SLOW_LIBS) > $(BUILD)/synth/cells.txt
@@ -310,3 +311,59 @@ do-check-views:
 	@if [ -s $(VIEWS)/work/failed ]; then \
 	  echo "views: checks failed in $$(paste -sd ' ' $(VIEWS)/work/failed)"; exit 1; fi
 	@echo "views: every check passed"
+
+# -----------------------------------------------------------------------------
+# Revision B ECO
+# -----------------------------------------------------------------------------
+
+# The changed database becomes the fill result of a flow variant of its own,
+# from which the flow's final report and stream run as in revision A.
+REVB_ORFS_RESULTS = $(REVB)/orfs/results/ihp-sg13g2/hmc/revb
+REVB_ORFS         = $(ORFS) WORK_HOME=$(REVB)/orfs FLOW_VARIANT=revb
+
+# Worst slack of each corner and check in a timing report, one line each
+# $(call slacks,MODE,REPORT)
+slacks = awk -v mode=$(1) '/^corner/ {corner = $$2; sub(":", "", corner)} /^worst slack/ {print mode, corner, $$3, $$4}' $(2)
+
+.PHONY: do-eco do-eco-save
+do-eco:
+	@test -f $(BUILD)/final/hmc.odb || { echo "FAIL no revision A layout in $(BUILD)/final"; exit 1; }
+	rm -rf $(REVB)/eco $(REVB)/final $(REVB)/orfs
+	mkdir -p $(REVB)/eco $(REVB_ORFS_RESULTS)
+	$(LAYOUT_ENV) HMC_LIBS="$(SLOW_LIBS)" HMC_DB=$(BUILD)/final/hmc.odb HMC_ECO=$(REVB)/eco \
+	  HMC_ECO_DB=$(REVB_ORFS_RESULTS)/6_1_fill.odb HMC_ECO_MOST=$(ECO_MOST) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/eco.tcl > $(REVB)/eco/eco.log 2>&1 || { tail -20 $(REVB)/eco/eco.log; exit 1; }
+	grep -E "FLW-09(4[7-9]|5[0-8])|GRT-0012|DRT-0199" $(REVB)/eco/eco.log
+	cp $(BUILD)/final/hmc.sdc $(REVB_ORFS_RESULTS)/6_1_fill.sdc
+	cp $(BUILD)/final/hmc.sdc $(REVB_ORFS_RESULTS)/6_final.sdc
+	$(REVB_ORFS) do-6_report
+	$(REVB_ORFS) do-gds
+	@$(MAKE) --no-print-directory BUILD=$(REVB) ORFS_RESULTS=$(REVB_ORFS_RESULTS) do-eco-save
+	@{ printf "%-6s %-6s %-4s %9s %9s\n" mode corner path "before" "after"; \
+	  for mode in func shift; do \
+	    paste -d ' ' <($(call slacks,$$mode,$(BUILD)/final/timing_$$mode.txt)) \
+	      <($(call slacks,$$mode,$(REVB)/final/timing_$$mode.txt) | cut -d ' ' -f 4) | \
+	      awk '{printf "%-6s %-6s %-4s %9s %9s\n", $$1, $$2, $$3, $$4, $$5}'; \
+	  done; } | tee $(REVB)/eco/timing.txt
+
+# Saved like revision A's final stage, with BUILD set to REVB
+do-eco-save:
+	$(call save_stage,final,6_final.odb,6_final.sdc,extracted)
+	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final/hmc.def
+	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/hmc.v
+	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/hmc.gds
+
+# The routed netlist of revision B against the patched RTL, with the hints of
+# revision A's synthesis, from which all but the ECO cells come
+.PHONY: do-equiv-eco
+do-equiv-eco:
+	rm -rf $(REVB)/equiv/final
+	mkdir -p $(REVB)/equiv/final/in
+	$(PYTHON) tools/drop_port.py scan_out $(REVB)/final/hmc.v > $(REVB)/equiv/final/in/hmc.v
+	cp -r $(BUILD)/synth/stages $(REVB)/equiv/final/in/stages
+	$(GATESYN) ref --top hmc $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	  -o $(REVB)/equiv/final/in/ref.v --findings $(REVB)/equiv/final/in/ref.found $(REVB_RTL) \
+	  > $(REVB)/equiv/final/ref.log 2>&1
+	$(call eq_job,$(REVB)/equiv/final,'constants: {scan_en: 0}')
+	cd "$$(realpath $(REVB))/equiv/final" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E "Verdict" run.log; exit $$status
