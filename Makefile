@@ -243,7 +243,7 @@ signoff: final
 
 # rtl/ and tb/ stay revision A's. Revision B's copies are patched under the
 # build folder, and its design description points at them.
-REVB         := build/hmc_b
+REVB         ?= build/hmc_b
 REVB_SRC     := $(REVB)/src
 REVB_PATCHES := $(sort $(wildcard eco/*.patch))
 
@@ -256,3 +256,99 @@ revb-sources:
 	  patch -d $(REVB_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
 	done
 	$(PYTHON) scripts/revb_design.py --sources $(REVB_SRC) --out $(REVB)/design.json
+
+# -----------------------------------------------------------------------------
+# Revision B ECO
+# -----------------------------------------------------------------------------
+
+# The ECO starts from revision A's final layout as it is and never rebuilds
+# it. Its stamps, lists, layout and checks are kept below REVB.
+REVB_RTL      = $(wildcard $(REVB_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(REVB_SRC)/rtl/*.sv))
+REVB_FINAL    = $(addprefix $(REVB)/final/,hmc.odb hmc.def hmc.v hmc.gds hmc.sdc)
+ECO_LISTS     = $(REVB)/eco/eco1.txt $(REVB)/eco/eco2.txt
+ECO_INPUTS    = $(addprefix $(BUILD)/final/,hmc.odb hmc.sdc timing_func.txt timing_shift.txt) \
+                $(REPORT_INPUTS) flow/eco.tcl flow/grt_pre.tcl
+ECO_MOST      = 30
+
+.PHONY: eco revb-synth equiv-eco eco-cells xor-base revb-checks
+
+eco: STAMPS := $(REVB)/stamps
+eco:
+	$(call stage,eco,$(ECO_INPUTS),$(ECO_MOST),$(REVB_FINAL) $(ECO_LISTS))
+
+# Synthesis of the patched RTL, for the sign-off's equivalence check. It
+# builds the operators as revision A's synthesis did, because the checker
+# left 18 product bits of a multiplier undecided between the routed netlist
+# and a free synthesis, and proved them in 13 s against this one.
+revb-synth: revb-sources
+	@test -f $(BUILD)/synth/choices.txt || { echo "FAIL no choices of revision A's synthesis in $(BUILD)/synth"; exit 1; }
+	@$(MAKE) --no-print-directory BUILD=$(REVB) RTL_FILES="$(REVB_RTL)" \
+	  SYNTH_LIKE=$(abspath $(BUILD))/synth/choices.txt SYNTH_INPUTS="$(SYNTH_INPUTS) $(BUILD)/synth/choices.txt" synth
+
+equiv-eco: STAMPS := $(REVB)/stamps
+equiv-eco: eco
+	@test -n "$(REVB_RTL)" || { echo "FAIL no patched RTL in $(REVB_SRC), make revb-sources first"; exit 1; }
+	$(call stage,equiv-eco,$(REVB)/final/hmc.v $(BUILD)/synth/hmc.v $(REVB_RTL) $(EQUIV_TOOL_FILES) \
+	  tools/drop_port.py,,$(REVB)/equiv/final/run.log)
+
+eco-cells: eco
+	$(PYTHON) scripts/eco_cells.py --before $(BUILD)/final/hmc.v --after $(REVB)/final/hmc.v \
+	  --most $(ECO_MOST) $(ECO_LISTS)
+
+xor-base: eco
+	$(PYTHON) scripts/xor_base.py --threads $(NUM_CORES) \
+	  --layers $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(BUILD)/final/hmc.gds $(REVB)/final/hmc.gds
+
+# The project's own checks on revision B. The chains are revision A's, since
+# the ECO leaves them as they are.
+REVB_CHECKS = revb-scan-sim revb-xcheck revb-check-clocks xor-base eco-cells equiv-eco
+
+.PHONY: $(filter revb-%,$(REVB_CHECKS))
+revb-scan-sim:
+	@$(MAKE) --no-print-directory GATE_NETLIST=$(REVB)/final/hmc.v SCAN_CHAINS=$(BUILD)/scan/chains.txt \
+	  GATE_OUT=$(REVB)/gate do-scan-sim
+
+revb-xcheck:
+	@$(MAKE) --no-print-directory GATE_NETLIST=$(REVB)/final/hmc.v GATE_OUT=$(REVB)/gate \
+	  RTL_FILES="$(REVB_RTL)" do-xcheck
+
+revb-check-clocks:
+	@$(MAKE) --no-print-directory BUILD=$(REVB) CLOCK_DB=$(REVB)/final/hmc.odb do-check-clocks
+
+revb-checks: eco
+	@passed=0; failed=0; \
+	for step in $(REVB_CHECKS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# -----------------------------------------------------------------------------
+# Stricter antenna deck
+# -----------------------------------------------------------------------------
+
+# The kit's antenna deck passes a net whose driver only a higher metal
+# joins. A run-time copy counts no diode area on such a net. It reads the
+# GDS as it is and never rebuilds it.
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+# $(call antenna_strict,GDS,FOLDER,LABEL)
+define antenna_strict
+	@test -f $(1) || { echo "FAIL no GDS $(1)"; exit 1; }
+	@mkdir -p $(2)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" $(ANTENNA_DECKS)/antenna.drc > $(2)/strict.drc
+	rm -f $(2)/antenna.lyrdb
+	klayout -b -r $(2)/strict.drc -rd input=$(abspath $(1)) -rd topcell=hmc \
+	  -rd report=$(abspath $(2))/antenna.lyrdb > $(2)/antenna.log 2>&1 || { tail -5 $(2)/antenna.log; exit 1; }
+	$(PYTHON) scripts/antenna_report.py $(2)/antenna.lyrdb --label $(3)
+endef
+
+.PHONY: antenna-strict revb-antenna-strict
+antenna-strict:
+	$(call antenna_strict,$(BUILD)/final/hmc.gds,$(BUILD)/antenna,hmc)
+
+revb-antenna-strict:
+	$(call antenna_strict,$(REVB)/final/hmc.gds,$(REVB)/antenna,hmc_b)

@@ -92,11 +92,12 @@ set ::env(CORE_AREA) [list $::floorplan(margin_x) $::floorplan(margin_y) \
 # Cells kept for the revision B metal change, which buffer removal would take
 set_dont_touch [get_cells u_regs.u_count_sat_keep]
 
-# The ingest's saturation flag register has no reader until the revision B
-# metal change, so dead-logic removal must leave it. Only the flip-flop before
+# The ingest's saturation flag register and the evaluator's slot registers of
+# cycles 2 to 6 have no reader until the revision B metal change, so
+# dead-logic removal must leave them. Only the flip-flop before
 # the scan swap is marked, since the tree builder refuses a marked one.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match u_ingest.count_sat* [$inst getName]]
+  if {([string match u_ingest.count_sat* [$inst getName]] || [string match u_evaluator.fetch_slot* [$inst getName]])
       && [string match sg13g2_dfrbp* [[$inst getMaster] getName]]} {
     $inst setDoNotTouch 1
   }

@@ -24,8 +24,8 @@ gds   = "$build/final/hmc.gds"
 [frozen]
 start  = "build/hmc/final/hmc.def"
 keep   = ["ports", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
-reason = "revision B changes only wires and vias on Metal1 to Metal5 and reuses placed spare cells"
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+reason = "revision B changes only wires and vias on Metal1 to Metal5 and reuses placed spare cells, so the layers above Metal5 stay as they are"
 
 [[goal]]
 figure = "cells_added"
