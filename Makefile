@@ -231,11 +231,25 @@ check-views:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off of the final layout, then the project's own checks
-.PHONY: signoff
-signoff: final
+# The whole sign-off of each revision's final layout, then the project's own
+# checks and the hand-off views. Revision B is made from revision A's final
+# layout by the ECO stage.
+.PHONY: signoff signoff-a signoff-b views-b
+signoff: signoff-a signoff-b
+
+signoff-a: final
 	signoff run signoff/hmc.toml -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-spares check-clocks model-check views
+
+signoff-b: final
+	@$(MAKE) --no-print-directory eco revb-synth
+	signoff run signoff/hmc_b.toml -j $(NUM_CORES)
+	@$(MAKE) --no-print-directory revb-checks views-b
+
+# Revision B's views come from its final layout alone
+views-b:
+	@test -f $(REVB)/final/hmc.odb || { echo "FAIL no revision B layout in $(REVB)/final"; exit 1; }
+	@$(MAKE) --no-print-directory BUILD=$(REVB) do-views
 
 # -----------------------------------------------------------------------------
 # Revision B

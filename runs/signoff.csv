@@ -16,3 +16,20 @@ hmc,setup_slack_ns,0.783006
 hmc,synth_cells,34152
 hmc,timed_endpoints,24255
 hmc,wire_length_um,1.67196e+06
+hmc_b,bench_latency_cycles,28
+hmc_b,bench_mac_units,6
+hmc_b,bench_shot_cycles,6
+hmc_b,cell_area_um2,609809
+hmc_b,core_area_um2,1.92265e+06
+hmc_b,die_area_um2,1.98498e+06
+hmc_b,excepted_endpoints,216
+hmc_b,exceptions,12
+hmc_b,hold_slack_ns,0.06285
+hmc_b,mac_slots_per_shot,36
+hmc_b,max_delays_ns,8
+hmc_b,period_ns,8.333
+hmc_b,power_mw,31.2735
+hmc_b,setup_slack_ns,0.436132
+hmc_b,synth_cells,34129
+hmc_b,timed_endpoints,24257
+hmc_b,wire_length_um,1.68025e+06
