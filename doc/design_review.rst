@@ -27,9 +27,9 @@ ID     Failing case                                 Sev  Fix                    
 R1     A sweep crossing a row boundary evicts the   S    SWEEP_START sets the direction, the base    bench run workload,          passes
        row it returns to, so shot_ready waits for        never moves back, shot_ready waits only     bench run patch
        a full refill on every crossing                   for the next row                            (shot_cycles)
-R2     A word-by-word hold tears a patch while      S    Atomic four-word patch writes in read       revision B bench case        open
-       shots stream                                      order, grant sampled before the first
-                                                         word, revision B refuses starts during
+R2     A word-by-word hold tears a patch while      S    Atomic four-word patch writes in read       revision B bench case        passes
+       shots stream                                      order, grant sampled before the first       patch_hold (starts at        (rev. B)
+                                                         word, revision B refuses starts during      cycles -4 to 8), run 006
                                                          cycles 1 to 6 of a same-slot shot
 R3     A read packet finds no free port cycle on a  S    Packets take their port in one fixed        bench run contention         passes
        shared macro before its response is due           cycle at top priority; the refresher

@@ -12,9 +12,9 @@ HMC Integration Notes
 The block ``hmc`` is a hard macro of 1,774.08 x 1,118.88 um (1.985 mm2) in
 IHP SG13G2. Its signals use Metal1 to Metal5, and its grid uses Metal5 and
 TopMetal1. TopMetal2 is free for the chip above the whole block. The ports,
-packets and registers are given in the HMC Interface Description, and the
-figures below come from run 004, whose whole sign-off ended with SIGNOFF
-PASS.
+packets and registers are given in the HMC Interface Description. The
+figures below come from run 005 (revision A) and run 006 (revision B), whose
+whole sign-offs ended with SIGNOFF PASS.
 
 The pins lie on the edges listed in the following table.
 
@@ -32,10 +32,10 @@ south    clk (x 876.96), rst_n, scan_en, test_mode, scan_*      x 776.96 to 976.
 
 VDD and VSS are block pins on the TopMetal1 straps, which run north to south
 across the whole block. The block's own static drop was computed with each
-TopMetal1 strap fed at its north and south ends only, and is 0.20% of the
-supply on either rail at 31.7 mW (the workload of the testbench at
-120 MHz). Of the 3% allowed for the rail, the chip's grid and bumps may
-therefore take 2.8% at the block's pins. Feeding the straps from TopMetal2
+TopMetal1 strap fed at its north and south ends only, and is at most 0.21%
+of the supply on either rail at 31.3 mW (the workload of the testbench at
+120 MHz), 0.21% on VDD in both revisions. Of the 3% allowed for the rail,
+the chip's grid and bumps may therefore take 2.7% at the block's pins. Feeding the straps from TopMetal2
 along their length only lowers the block's share.
 
 3. Clocks and Resets
@@ -111,9 +111,11 @@ after the mean clk arrival at the registers. In functional mode the resets
 stay asynchronous, with the bound of section 4 and no hold check.
 
 The worst slacks of the shift mode are listed in the following table. They
-were measured with the flow's extraction on a final layout built with these
-constraints and the spares of section 6, and no endpoint is unconstrained in
-either mode.
+were measured with the flow's extraction on a trial layout built with these
+constraints and the spares of section 6, before run 005, and no endpoint is
+unconstrained in either mode. Run 005's sign-off gives setup +5.349 and
++7.048 ns, hold +0.233 and +0.066 ns and removal +0.808 and +0.310 ns in
+shift mode at the slow and fast corners.
 
 =======================  ==================================  =========  =========
 Check                    Worst endpoint at the slow corner   Slow (ns)  Fast (ns)
@@ -133,34 +135,70 @@ arrival and the hold time of the SE pin is negative (-0.10 ns at the fast
 corner). If a later layout misses it, the flow must repair hold with scan_en
 left free.
 
-6. Revision B
-=============
+6. Revisions
+============
 
-The metal-only revision B uses 80 spare clusters (NAND2, NOR2, inverter,
-MUX2, a21oi and one scan flip-flop each, every point of the standard-cell
-area within 91.4 um of one), the kept buffer
-``u_regs.u_count_sat_keep`` that drives status bit 3, and the evaluator's
-slot registers of cycles 1 to 6 (HMC Datasheet, section 12). Placement, the
-clock tree and every layer up to Contact stay as in revision A, so the
-block's abstract and its power pins do not change.
+Two revisions of the block share one outline, placement, clock tree, pins
+and base layers. Revision A is the final layout of ``make final``
+(build/hmc/final/hmc.odb, with its DEF, netlist and GDS). Revision B is
+made from it by ``make eco`` (build/hmc_b/final), changing only wires and
+vias on Metal1 to Metal5 and the connections of placed spare cells (HMC
+Datasheet, section 12). The block's abstract and its supply pins are the
+same for both, so a chip floorplanned with revision A takes revision B
+without change. The two revisions' routed databases, netlists and timing
+models differ, and each is handed off with its own views (section 7).
 
-The spares must be at least 3.0% of the standard-cell area of the final
-layout. The share is the area of the spare_* cells over that of every
-standard cell, the spares, ties, buffers and antenna diodes included and the
-fill cells left out (the kit has no tap cells). The clusters are sized at
-global placement, and the other cells grow by about 5% from there to the
-final layout (563,774 to 590,132 um2), so flow/spares.tcl allows for 7%.
-The final layout of section 5.1 holds 18,692 um2 of spares, 3.07% of
-608,824 um2. ``make check-floorplan`` checks the share after global
-placement (3.17% there) and ``make check-spares`` on the final layout, each
-between 3.0% and 3.5%.
+6.1 Spares
+----------
+
+Revision A holds 80 spare clusters (NAND2, NOR2, inverter, MUX2, a21oi and
+one scan flip-flop each, on a clk leaf, the core reset and a scan chain),
+every point of the standard-cell area within 93.7 um of one. The spares
+must be at least 3.0% of the standard-cell area of the final layout. The
+share is the area of the spare_* cells over that of every standard cell,
+the spares, ties, buffers and antenna diodes included and the fill cells
+left out (the kit has no tap cells). The clusters are sized at global
+placement, and the other cells grow by about 5% from there to the final
+layout, so flow/spares.tcl allows for 7%. The final layout of run 005 holds
+18,754 um2 of spares, 3.08% of 609,809 um2. ``make check-floorplan`` checks
+the share after global placement and ``make check-spares`` on the final
+layout, each between 3.0% and 3.5%.
+
+Revision B uses 30 of the spares, listed by name and place in run 006: 27
+gates of clusters 27, 28, 36 and 37 for the patch write hold, and the
+flip-flop and two gates of cluster 45 for COUNT_SAT. The rest stay tied and
+are free for a later change.
+
+6.2 What the Chip Provides
+--------------------------
+
+The chip must provide the following for either revision.
+
+- TopMetal2 over the whole block, for the chip's supply grid, which joins
+  the block's TopMetal1 straps along their length.
+- Metal fill and the density rules of every layer. The block has no metal
+  fill and its density was not checked.
+- The test rules of section 5: test_mode and scan_en at 0 in functional
+  mode, and in test mode scan_en, rst_n and sens_rst_n changing within the
+  scan budget after a clk edge.
+- The reset rules of the HMC Datasheet, section 3.2: minimum lengths of
+  160 ns for rst_n and 80 ns for sens_rst_n.
+- Clocks within 100 ppm of 120 MHz and 25 MHz (HMC Datasheet, section 3.1).
+
+6.3 Not Run
+-----------
+
+Metal fill and the density rules, and a crossing search in shift mode, were
+not run on either revision. The kit's stricter antenna deck was run on both
+GDS files (runs 005 and 006). The SRAMs' insides are black boxes to DRC,
+LVS and the timing checks, which read the kit's views.
 
 7. Hand-off Views
 =================
 
-The views of the block are written from the final layout by ``make views``
-into ``build/hmc/views``, and each is read back there before the target
-passes. The layout is read as it is and never rebuilt. The files are listed
+The views of revision A are written from its final layout by ``make views``
+into ``build/hmc/views``, and those of revision B by ``make views-b`` into
+``build/hmc_b/views``. Each is read back there before the target passes. The layout is read as it is and never rebuilt. The files are listed
 in the following table.
 
 =============  ============================================  ==============================================
@@ -224,7 +262,7 @@ sens_clk to scan_out[7]       1.469       0.913      0.600
 The slow and fast SPEF files differ from the typical one only in their
 capacitance unit, which scales every capacitance by 1.12 and 0.88 as the
 sign-off does for maximum and minimum RC. Resistance is the same in all
-three. Each file holds 39,563 nets, among them all 38,713 signal nets that
+three. Each file of revision A holds 39,686 nets, among them all 38,903 signal nets that
 have a driver and a load.
 
 The constraints are written with propagated clocks and all three corners
@@ -239,12 +277,13 @@ drives the inputs.
 7.4 Checks
 ----------
 
-The checks of ``make views`` and their results on the final layout are listed
-in the following table. A failing check fails the target. Every check but the
-port count of hmc.v was seen to fail on a damaged copy of its view.
+The checks of ``make views`` and ``make views-b`` and their results on the
+final layouts of runs 005 and 006 are listed in the following table. A
+failing check fails the target. Every check but the port count of hmc.v was
+seen to fail on a damaged copy of its view.
 
 ===================  =================================================  ============================
-View                 Check                                              Result
+View                 Check                                              Result, A and B
 ===================  =================================================  ============================
 hmc.gds, hmc.v       Equal to the final layout's files                  equal
 hmc.gds              One top cell, named as the abstract, over its      hmc, 1,774.08 x 1,118.88 um
@@ -256,20 +295,25 @@ hmc.lef              VDD and VSS on TopMetal1 only                      69 shape
 hmc.lef              Obstructions on Metal1 to TopMetal1                all six layers
 hmc_*.lib            Read back alone, every port with its direction     209 at each corner
 hmc_*.lib            Clock-to-output arc to every output                78 at each corner
-hmc_*.lib            Fast clock-to-output below slow at every output    78 of 78, longest 2.805 ns
-                                                                        slow and 1.111 ns fast
-hmc_*.spef           Every signal net with a driver and a load in       38,713 of 38,713 in each
-                     each file                                          file
+hmc_*.lib            Fast clock-to-output below slow at every output    78 of 78, longest 2.858 ns
+                                                                        slow and 1.117 ns fast
+hmc_*.spef           Every signal net with a driver and a load in       38,903 of 38,903 (A),
+                     each file                                          38,929 of 38,929 (B)
 hmc_*.spef           Read back at the three corners, capacitance        1.120, 1.000, 0.880
                      scaled by the corner's factor
-hmc_func.sdc         Read back with the final layout, no name that      setup +0.777, +3.142,
-                     matches nothing, slack at slow, typ and fast       +3.478 ns; hold +0.255,
-                                                                        +0.141, +0.066 ns
-hmc_shift.sdc        As for hmc_func.sdc                                setup +2.337, +4.542,
-                                                                        +5.811 ns; hold +0.255,
-                                                                        +0.141, +0.066 ns
+hmc_func.sdc         Read back with the final layout, no name that      A: setup +0.736, +3.246,
+                     matches nothing, slack at slow, typ and fast       +3.489 ns; hold +0.222,
+                                                                        +0.115, +0.058 ns.
+                                                                        B: setup +0.345, +3.247,
+                                                                        +3.489 ns; hold +0.225,
+                                                                        +0.116, +0.058 ns
+hmc_shift.sdc        As for hmc_func.sdc                                setup +5.334, +6.456,
+                                                                        +7.046 ns; hold +0.222,
+                                                                        +0.115, +0.058 ns (A)
 ===================  =================================================  ============================
 
-The functional slack read back is within 10 ps of the sign-off's
-(+0.787 ns setup at the slow corner, +0.064 ns hold at the fast corner),
-which extracts the layout again with the same rules in its own run.
+The slack read back from the views differs from the sign-off's (runs 005
+and 006: setup +0.783 and +0.436 ns at the slow corner, hold +0.062 and
++0.063 ns at the fast corner) by up to 0.09 ns, because the sign-off
+extracts the layout again with its own rules and the views use the flow's
+extraction scaled by corner.

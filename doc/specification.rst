@@ -810,16 +810,20 @@ ECO of at most 30 gates, built from spares and existing cells.
 
 The first refuses the start of a patch write while a shot of the same slot is
 anywhere from its first cycle in the block (cycle 1) to its last patch read
-(cycle 6). The evaluator's slot and valid registers of cycles 1 to 6 already exist in
-revision A, so the change needs six 2-bit compares, an OR and a gate on the
-grant, about 22 gates. The refresher already moves on when a rewrite start is
-refused, so it is never held on a row that shots keep reading.
+(cycle 6). The evaluator's slot and valid registers of cycles 1 to 6 already
+exist in revision A, where synthesis and the floorplan keep those of cycles
+2 to 6 although nothing reads them. Revision A's grant already compares
+cycle 1, so the change adds five 2-bit compares and an AND with the old
+grant, 27 spare gates, and moves the grant's two loads to the new gate. The
+refresher already moves on when a rewrite start is refused, so it is never
+held on a row that shots keep reading.
 
 The second sets the sticky status bit COUNT_SAT when a sample meets a node
 whose count has saturated. The compare exists in revision A. The status bit
 is driven in revision A through a kept gate with a tied input, so the ECO
 connects a spare flip-flop's output to it, with the existing
-write-one-to-clear strobe. The spare flip-flop already has its clock on a
+write-one-to-clear strobe and the ingest's registered saturation flag, which
+revision A keeps unread. It takes the flip-flop and two spare gates. The spare flip-flop already has its clock on a
 leaf of clk, its reset on the core reset and its scan connection, so only its
 D input and output change.
 
@@ -829,21 +833,22 @@ revision B.
 13. Measured Results
 ====================
 
-The results of revision A are those of the whole sign-off of run 004, which
-ended with SIGNOFF PASS, and of the project's own checks on the same layout.
-They are listed in the following table.
+The results are those of the whole sign-offs of run 005 (revision A) and
+run 006 (revision B), both of which ended with SIGNOFF PASS, and of the
+project's own checks on the same layouts. They are listed in the following
+table.
 
-=================================  ============================================
-Item                               Result
-=================================  ============================================
-Setup slack, slow corner           +0.787 ns (acc0 read data register)
-Hold slack                         +0.064 ns fast, +0.254 ns slow
-Cells                              32,119 logic and 1,519 synthesis buffers;
-                                   606,842 um2 of placed cells after repair
-Starting utilization               53.2%
-Clock                              clk skew 0.098 ns at 1.66 ns insertion,
-                                   macro lead 0.537 ns (slow corner)
-Static IR drop                     0.20% at 31.7 mW
-Shots                              6.0 cycles apart sustained, 28-cycle latency
-DRC and LVS                        clean
-=================================  ============================================
+=================================  ======================  ======================
+Item                               Revision A              Revision B
+=================================  ======================  ======================
+Setup slack, slow corner           +0.783 ns               +0.436 ns
+Hold slack, fast corner            +0.062 ns               +0.063 ns
+Cells at synthesis                 34,152                  same cells
+Standard-cell area, final          609,810 um2             609,810 um2
+Starting utilization               53.4%                   same placement
+Spares                             3.08% of the cells      30 cells used
+Clock skew, clk, slow corner       0.12 ns or less         0.124 ns
+Static IR drop                     0.21% at 31.3 mW        0.21% at 31.3 mW
+Shot spacing and latency           6 and 28 cycles         6 and 28 cycles
+DRC and LVS                        clean                   clean
+=================================  ======================  ======================

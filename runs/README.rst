@@ -8,7 +8,8 @@ Runs
 The runs that decided something are listed in the following table, with a
 record of each in this folder. Timing is at the slow corner in func mode.
 Hold is the worst hold slack, overflow the global-route overflow and DRC the
-router's violation count.
+router's violation count. Runs 005 and 006 give the sign-off's slacks for
+revision A and revision B.
 
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC          Cell area um2
@@ -22,4 +23,6 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 003c   route       6          +0.817    0.000     +0.249      0           0            606,843
 003d   sign-off    6          +0.787    0.000     +0.254      n/a         0            606,842
 004    sign-off    6          +0.787    0.000     +0.254      n/a         0            606,842
+005    sign-off    6          +0.783    0.000     +0.233      n/a         0            609,810
+006    ECO, B      6          +0.436    0.000     +0.233      n/a         0            609,810
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============

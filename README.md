@@ -9,49 +9,55 @@ with a 64-bit correction exactly 28 cycles after accepting it. It is one flat
 block, `hmc`, in IHP SG13G2 at 120 MHz, with about 32,000 cells and eight
 SRAM macros.
 
-![Routed layout](runs/003_routed.png)
+![Routed layout of revision A](runs/005_routed_a.png)
 
 ## Targets and results
 
-Revision A is **signed off**: the whole sign-off of the routed layout (run
-004, commit 1da83b2) ends with `SIGNOFF PASS hmc: 30 passed`, and the
-project's own checks pass on the same layout. Revision B, the metal-only
-stepping, is not built yet.
+Both revisions are **signed off**. Revision A's whole sign-off (run 005,
+commit 9359bfd) ends with `SIGNOFF PASS hmc: 29 passed`, and revision B's,
+made from it by two metal-only ECOs (run 006, commit 9359bfd), with
+`SIGNOFF PASS hmc_b: 30 passed`, frozen placement, clock tree and base
+layers included. The project's own checks pass on both layouts.
 
 The targets of the specification and the measured results are listed
 below. Each figure names the run that made it (records in `runs/`).
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, func, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.787 ns | 004 |
-| Hold, func, fast and slow corners | >= 0 | +0.064 ns fast, +0.254 ns slow | 004 |
-| Shift mode, both clocks at 40 ns | met at both corners | met (every slack item passes) | 004 |
-| Uncertainty, OCV | 0.25 / 0.05 ns, 5% | in the constraints, checked by sign-off | 004 |
-| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met; port register skew 0.051 ns (limit 0.5) | 003, 004 |
-| Latency | exactly 28 cycles | 28 on every response | bench, 004 |
-| Shot rate | 6 cycles with six units | 6.0 cycles sustained | bench, 004 |
-| Cells | about 32,000 | 32,119 logic cells, 1,519 synthesis buffers (NUM_MAC = 6) | 001 |
-| Starting utilization | 53% | 53.2% | 002 c |
-| Outline | about 1.6 : 1 | core 1,753.92 x 1,096.20 um, die 1.985 mm2 | 002 c |
-| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5, no signal above | 004 |
-| Static IR drop | 3% per rail | 0.20% at 31.7 mW | 003, 004 |
-| Clock | skew bound, macros about 0.5 ns early | clk skew 0.098 ns, macro lead 0.537 ns (slow) | 004 |
-| Spare cells | 3% of cell area, within 100 um | 2.96%, 92.9 um | 002 c |
-| DRC, LVS | clean | 0 markers (862 rules), LVS clean | 004 |
+| Target | Specification | Revision A | Revision B | Run |
+|---|---|---|---|---|
+| Core clock, func, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.783 ns | +0.436 ns | 005, 006 |
+| Hold, func, fast corner | >= 0 | +0.062 ns | +0.063 ns | 005, 006 |
+| Shift and capture, both clocks at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns, removal +0.310 ns | same | 005, 006 |
+| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | 005, 006 |
+| Latency, shot rate | exactly 28 cycles, 6 cycles with six units | 28, 6.0 | 28, 6.0 | bench |
+| Cells | about 32,000 | 34,152 at synthesis (NUM_MAC = 6), 609,810 um2 final | same cells | 005 |
+| Outline | die fixed at 1,774.08 x 1,118.88 um | 1.985 mm2 | same | 005, 006 |
+| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | same | 005, 006 |
+| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 005, 006 |
+| Spare cells | 3% of the final cell area, within 100 um | 3.08%, 93.7 um | 30 cells used | 005, 006 |
+| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells changed, XOR empty on 51 base layers | 006 |
+| DRC, LVS | clean | 0 markers (862 rules), LVS clean | same | 005, 006 |
+| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 005, 006 |
 
-Not run: metal density fill and the density rules, the kit's stricter
-antenna deck, and a crossing search in shift mode. The block is flat, so the
-flat timing across a hierarchy does not apply.
+Closed: the accumulator packet race (case S5, fixed in the RTL with a bench
+case that failed before), the sensor reset at an edge (S4, covered by the
+bench), the spare share on the final area, the FIFO-full path, scan_en and
+the test-mode resets timed in shift mode (C1 to C4), and review finding R2
+with revision B's bench case. Open and not run: metal fill and the density
+rules (left to the chip), and a crossing search in shift mode. The
+sign-off's `rtl` check rests on random cycles for 232 of 14,353 points
+(multipliers); the equivalence checker proves both routed netlists in full.
+The block is flat, so flat timing across a hierarchy does not apply.
 
-The RTL is frozen at commit 28367c9 and the outline is fixed (core
-1,753.92 x 1,096.20 um, die 1,774.08 x 1,118.88 um). An RTL change now needs
-a reason from a report, a review finding or a failing test.
+The RTL is frozen; revision B's change is `eco/revb_rtl.patch`, applied to
+a copy under the build folder by `make revb-sources`, and `rtl/` and `tb/`
+stay revision A's.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification, interface description, design review |
+| `doc/` | Specification, interface description, design review, integration notes |
+| `eco/` | Revision B's RTL and testbench changes as patches |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Bit-exact reference model, vector generator, schedule generator |
 | `tb/` | Self-checking top-level testbench |
@@ -74,8 +80,10 @@ simulation and equivalence.
 | `make ci` | The CI test command: testbench with coverage and mutants, generated files, model check, flow through placement with its checks and equivalence, early sign-off, floorplan check |
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
-| `make signoff` | Every stage to GDS, the whole sign-off, then the project's own checks (routed equivalence, scan shift, reset check, floorplan, clocks, model) |
-| `make views` | Hand-off views of the final layout: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC (doc/integration.rst) |
+| `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views |
+| `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
+| `make antenna-strict`, `make revb-antenna-strict` | The kit's stricter antenna deck on each revision's GDS |
+| `make views`, `make views-b` | Hand-off views of each revision: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC (doc/integration.rst) |
 | `make model-check` | Convergence, worst coefficient and datapath bounds of the reference model |
 
 `build/` should be a link to a folder outside the checkout.
