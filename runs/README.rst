@@ -25,4 +25,5 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 004    sign-off    6          +0.787    0.000     +0.254      n/a         0            606,842
 005    sign-off    6          +0.783    0.000     +0.233      n/a         0            609,810
 006    ECO, B      6          +0.436    0.000     +0.233      n/a         0            609,810
+007    both        6          +0.783    0.000     +0.233      n/a         0            609,810
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============

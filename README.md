@@ -17,7 +17,13 @@ Both revisions are **signed off**. Revision A's whole sign-off (run 005,
 commit 9359bfd) ends with `SIGNOFF PASS hmc: 29 passed`, and revision B's,
 made from it by two metal-only ECOs (run 006, commit 9359bfd), with
 `SIGNOFF PASS hmc_b: 30 passed`, frozen placement, clock tree and base
-layers included. The project's own checks pass on both layouts.
+layers included. The project's own checks pass on both layouts. `make
+signoff` from a clean clone of commit 804e561 with an empty build folder
+rebuilt both revisions and ended with `SIGNOFF PASS hmc` and `SIGNOFF PASS
+hmc_b`, every project check passing (run 007).
+
+Release 1.0 is not declared yet: `signoff run --release` has not been run
+to its end on both configurations, and v1.0 is not tagged.
 
 The targets of the specification and the measured results are listed
 below. Each figure names the run that made it (records in `runs/`).
@@ -73,7 +79,9 @@ stay revision A's.
 The project needs the installed `signoff` command (the sign-off), the
 OpenROAD flow scripts with the IHP SG13G2 kit, Verilator and Python 3 with
 NumPy. The tools that `tools/README.rst` names run synthesis, layout,
-simulation and equivalence.
+simulation and equivalence. `make signoff` needs HOME set to a folder,
+empty or not: with HOME unset the layout extractor of the sign-off's LVS
+step stops at its start (seen once, exit -11).
 
 | Command | What it does |
 |---|---|
