@@ -26,4 +26,5 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 005    sign-off    6          +0.783    0.000     +0.233      n/a         0            609,810
 006    ECO, B      6          +0.436    0.000     +0.233      n/a         0            609,810
 007    both        6          +0.783    0.000     +0.233      n/a         0            609,810
+008    release     6          +0.783    0.000     +0.233      n/a         0            609,810
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============

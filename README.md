@@ -22,8 +22,9 @@ signoff` from a clean clone of commit 804e561 with an empty build folder
 rebuilt both revisions and ended with `SIGNOFF PASS hmc` and `SIGNOFF PASS
 hmc_b`, every project check passing (run 007).
 
-Release 1.0 is not declared yet: `signoff run --release` has not been run
-to its end on both configurations, and v1.0 is not tagged.
+**Release 1.0** is this state: `signoff run --release` gave `SIGNOFF PASS
+hmc` and `SIGNOFF PASS hmc_b` on commit 1158594 (run 008), and the commit
+that records those runs is tagged `v1.0`.
 
 The targets of the specification and the measured results are listed
 below. Each figure names the run that made it (records in `runs/`).
