@@ -48,11 +48,14 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
 # Kept for the revision B metal change, and the instantiated clock gates.
 # The saturation flag register and the evaluator's slot registers of cycles
 # 2 to 6 have no reader in revision A, and the grant and the status write
-# strobe keep their nets by name.
-set_dont_touch [get_cells -hierarchical u_count_sat_keep]
-set_dont_touch [get_nets {start_gnt u_regs/status_wr}]
-set_dont_touch [get_cells u_ingest/count_sat*]
-set_dont_touch [get_cells u_evaluator/fetch_slot*]
+# strobe keep their nets by name. A level with no metal change to come
+# sets SYNTH_ECO_POINTS to 0.
+if {$::env(SYNTH_ECO_POINTS)} {
+  set_dont_touch [get_cells -hierarchical u_count_sat_keep]
+  set_dont_touch [get_nets {start_gnt u_regs/status_wr}]
+  set_dont_touch [get_cells u_ingest/count_sat*]
+  set_dont_touch [get_cells u_evaluator/fetch_slot*]
+}
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1" *]
 
 # -----------------------------------------------------------------------------

@@ -30,6 +30,7 @@ do-synth:
 	rm -rf $(BUILD)/synth
 	mkdir -p $(BUILD)/synth
 	SYNTH_DIR=$(BUILD)/synth NUM_CORES=$(NUM_CORES) RTL_FILES="$(RTL_FILES)" SDC_FILE=$(FUNC_SDC) \
+	  SYNTH_ECO_POINTS=$(ECO_POINTS) \
 	  $(if $(SYNTH_LIKE),SYNTH_LIKE=$(SYNTH_LIKE)) \
 	  $(GATESYN) tools/synth.tcl > $(BUILD)/synth/synth.log 2>&1 || (tail -20 $(BUILD)/synth/synth.log; exit 1)
 	grep -E "FLOW-040|Warning" $(BUILD)/synth/synth.log || true
