@@ -11,6 +11,14 @@ STAMPS       := $(BUILD)/stamps
 
 RTL_FILES    ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FUNC_SDC     := constraints/func.sdc
+
+# Sign-off configuration, outline, macro places and pin segments of the level
+LEVEL        ?= hmc
+PLAN         ?= flow/plan_$(LEVEL).tcl
+export HMC_PLAN := $(abspath $(PLAN))
+
+# Synthesis keeps the connection points of a later metal change
+ECO_POINTS   ?= 1
 SDC_FILES    := $(wildcard constraints/*.sdc)
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -47,9 +55,9 @@ endef
 
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk scripts/cell_count.py
 EQUIV_INPUTS     = $(RTL_FILES) $(EQUIV_TOOL_FILES)
-FLOORPLAN_INPUTS = $(BUILD)/synth/hmc.v $(SDC_FILES) tools/tools.mk flow/config.mk flow/floorplan.tcl \
+FLOORPLAN_INPUTS = $(BUILD)/synth/hmc.v $(SDC_FILES) tools/tools.mk flow/config.mk flow/floorplan.tcl $(PLAN) \
                    flow/scan_swap.tcl flow/macros.tcl flow/rows.tcl flow/pdn.tcl flow/tracks.tcl flow/export.tcl
-PLACE_INPUTS     = $(BUILD)/floorplan/hmc.odb tools/tools.mk flow/config.mk flow/pins.tcl \
+PLACE_INPUTS     = $(BUILD)/floorplan/hmc.odb tools/tools.mk flow/config.mk flow/pins.tcl $(PLAN) \
                    flow/place_post.tcl flow/spares.tcl flow/scan_stitch.tcl flow/supplies.tcl \
                    flow/timing.tcl
 IMAGE_INPUTS     = $(BUILD)/place/hmc.def flow/image.tcl
@@ -67,7 +75,7 @@ FINAL_INPUTS     = $(BUILD)/route/hmc.odb $(BUILD)/route/hmc.sdc $(REPORT_INPUTS
 # -----------------------------------------------------------------------------
 
 synth:
-	$(call stage,synth,$(SYNTH_INPUTS),$(RTL_FILES),$(BUILD)/synth/hmc.v)
+	$(call stage,synth,$(SYNTH_INPUTS),$(RTL_FILES) $(ECO_POINTS),$(BUILD)/synth/hmc.v)
 
 equiv: synth
 	$(call stage,equiv-synth,$(BUILD)/synth/hmc.v $(EQUIV_INPUTS),$(RTL_FILES),$(BUILD)/equiv/synth/run.log)
@@ -121,7 +129,7 @@ check-clocks: final
 check-floorplan: place
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place/hmc.def \
 	  --global-def $(BUILD)/place/global.def --chains $(BUILD)/scan/chains.txt \
-	  --config flow/config.mk --floorplan flow/floorplan.tcl --lef $(LEFS)
+	  --config flow/config.mk --floorplan $(PLAN) --lef $(LEFS)
 
 # Spare reach and share on the final layout
 .PHONY: check-spares
@@ -180,10 +188,11 @@ vectors-check:
 	@echo "vectors: committed files match the generator"
 
 bench:
-	signoff run signoff/hmc.toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) --out build/signoff/hmc.bench
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
+	  --out build/signoff/$(LEVEL).bench
 
 early: place
-	signoff run signoff/hmc.toml --early $(BUILD)/place/hmc.def
+	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/hmc.def --out build/signoff/$(LEVEL).early
 
 # -----------------------------------------------------------------------------
 # Continuous integration
@@ -366,3 +375,29 @@ antenna-strict:
 
 revb-antenna-strict:
 	$(call antenna_strict,$(REVB)/final/hmc.gds,$(REVB)/antenna,hmc_b)
+
+# -----------------------------------------------------------------------------
+# Derivative hmc8
+# -----------------------------------------------------------------------------
+
+# Eight multiply-add units and revision B's function in the RTL. Its sources
+# are revision A's with revision B's patches and those of hmc8/, applied to
+# a copy under the build folder, so that they can be read and diffed as RTL.
+HMC8         ?= build/hmc8
+HMC8_SRC     := $(HMC8)/src
+HMC8_PATCHES := $(REVB_PATCHES) $(sort $(wildcard hmc8/*.patch))
+HMC8_RTL      = $(wildcard $(HMC8_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(HMC8_SRC)/rtl/*.sv))
+
+.PHONY: hmc8-sources
+hmc8-sources:
+	rm -rf $(HMC8_SRC)
+	mkdir -p $(HMC8_SRC)
+	cp -r rtl tb $(HMC8_SRC)/
+	for patch in $(HMC8_PATCHES); do \
+	  patch -d $(HMC8_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+
+# Any target of revision A's flow and checks, on the derivative: make
+# hmc8-synth, hmc8-place, hmc8-early, hmc8-check-floorplan and so on
+hmc8-%: hmc8-sources
+	@$(MAKE) --no-print-directory LEVEL=hmc8 BUILD=$(HMC8) ECO_POINTS=0 RTL_FILES="$(HMC8_RTL)" $*

@@ -24,6 +24,7 @@ export SDC_FILE            = $(HMC_ROOT)/constraints/func.sdc
 export HMC_FLOW            = $(HMC_ROOT)/flow
 export HMC_SDC             = $(SDC_FILE)
 export HMC_SCAN_CHAINS     = $(HMC_BUILD)/scan/chains.txt
+export HMC_PLAN           ?= $(HMC_FLOW)/plan_hmc.tcl
 
 export ADDITIONAL_LEFS     = $(foreach m,$(SRAMS),$(SRAM_KIT)/lef/$(m).lef)
 export ADDITIONAL_GDS      = $(foreach m,$(SRAMS),$(SRAM_KIT)/gds/$(m).gds)
@@ -41,7 +42,7 @@ export CORNERS             = slow fast
 # Floorplan
 # -----------------------------------------------------------------------------
 
-# The outline comes from the parameter block of floorplan.tcl
+# The outline comes from the level's plan file, HMC_PLAN
 export PRE_FLOORPLAN_TCL   = $(HMC_FLOW)/floorplan.tcl
 export MAKE_TRACKS         = $(HMC_FLOW)/tracks.tcl
 export POST_FLOORPLAN_TCL  = $(HMC_FLOW)/scan_swap.tcl

@@ -2,7 +2,7 @@
 # hmc.toml : sign-off configuration of the hmc level
 # ============================================================================
 
-include = ["signoff/hmc.limits.toml", "signoff/hmc_impl.toml"]
+include = ["signoff/hmc.limits.toml", "signoff/hmc_impl.toml", "signoff/hmc_supplies.toml"]
 design  = "design.json"
 patience = 3
 

@@ -2,7 +2,7 @@
 # hmc_b.toml : sign-off configuration of revision B
 # ============================================================================
 
-include = ["signoff/hmc_b.limits.toml", "signoff/hmc_impl.toml"]
+include = ["signoff/hmc_b.limits.toml", "signoff/hmc_impl.toml", "signoff/hmc_supplies.toml"]
 name    = "hmc_b"
 design  = "build/hmc_b/design.json"
 patience = 3
