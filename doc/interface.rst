@@ -221,7 +221,7 @@ Bits     Field            Reset    Meaning
 31:29    Reserved         0
 47:32    SWEEP_COUNT      0        Fitter sweeps completed since reset or clear
 55:48    REFRESH_PASSES   0        Patch rows written completely, modulo 256
-59:56    NUM_MAC          8        Multiply-add units
+59:56    NUM_MAC          6        Multiply-add units (8 in hmc8)
 63:60    VERSION          1        Design version
 =======  ===============  =======  ===========================================================
 

@@ -852,3 +852,162 @@ Static IR drop                     0.21% at 31.3 mW        0.21% at 31.3 mW
 Shot spacing and latency           6 and 28 cycles         6 and 28 cycles
 DRC and LVS                        clean                   clean
 =================================  ======================  ======================
+
+14. Derivative hmc8
+===================
+
+14.1 Scope
+----------
+
+hmc8 is a new mask set of the same block with eight multiply-add units, so
+that a shot is accepted every 4 cycles (30 Mshots/s). Its RTL is that of
+revision A with both revision B changes written into the RTL and NUM_MAC =
+8. It is laid out from synthesis in its own outline, and no cells are kept
+for a later metal change. Its sign-off configuration is signoff/hmc8.toml,
+and its sources are made by ``make hmc8-sources`` from rtl/ and tb/ with the
+patches of eco/ and hmc8/ applied, so that they can be read and diffed as
+RTL.
+
+The differences from hmc are listed in the following table.
+
+==============================  ======================  ======================
+Item                            hmc                     hmc8
+==============================  ======================  ======================
+Multiply-add units (NUM_MAC)    6                       8
+Shot interval II                6 cycles (20 Mshots/s)  4 cycles (30 Mshots/s)
+Multiply-add slots per shot     36 (32 used)            32 (32 used)
+Delay registers                 34 (568 bits)           43 (712 bits)
+Array clock gate open           cycles 2 to 25          cycles 2 to 26
+Status word, NUM_MAC field      6 (word 0x16 in 63:56)  8 (word 0x18)
+Grant and COUNT_SAT             metal change (rev. B)   in the RTL
+Core (um)                       1,753.92 x 1,096.20     1,804.32 x 1,126.44
+Die (um)                        1,774.08 x 1,118.88     1,824.48 x 1,149.12
+Spare clusters                  80                      88
+==============================  ======================  ======================
+
+Unchanged are the ports, packet formats, register map, clocks and their
+tolerances, modes, resets and their minimum lengths, the memories and their
+users, the pipeline of section 5.6 with corr_valid in cycle 28, the
+constraints of section 9, the pin edges, the grid pitches and the scan
+plan.
+
+14.2 Schedule at II = 4
+-----------------------
+
+The 32 operations of section 4.5 fill all 32 slots of eight units in four
+cycles. Each unit runs four consecutive operations of one shot, and the
+units start one cycle apart, as listed in the following table (from
+``python3 model/hmc_schedule.py --units 8 --report``).
+
+======  ==========  =====================================
+Unit    Cycles      Operations
+======  ==========  =====================================
+0       5 to 8      t1_3, d1_3, t2_3, q_3
+1       6 to 9      t1_2, d1_2, t2_2, q_2
+2       7 to 10     t1_1, d1_1, t2_1, q_1
+3       8 to 11     t1_0, p_3, t2_0, z1
+4       9 to 12     d1_0, p_2, q_0, p_1
+5       10 to 13    f1, e1, f2, zu
+6       12 to 15    p_0, z2, zv, z
+7       17 to 20    focus, magx, magy, rot
+======  ==========  =====================================
+
+A unit is busy in every cycle while shots arrive every 4 cycles, so a
+result that is read more than two cycles after issue is held in a delay
+register. Patch row k is read in cycle 6 - k as in section 5.6, and its
+coefficients reach the operand multiplexers of units 0 to 4 in cycles 5 to
+8. The gains are read in cycle 17 by unit 7 alone. The last result leaves
+unit 7 in cycle 22, which leaves cycles 22 to 27 for saturation, formatting
+and the fixed delay, as in hmc.
+
+At II = 4 port B of the patch macros reads four words every four cycles, so
+it is busy in every cycle of a full-rate shot stream. Port A is the
+refresher's. The grant of section 12 refuses a patch write start while a
+shot of the same slot is in cycles 1 to 6, and shots of one row every
+4 cycles keep such a shot there in every cycle. A rewrite of the row that is
+being written is therefore refused and abandoned, and the refresher goes on
+to the next row. Fills are not held, because a sweep never shoots a row
+whose slot is being filled (section 5.6).
+
+14.3 Outline
+------------
+
+The outline follows the rule of section 7.1 from the measured areas of the
+first placement of hmc8, which are listed in the following table.
+
+=========================================  =============  =============
+Item                                       Estimate       Measured
+=========================================  =============  =============
+Cells at synthesis, without buffers        38,000         36,138
+Cells after scan, spares and ties (um2)    644,400        646,447
+Macros                                     573,248        573,248
+Halos of 40 um inside the core             246,000        245,687
+Core                                       2,035,100      2,032,458
+Starting utilization                       53%            53.3%
+=========================================  =============  =============
+
+The core is 1,804.32 x 1,126.44 um (3,759 sites and 298 rows, 1.60 : 1),
+and with the margins of section 7.1 the die is 1,824.48 x 1,149.12 um
+(2.097 mm2). flow/plan_hmc8.tcl holds these figures, and they are kept
+from here on.
+
+14.4 Floorplan
+--------------
+
+The regions of section 7.2 serve hmc8 unchanged. The west column keeps its
+macros and channels, and the eight extra rows of the taller core go
+between acc1 and height2/3, where the shot path leaves the west edge. The
+patch macros stay flush with the east edge, so the evaluator channel
+between them is 686.90 um tall (606.90 um of rows inside the halos) and
+its mouth is 50.40 um further east than in hmc. The macros are listed in the
+following table, in core coordinates of their lower left corners.
+
+================  =============  ===========  ==================
+Instance          Orientation    x (um)       y (um)
+================  =============  ===========  ==================
+acc0              R0             0.00         935.10 (flush)
+acc1              MX             0.00         593.46
+height0, 1        MX             0.00, 316.80 0.00 (flush)
+height2, 3        R0             0.00, 316.80 268.38
+patch_hi          R0             1,118.40     906.67 (flush)
+patch_lo          MX             1,118.40     0.00 (flush)
+================  =============  ===========  ==================
+
+The pins keep their edges. The shot pins span 387.16 to 593.46 um on the
+west edge, the correction pins 219.77 to 906.67 um on the east edge, the
+sensor pins 416.64 to 1,118.40 um on the north edge, and clk lies at the
+middle of the south edge (902.16 um) with the reset and test pins within
+100 um of it.
+
+The coefficient path is unchanged in form. Each patch macro's 32 read data
+bits leave its pins into the channel and are registered there (section
+6). The four coefficients of a row then go to the operand multiplexers of
+units 0 to 4, and the results of the eight units to those units whose
+schedule reads them. No bus crosses a macro, since both macros face the
+channel. The placer is left free inside the channel and to the west of
+its mouth, where the units and their operand multiplexers are placed
+together with their sources.
+
+The channel has 1,445 horizontal tracks on each of Metal3 and Metal5 inside
+the halos and, over the 685.49 um width of the macros, 1,428 vertical
+tracks on each of Metal2 and Metal4. The evaluator's register-to-register
+paths carry at most a 16-bit coefficient or a 21-bit result to eight
+multiplexers each. The 2P read leaves the 1.15 ns of section 9 for one wire
+to the pin register, which has one load as in hmc.
+
+14.5 Power, Scan and Spares
+---------------------------
+
+The grid keeps the pitches of section 8.2 (TopMetal1 every 75.60 um), which
+gives 24 straps of each net over the wider die, fed at their north and
+south ends (signoff/hmc8_supplies.toml, generated from the floorplan).
+The block's power is bounded by 1.5 times hmc's 31.3 mW (run 005), about
+47 mW, because only the evaluator's shot rate and the unit count grow.
+Scaled from hmc's 0.21% with the 2.8% longer straps, the static drop is
+then about 0.33%, against the limit of 3%. This is an estimate, and the
+sign-off of the routed layout will measure it.
+
+The scan plan is that of section 8.3: eight chains, seven on clk and one on
+sens_clk. Spares are placed by the same rule as in section 8.4. The larger
+core takes 88 clusters, 3.2% of the cell area at placement, with every
+point of the rows within 95.2 um of a cluster.

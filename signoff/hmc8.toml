@@ -1,0 +1,16 @@
+# ============================================================================
+# hmc8.toml : sign-off configuration of the derivative hmc8
+# ============================================================================
+
+include = ["signoff/hmc8.limits.toml", "signoff/hmc_impl.toml", "signoff/hmc8_supplies.toml"]
+name    = "hmc8"
+design  = "build/hmc8/design.json"
+patience = 3
+
+[vars]
+build = "build/hmc8"
+
+[files]
+synth = "$build/synth/hmc.v"
+def   = "$build/final/hmc.def"
+gds   = "$build/final/hmc.gds"
