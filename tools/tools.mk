@@ -131,6 +131,14 @@ do-final:
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/hmc.v
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/hmc.gds
 
+# Worst setup slack by start and end unit of the placed layout
+.PHONY: do-path-groups
+do-path-groups:
+	$(LAYOUT_ENV) HMC_DB=$(BUILD)/place/hmc.odb \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/path_groups.tcl > $(BUILD)/place/path_groups.txt 2>&1 \
+	  || { tail -20 $(BUILD)/place/path_groups.txt; exit 1; }
+	sed -n '/^Worst setup slack by/,$$p' $(BUILD)/place/path_groups.txt
+
 # Warnings of names that match nothing count as failures
 do-layout-checks:
 	$(LAYOUT_ENV) HMC_DB=$(BUILD)/place/hmc.odb \
@@ -322,6 +330,31 @@ do-check-views:
 REVB_ORFS_RESULTS = $(REVB)/orfs/results/ihp-sg13g2/hmc/revb
 REVB_ORFS         = $(ORFS) WORK_HOME=$(REVB)/orfs FLOW_VARIANT=revb
 
+# The extraction engine of laypnr's commit e6c046fa reads 1.2% more wire
+# capacitance than sign-off's extractor over revision B, the default engine
+# 3.6%, which put the ECO's slow setup slack 0.11 ns under sign-off's.
+ECO_EXTRACTION = set_extraction_version e6c046fa
+
+# Timing of a layout in one mode at one corner as sign-off extracts it,
+# added to a report
+# $(call eco_timing,REPORT,DATABASE,SPEF FOLDER,MODE,CORNER,LIBRARIES)
+define eco_timing
+	$(LAYOUT_ENV) HMC_LIBS="$(6)" HMC_CORNER=$(5) HMC_SDC=constraints/$(4).sdc HMC_DB=$(2) \
+	  HMC_SPEF_DIR=$(3) HMC_TECH_LEF=$(firstword $(LEFS)) HMC_CAP_FACTORS="$(VIEW_CAP_FACTORS)" \
+	  HMC_EXTRACTION_SETUP="$(ECO_EXTRACTION)" \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/timing_extracted.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+# Both modes at both corners
+# $(call eco_timings,PREFIX,DATABASE,SPEF FOLDER)
+define eco_timings
+	rm -f $(1)_func.txt $(1)_shift.txt
+	$(call eco_timing,$(1)_func.txt,$(2),$(3),func,slow,$(SLOW_LIBS))
+	$(call eco_timing,$(1)_func.txt,$(2),$(3),func,fast,$(FAST_LIBS))
+	$(call eco_timing,$(1)_shift.txt,$(2),$(3),shift,slow,$(SLOW_LIBS))
+	$(call eco_timing,$(1)_shift.txt,$(2),$(3),shift,fast,$(FAST_LIBS))
+endef
+
 # Worst slack of each corner and check in a timing report, one line each
 # $(call slacks,MODE,REPORT)
 slacks = awk -v mode=$(1) '/^corner/ {corner = $$2; sub(":", "", corner)} /^worst slack/ {print mode, corner, $$3, $$4}' $(2)
@@ -340,16 +373,26 @@ do-eco:
 	$(REVB_ORFS) do-6_report
 	$(REVB_ORFS) do-gds
 	@$(MAKE) --no-print-directory BUILD=$(REVB) ORFS_RESULTS=$(REVB_ORFS_RESULTS) do-eco-save
+	$(call eco_timings,$(REVB)/eco/before,$(BUILD)/final/hmc.odb,$(REVB)/eco)
 	@{ printf "%-6s %-6s %-4s %9s %9s\n" mode corner path "before" "after"; \
 	  for mode in func shift; do \
-	    paste -d ' ' <($(call slacks,$$mode,$(BUILD)/final/timing_$$mode.txt)) \
+	    paste -d ' ' <($(call slacks,$$mode,$(REVB)/eco/before_$$mode.txt)) \
 	      <($(call slacks,$$mode,$(REVB)/final/timing_$$mode.txt) | cut -d ' ' -f 4) | \
 	      awk '{printf "%-6s %-6s %-4s %9s %9s\n", $$1, $$2, $$3, $$4, $$5}'; \
 	  done; } | tee $(REVB)/eco/timing.txt
 
-# Saved like revision A's final stage, with BUILD set to REVB
+# Saved like revision A's final stage, with BUILD set to REVB, but timed by
+# the ECO's timing step. Revision A is timed again in the same way for the
+# slacks before the change.
 do-eco-save:
-	$(call save_stage,final,6_final.odb,6_final.sdc,extracted)
+	mkdir -p $(BUILD)/final
+	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final/hmc.odb
+	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/final/hmc.sdc
+	HMC_DB=$(BUILD)/final/hmc.odb HMC_DEF=$(BUILD)/final/hmc.def HMC_NETLIST=$(BUILD)/final/hmc.v \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/export.tcl > $(BUILD)/final/export.log 2>&1
+	$(call eco_timings,$(BUILD)/final/timing,$(BUILD)/final/hmc.odb,$(BUILD)/final)
+	grep -E "^(corner|worst slack|tns)" $(BUILD)/final/timing_func.txt
+	$(call picture,final)
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final/hmc.def
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/hmc.v
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/hmc.gds
