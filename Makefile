@@ -139,6 +139,17 @@ check-spares: final
 layout-checks: place
 	@$(MAKE) --no-print-directory do-layout-checks
 
+# Worst setup slack by start and end unit of the placement
+.PHONY: path-groups
+path-groups: place
+	@$(MAKE) --no-print-directory do-path-groups
+
+# The sign-off's supply points, at both ends of each top strap of the grid
+.PHONY: supplies
+supplies: floorplan
+	$(PYTHON) scripts/supply_points.py $(BUILD)/floorplan/hmc.def --title $(LEVEL)_supplies.toml \
+	  > signoff/$(LEVEL)_supplies.toml
+
 ci-flow: layout-checks
 	@$(MAKE) --no-print-directory equiv-place
 
@@ -174,16 +185,26 @@ model-check:
 schedule-check:
 	$(PYTHON) model/hmc_schedule.py --compare rtl/hmc_schedule_pkg.sv
 
+# Vector folders and the unit count that each is written for
+VECTOR_SETS  := tests/cases:6 tests/cases/hmc8:8
+VECTOR_CHECK := build/vectors
+
 vectors:
-	$(PYTHON) model/hmc_vectors.py --out tests/cases
+	for set in $(VECTOR_SETS); do \
+	  $(PYTHON) model/hmc_vectors.py --units $${set#*:} --out $${set%:*} || exit 1; \
+	done
 
 # The committed vectors must be what the generator writes now
 vectors-check:
-	rm -rf $(BUILD)/vectors && mkdir -p $(BUILD)/vectors
-	$(PYTHON) model/hmc_vectors.py --out $(BUILD)/vectors > /dev/null
-	for file in $(BUILD)/vectors/*.hex; do \
-	  tail -n +2 $$file | cmp -s - <(tail -n +2 tests/cases/$$(basename $$file)) || \
-	  { echo "stale vector file: tests/cases/$$(basename $$file)"; exit 1; }; \
+	rm -rf $(VECTOR_CHECK)
+	for set in $(VECTOR_SETS); do \
+	  folder=$${set%:*}; \
+	  mkdir -p $(VECTOR_CHECK)/$$folder; \
+	  $(PYTHON) model/hmc_vectors.py --units $${set#*:} --out $(VECTOR_CHECK)/$$folder > /dev/null || exit 1; \
+	  for file in $(VECTOR_CHECK)/$$folder/*.hex; do \
+	    tail -n +2 $$file | cmp -s - <(tail -n +2 $$folder/$$(basename $$file)) || \
+	    { echo "stale vector file: $$folder/$$(basename $$file)"; exit 1; }; \
+	  done; \
 	done
 	@echo "vectors: committed files match the generator"
 
@@ -198,7 +219,8 @@ early: place
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-CI_STEPS = bench vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck
+CI_STEPS = bench vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck \
+           hmc8-bench hmc8-ci-flow hmc8-early hmc8-check-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -290,7 +312,7 @@ REVB_RTL      = $(wildcard $(REVB_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wil
 REVB_FINAL    = $(addprefix $(REVB)/final/,hmc.odb hmc.def hmc.v hmc.gds hmc.sdc)
 ECO_LISTS     = $(REVB)/eco/eco1.txt $(REVB)/eco/eco2.txt
 ECO_INPUTS    = $(addprefix $(BUILD)/final/,hmc.odb hmc.sdc timing_func.txt timing_shift.txt) \
-                $(REPORT_INPUTS) flow/eco.tcl flow/grt_pre.tcl
+                $(REPORT_INPUTS) flow/eco.tcl flow/grt_pre.tcl flow/timing_extracted.tcl
 ECO_MOST      = 30
 
 .PHONY: eco revb-synth equiv-eco eco-cells xor-base revb-checks
@@ -387,7 +409,10 @@ HMC8         ?= build/hmc8
 HMC8_SRC     := $(HMC8)/src
 HMC8_PATCHES := $(REVB_PATCHES) $(sort $(wildcard hmc8/*.patch))
 HMC8_RTL      = $(wildcard $(HMC8_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(HMC8_SRC)/rtl/*.sv))
+HMC8_CASES   := tests/cases/hmc8
 
+# The design description follows revision B's, with the vector runs reading
+# the sets written for eight units
 .PHONY: hmc8-sources
 hmc8-sources:
 	rm -rf $(HMC8_SRC)
@@ -396,6 +421,7 @@ hmc8-sources:
 	for patch in $(HMC8_PATCHES); do \
 	  patch -d $(HMC8_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
 	done
+	$(PYTHON) scripts/revb_design.py --sources $(HMC8_SRC) --cases $(HMC8_CASES) --out $(HMC8)/design.json
 
 # Any target of revision A's flow and checks, on the derivative: make
 # hmc8-synth, hmc8-place, hmc8-early, hmc8-check-floorplan and so on

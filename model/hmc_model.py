@@ -17,6 +17,7 @@ GRID  = 32
 NODES = GRID * GRID
 
 NUM_MAC = 6
+UNIT_COUNTS = (6, 7, 8)
 VERSION = 1
 
 TAG_SHOT  = 0
@@ -400,8 +401,11 @@ class Response:
 class Engine:
     """Packet-level model. Timing-dependent results come back masked."""
 
-    def __init__(self, revision="A"):
+    def __init__(self, revision="A", units=NUM_MAC):
+        if units not in UNIT_COUNTS:
+            raise ValueError(f"{units} multiply-add units, not one of {UNIT_COUNTS}")
         self.revision = revision
+        self.units = units
         self.reset()
 
     def reset(self):
@@ -461,7 +465,7 @@ class Engine:
         if self.fitter_busy or self.fitter_free or not self.sweep_known:
             unknown |= 0xFFFF << STATUS_SWEEP_COUNT
         unknown |= 0xFF << STATUS_REFRESH_PASSES
-        value |= NUM_MAC << STATUS_NUM_MAC
+        value |= self.units << STATUS_NUM_MAC
         value |= VERSION << STATUS_VERSION
         return value, FULL_MASK & ~unknown
 

@@ -15,7 +15,7 @@ from hmc_model import (
     SPACE_ACC, SPACE_HEIGHT,
     REG_STATUS, REG_CAL_CAP, REG_CAL_OPT, REG_FIT_SHIFT, REG_FIT_CTRL, REG_REFRESH_CTRL,
     REG_SWEEP_START, REG_CLEAR, REG_K_FOCUS, REG_K_MAGX, REG_K_MAGY, REG_K_ROT, REG_OFFSET_FOCUS,
-    REGISTERS, STATUS_RSVD_SAMPLE,
+    REGISTERS, STATUS_RSVD_SAMPLE, NUM_MAC, UNIT_COUNTS,
     Engine, make_sample, make_word, shot_data,
 )
 
@@ -37,10 +37,10 @@ GAINS = (REG_K_FOCUS, REG_K_MAGX, REG_K_MAGY, REG_K_ROT, REG_OFFSET_FOCUS)
 # ============================================================================
 
 class VectorSet:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, units):
         self.name = name
         self.rng = random.Random(seed)
-        self.engine = Engine()
+        self.engine = Engine(units=units)
         self.lines = []
         self.cap = []
         self.opt = []
@@ -186,8 +186,8 @@ def random_map(rng):
 # ingest
 # ============================================================================
 
-def ingest():
-    vectors = VectorSet("ingest", 101)
+def ingest(units):
+    vectors = VectorSet("ingest", 101, units)
     rng = vectors.rng
 
     vectors.comment("calibration: capacitive gain 2.75 saturates, optical gain 0.66")
@@ -247,8 +247,8 @@ def ingest():
 # fitter
 # ============================================================================
 
-def fitter():
-    vectors = VectorSet("fitter", 202)
+def fitter(units):
+    vectors = VectorSet("fitter", 202, units)
     rng = vectors.rng
 
     heights = smooth_map(rng, 9000, 400)
@@ -301,8 +301,8 @@ def fitter():
 # patch
 # ============================================================================
 
-def patch():
-    vectors = VectorSet("patch", 303)
+def patch(units):
+    vectors = VectorSet("patch", 303, units)
     rng = vectors.rng
 
     vectors.comment("random full-scale heights")
@@ -358,8 +358,8 @@ def patch():
 # regs
 # ============================================================================
 
-def regs():
-    vectors = VectorSet("regs", 404)
+def regs(units):
+    vectors = VectorSet("regs", 404, units)
     rng = vectors.rng
 
     vectors.comment("reset values")
@@ -471,8 +471,8 @@ def regs():
 # workload
 # ============================================================================
 
-def workload():
-    vectors = VectorSet("workload", 505)
+def workload(units):
+    vectors = VectorSet("workload", 505, units)
     rng = vectors.rng
 
     vectors.comment("heights and gains")
@@ -522,13 +522,16 @@ SETS = (ingest, fitter, patch, regs, workload)
 
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the testbench vector files.")
+    parser.add_argument("--units", type=int, default=NUM_MAC, choices=UNIT_COUNTS,
+                        help=f"multiply-add units in the status word (default {NUM_MAC})")
     parser.add_argument("--out", required=True, help="folder for the .hex files")
     arguments = parser.parse_args(argv)
-    command = f"python3 {GENERATOR} --out {arguments.out}"
+    units = "" if arguments.units == NUM_MAC else f" --units {arguments.units}"
+    command = f"python3 {GENERATOR}{units} --out {arguments.out}"
     os.makedirs(arguments.out, exist_ok=True)
 
     for build in SETS:
-        vectors = build()
+        vectors = build(arguments.units)
         sizes = vectors.write_files(arguments.out, command)
         files = ", ".join(f"{vectors.name}.{suffix}.hex {size} bytes" for suffix, size in sizes.items())
         print(f"{vectors.name:<9s} {vectors.packets:5d} packets ({vectors.shots} shots), "

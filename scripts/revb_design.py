@@ -1,18 +1,39 @@
 #!/usr/bin/env python3
 # =============================================================================
-# revb_design.py : design description of revision B
+# revb_design.py : design description of a patched level
 # =============================================================================
-"""Writes the design description of revision B from design.json.
+"""Writes the design description of revision B or hmc8 from design.json.
 
 Sources and bench files point at the patched copies under the build folder,
-and the bench runs of eco/revb_runs.txt follow those of revision A. Exits 1
-if an input cannot be read or a patched copy is missing.
+and the bench runs of eco/revb_runs.txt follow those of revision A. With
+--cases, every run that plays a vector set reads it from that folder, which
+must hold each set that such a run names. Exits 1 if an input cannot be
+read, a patched copy or a vector set is missing, or the runs exceed the
+sign-off's limit.
 """
 
 import argparse
+import glob
 import json
 import os
+import shlex
 import sys
+
+MOST_RUNS = 12
+SET_SUFFIX = ".pkt.hex"
+
+
+def vector_sets(folder):
+    return {os.path.basename(path)[:-len(SET_SUFFIX)]
+            for path in glob.glob(os.path.join(folder, "*" + SET_SUFFIX))}
+
+
+def tests_of(run):
+    tests = []
+    for word in shlex.split(run):
+        if word.startswith("+test="):
+            tests += word[len("+test="):].split(",")
+    return tests
 
 
 def main():
@@ -20,6 +41,7 @@ def main():
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--runs", default="eco/revb_runs.txt")
     parser.add_argument("--sources", required=True, help="folder of the patched rtl/ and tb/")
+    parser.add_argument("--cases", help="folder of the level's own vector sets")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -40,6 +62,32 @@ def main():
     missing = [name for name in design["files"] + bench["files"] if not os.path.isfile(name)]
     if missing:
         print(f"FAIL revb_design: missing {' '.join(missing)}")
+        return 1
+
+    # Vector runs of the level
+    if arguments.cases:
+        known = set()
+        for folder in bench["data"]:
+            known |= vector_sets(folder)
+        present = vector_sets(arguments.cases)
+        played = 0
+        for index, run in enumerate(bench["plusargs"]):
+            named = [test for test in tests_of(run) if test in known]
+            if not named:
+                continue
+            absent = [test for test in named if test not in present]
+            if absent:
+                print(f"FAIL revb_design: no vector set {', '.join(absent)} in {arguments.cases}")
+                return 1
+            bench["plusargs"][index] = f"{run} +cases={arguments.cases}"
+            played += 1
+        if played == 0:
+            print(f"FAIL revb_design: no bench run plays a vector set of {arguments.cases}")
+            return 1
+        bench["data"] = [arguments.cases]
+
+    if len(bench["plusargs"]) > MOST_RUNS:
+        print(f"FAIL revb_design: {len(bench['plusargs'])} bench runs, the sign-off allows {MOST_RUNS}")
         return 1
 
     with open(arguments.out, "w") as handle:

@@ -243,7 +243,8 @@ module hmc_tb;
   longint         sustained_cycles   = 0;
   longint         sustained_gaps     = 0;
 
-  // Vector files
+  // Vector files, in tests/cases unless +cases names another folder
+  string          cases_folder       = "tests/cases";
   logic [207:0]   packet_file [MAX_PACKETS];
   logic [63:0]    sample_file [MAX_SAMPLES];
 
@@ -1381,7 +1382,7 @@ module hmc_tb;
     longint       target;
 
     // Lines that the file does not fill hold kind FE, so a missing file fails
-    path = {"tests/cases/", name, ".pkt.hex"};
+    path = {cases_folder, "/", name, ".pkt.hex"};
     for (int index = 0; index < MAX_PACKETS; index++) begin
       packet_file[index] = {8'hFE, 200'd0};
     end
@@ -1390,8 +1391,8 @@ module hmc_tb;
       fail($sformatf("vector file %s is missing or empty", path));
       return;
     end
-    load_stream(0, {"tests/cases/", name, ".cap.hex"});
-    load_stream(1, {"tests/cases/", name, ".opt.hex"});
+    load_stream(0, {cases_folder, "/", name, ".cap.hex"});
+    load_stream(1, {cases_folder, "/", name, ".opt.hex"});
     reset_ledger();
 
     position = 0;
@@ -1455,7 +1456,8 @@ module hmc_tb;
     close_segment();
     wait_streams_done();
     wait_responses_idle();
-    $display("CHECK vector set %s: %0d packets, %0d samples", name, packets, transfers.size());
+    $display("CHECK vector set %s from %s: %0d packets, %0d samples", name, cases_folder, packets,
+             transfers.size());
   endtask
 
   // --------------------------------------------------------------------------
@@ -2996,6 +2998,7 @@ module hmc_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("clk_ppm=%f", clk_ppm));
     void'($value$plusargs("sens_ppm=%f", sens_ppm));
+    void'($value$plusargs("cases=%s", cases_folder));
     if (period_ns < 1.0 || period_ns > 100.0) begin
       $display("ERROR period_ns %f out of range", period_ns);
       period_ns = 8.333;
