@@ -17,7 +17,8 @@ constraints. Each
 finding, its fix and the test or run that covers it are listed in the
 following table. Severity S is serious and M minor. The Status
 column says whether the covering test has been run on the current design
-and passed there (bench: ``make bench``; model: ``make model-check``;
+and passed there (bench: ``make bench``, and ``make hmc8-bench`` for the
+hmc8 rows of section 2; model: ``make model-check``;
 floorplan: ``make check-floorplan``, run 002 c; hold into the macros: the
 whole sign-off of run 003).
 
@@ -105,3 +106,48 @@ C4     In shift mode the reset hold false path      M    In shift mode both rese
        flip-flop                                         have no exception, so recovery and removal
                                                          are timed at every flip-flop
 =====  ===========================================  ===  ==========================================  ==========================  ==========
+
+2. Derivative hmc8
+==================
+
+The plan of the derivative (specification section 14) was reviewed before
+its layout work by a reader who had only the requirements and the plan,
+and who worked the cases of the eight-unit channel, the paths at eight
+loads, the channel's tracks, the latency and the refresher's write window
+at II = 4, the spare reach and the IR drop through it. Each finding, its
+fix and the test or run that covers it are listed in the following table,
+with the severities of section 1. Cases that held were the outline
+arithmetic, the macro pins facing the channel, the 2P read budget, the
+track counts against the buses, the 28-cycle latency, the refresher at
+II = 4 and the IR drop estimate.
+
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+ID     Failing case                                 Sev  Fix                                         Covered by                  Status
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+H1     The schedule seems to issue t1_3 in cycle    M    The cycle convention is stated: a cycle     schedule check (full rate   passes
+       5, a cycle before the coefficients arrive,        number is when a register holds a value,    and random gaps), hmc8
+       so back-to-back shots on different patches        so row 3 read in cycle 3 is in the          bench run workload (every
+       would use the previous shot's row                 coefficient register in cycle 5             correction exact at II = 4)
+H2     Five operations take their addend one        M    The addend path (operand c in the second    run 010 placed timing       passes
+       cycle after it was issued, which the plan         stage, one cycle after issue) is stated     (evaluator paths +0.616
+       does not state or budget                          and timed with every other path             ns), hmc8 bench workload
+H3     Points inside the macros are up to 159 um    M    The reach is stated on the rows, with its   hmc8 floorplan check        passes on
+       from a spare, so "every point of the core"        reason: an ECO changes only cells, and no   (95.2 um on the rows)       the rows;
+       cannot be met                                     cell can stand inside a macro                                           core unmet
+H4     The 47 mW figure is called a bound, but      M    Stated as an estimate with the higher       whole sign-off of the       not run
+       delay registers and rewrites switch more          activity named; the drop stays under 0.5%   routed hmc8 (closure)
+H5     The spare share at placement is given as     M    3.18% of the cells, measured                hmc8 floorplan check        passes
+       3.2% with no figure behind it                                                                 (run 010)
+H6     The grid's pitches are not in the plan, so   M    Pitches of every strap in section 8.2       run 010 (no overflow at     passes
+       the channel's Metal5 tracks can't be net of                                                   global route)
+       the straps
+H7     "The units start one cycle apart" is false   M    Start cycles and the units that read the    schedule check              passes
+       for units 6 and 7, and unit 6 also reads          coefficients stated (units 0 to 4, and
+       Q[0][0]                                           unit 6 for p_0)
+H8     "No cells are kept for a metal change"       M    Stated as no connection points kept; the    hmc8 floorplan check        passes
+       contradicts the spare clusters                    spares are placed as in hmc                 (88 clusters)
+H9     The outcome of a shot accepted after a       M    Interface section 6.1 gives it: the new     hmc8 bench case             passes
+       patch write start is not listed                   patch, whole                                patch_hold (lone shots and
+                                                                                                     pairs II apart)
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+

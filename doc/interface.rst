@@ -263,8 +263,10 @@ Refresher read and fitter       Order free: the refresher reads the height befor
 write of the same node          the fitter's write
 Refresher patch write and a     Revision A: a start three cycles after the shot's acceptance
 shot fetch of the same patch    gives undefined data, earlier starts the new patch, later
-                                ones the old patch. Revision B: no start while the shot is
-                                in cycles 1 to 6, so the shot gets the old patch
+                                ones the old patch. Revision B and hmc8: no start while the
+                                shot is in cycles 1 to 6, so the shot gets the old patch
+                                whole. A shot that enters cycle 1 after a start gets the
+                                new patch whole
 Clear and every other user      None meet: the clear waits for them to finish and then has
                                 sole use of the six single-port macros
 ==============================  ============================================================

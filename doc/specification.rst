@@ -492,9 +492,22 @@ Cycle      Stage
 28         corr_valid at the east-edge output register
 =========  =====================================================================
 
-The multiply-add units are pipelined in two stages. A result register feeds
-every unit's operand multiplexer, so a result can be used two cycles after
-issue. The operations of section 4.5 are placed by a modulo schedule with
+A cycle number in the table is the cycle in which a register's output holds
+the value, so the register was loaded at the edge that begins that cycle. A
+macro access in cycle N has its address at the macro before the edge that
+begins cycle N and its data at the pins within cycle N, so the patch row
+read in cycle 3 is in the pin register in cycle 4 and in the coefficient
+register in cycle 5.
+
+The multiply-add units are pipelined in two stages. An operation issued in
+cycle t takes operands a and b through its unit's operand multiplexer in
+cycle t, from registers that hold them in cycle t. Operand c, the addend,
+is taken through a second multiplexer in cycle t + 1 and added in the
+unit's second stage. The result register holds the result in cycle t + 2
+and feeds every unit's operand multiplexers, so a result can be used as a
+or b two cycles after issue and as c one cycle after issue. The addend path
+runs from a result register across the channel into the adder of the
+second stage, and it is timed like every other register-to-register path. The operations of section 4.5 are placed by a modulo schedule with
 initiation interval II, fixed in a table (rtl/hmc_schedule_pkg.sv, generated
 by model/hmc_schedule.py). Values that must live longer than one cycle are
 held in delay registers that the schedule allocates. Patch row 3 is read
@@ -726,7 +739,9 @@ and the configuration registers.
 
 The grid uses Metal1 rails, Metal5 horizontal straps and TopMetal1 vertical
 straps, and the block's supply pins are on TopMetal1. TopMetal2 is left to
-the chip. Each macro gets Metal5 straps across its Metal4 supply pins. The
+the chip. The Metal5 straps are 1.00 um wide every 45.36 um, and the
+TopMetal1 straps 2.20 um wide every 75.60 um. Each macro gets Metal5 straps
+of 1.80 um every 15.12 um across its Metal4 supply pins. The
 strap pitch is sized from the workload's power for a static drop within 3%
 on each rail. The block's supplies are assumed to be fed only at the north
 and south ends of each TopMetal1 strap, which is the worst case for the
@@ -748,8 +763,12 @@ in shift cycles. Both resets stay high during shift.
 ---------------
 
 Spare clusters are placed on a staggered grid before clock tree synthesis,
-so that every point of the standard-cell area lies within 100 um (straight
-line) of a cluster. Their area is 3% of the cell area. A cluster holds logic
+so that every point of the standard-cell rows lies within 100 um (straight
+line) of a cluster. The reach is measured on the rows, not on the whole
+core, because an ECO changes only cells, every cell lies in a row, and a
+spare serves the logic near it. Points inside a macro are up to 159 um from
+a cluster (the south-west corner of height0), and no placement of spares
+can bring them within 100 um, since no cell can stand there. Their area is 3% of the cell area. A cluster holds logic
 gates (NAND2, NOR2, inverter, MUX2, AND-OR) and one scan flip-flop, whose
 clock is on a leaf of clk, whose reset is the core reset, and which is
 stitched into a chain. Gate inputs are tied.
@@ -862,8 +881,10 @@ DRC and LVS                        clean                   clean
 hmc8 is a new mask set of the same block with eight multiply-add units, so
 that a shot is accepted every 4 cycles (30 Mshots/s). Its RTL is that of
 revision A with both revision B changes written into the RTL and NUM_MAC =
-8. It is laid out from synthesis in its own outline, and no cells are kept
-for a later metal change. Its sign-off configuration is signoff/hmc8.toml,
+8. It is laid out from synthesis in its own outline. Synthesis and the
+floorplan keep no connection points for a later metal change (the registers
+and the buffer of section 12), but the spare clusters of section 8.4 are
+placed as in hmc. Its sign-off configuration is signoff/hmc8.toml,
 and its sources are made by ``make hmc8-sources`` from rtl/ and tb/ with the
 patches of eco/ and hmc8/ applied, so that they can be read and diffed as
 RTL.
@@ -912,13 +933,19 @@ Unit    Cycles      Operations
 7       17 to 20    focus, magx, magy, rot
 ======  ==========  =====================================
 
-A unit is busy in every cycle while shots arrive every 4 cycles, so a
-result that is read more than two cycles after issue is held in a delay
-register. Patch row k is read in cycle 6 - k as in section 5.6, and its
-coefficients reach the operand multiplexers of units 0 to 4 in cycles 5 to
-8. The gains are read in cycle 17 by unit 7 alone. The last result leaves
-unit 7 in cycle 22, which leaves cycles 22 to 27 for saturation, formatting
-and the fixed delay, as in hmc.
+Cycles are those of section 5.6, and an operation's cycle is its issue
+cycle. Units 0 to 5 start one cycle apart, unit 6 two cycles after unit 5,
+and unit 7, which takes only the gain operations, in cycle 17. A unit is
+busy in every cycle while shots arrive every 4 cycles, so a value that is
+read after the next result of its unit replaces it is held in a delay
+register. Patch row k is read in cycle 6 - k, and its coefficients are in
+the coefficient registers from cycle 8 - k. They go to the operand
+multiplexers of units 0 to 4, and Q[0][0] also to unit 6 (p_0). Five
+operations take the addend one cycle after it was issued (f1 takes q_2, z1
+and e1 take p_2, z2 and zu take p_1), through the second-stage path of
+section 5.6. The gains are read in cycles 17 to 20 by unit 7 alone. The
+last result is in unit 7's result register in cycle 22, which leaves
+cycles 22 to 27 for saturation, formatting and the fixed delay, as in hmc.
 
 At II = 4 port B of the patch macros reads four words every four cycles, so
 it is busy in every cycle of a full-rate shot stream. Port A is the
@@ -933,7 +960,7 @@ whose slot is being filled (section 5.6).
 ------------
 
 The outline follows the rule of section 7.1 from the measured areas of the
-first placement of hmc8, which are listed in the following table.
+first placement of hmc8 (run 010), which are listed in the following table.
 
 =========================================  =============  =============
 Item                                       Estimate       Measured
@@ -1001,13 +1028,16 @@ to the pin register, which has one load as in hmc.
 The grid keeps the pitches of section 8.2 (TopMetal1 every 75.60 um), which
 gives 24 straps of each net over the wider die, fed at their north and
 south ends (signoff/hmc8_supplies.toml, generated from the floorplan).
-The block's power is bounded by 1.5 times hmc's 31.3 mW (run 005), about
-47 mW, because only the evaluator's shot rate and the unit count grow.
-Scaled from hmc's 0.21% with the 2.8% longer straps, the static drop is
-then about 0.33%, against the limit of 3%. This is an estimate, and the
-sign-off of the routed layout will measure it.
+The block's power is estimated at about 1.5 times hmc's 31.3 mW (run 005),
+about 47 mW, because the evaluator's shot rate and unit count grow. This is
+not a bound: the delay registers switch about 1.9 times as often, and
+rewrites during a shot stream keep the refresher busy in every cycle. With
+the evaluator's own share doubled the drop is still about 0.45%. Scaled
+from hmc's 0.21% with the 2.8% longer straps, the static drop at 47 mW is
+about 0.33%, against the limit of 3%. These are estimates, and the sign-off
+of the routed layout will measure the drop.
 
 The scan plan is that of section 8.3: eight chains, seven on clk and one on
 sens_clk. Spares are placed by the same rule as in section 8.4. The larger
-core takes 88 clusters, 3.2% of the cell area at placement, with every
-point of the rows within 95.2 um of a cluster.
+core takes 88 clusters, 20,543 um2 or 3.18% of the cell area at placement,
+with every point of the rows within 95.2 um of a cluster (run 010).

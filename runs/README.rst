@@ -9,7 +9,8 @@ The runs that decided something are listed in the following table, with a
 record of each in this folder. Timing is at the slow corner in func mode.
 Hold is the worst hold slack, overflow the global-route overflow and DRC the
 router's violation count. Runs 005 and 006 give the sign-off's slacks for
-revision A and revision B.
+revision A and revision B. Run 010 is the derivative hmc8 (eight units),
+whose route is a preview and not signed off.
 
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC          Cell area um2
@@ -27,4 +28,7 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 006    ECO, B      6          +0.436    0.000     +0.233      n/a         0            609,810
 007    both        6          +0.783    0.000     +0.233      n/a         0            609,810
 008    release     6          +0.783    0.000     +0.233      n/a         0            609,810
+009    ECO timing  6          +0.412    0.000     +0.056      n/a         0            609,810
+010a   placement   8          +0.154    0.000     -0.51       n/a         n/a          648,101
+010b   route       8          +0.696    0.000     +0.056      0           0            666,297
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============

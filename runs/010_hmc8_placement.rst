@@ -1,0 +1,93 @@
+.. ==========================================================================
+.. 010_hmc8_placement.rst : first synthesis and placement of hmc8
+.. ==========================================================================
+
+Run 010: hmc8 Through Placement
+===============================
+
+The derivative's sources (``make hmc8-sources``: revision A's RTL with
+revision B's patches and hmc8/rtl.patch) were synthesized, floorplanned in
+a first outline scaled from hmc and placed (``make hmc8-place``), with 4
+threads. The first placement measured the areas of the outline rule, and
+they met 53% within 0.3 points, so the outline of that placement was
+fixed (specification section 14.3) and nothing was rerun.
+
+Synthesis gave 36,138 cells without the 1,626 synthesis buffers, 4.9%
+below the estimate of 38,000, and 532,395 um2 (build/hmc8/synth/cells.txt).
+The evaluator holds 16,855 of them, against 13,350 with six units. The
+floorplan check (``make hmc8-check-floorplan``, 12 of 12 passed) reads::
+
+    PASS utilization  53.3% = 646447 um2 of cells over 2032458 core - 573248 macros
+                      - 245687 halos = 1213522 um2 (target 53 +/- 3)
+    PASS spare_reach  88 clusters, every row point within 95.2 um (limit 100)
+    PASS spare_share  20543 um2 = 3.18% of 646447 um2 of standard cells without fill
+    PASS chain_balance  clk chains of 604 to 605 flip-flops, 0.2% apart (limit 10%)
+
+The outline is listed in the following table.
+
+==================  ====================  ====================
+Item                Core                  Die
+==================  ====================  ====================
+Size (um)           1,804.32 x 1,126.44   1,824.48 x 1,149.12
+Area                2,032,458 um2         2,096,546 um2
+Grid                3,759 sites, 298 rows margins 10.08, 11.34
+==================  ====================  ====================
+
+Placed timing at the slow corner in func mode, with scan flip-flops, clock
+gates, 5% OCV, 0.25 ns setup uncertainty and ideal clocks, is +0.154 ns of
+worst setup slack, against the bound of -0.42 ns (5% of the period). The
+worst path is the 2P read of patch_hi into its pin register (6.96 ns of
+read, one buffer and the register's enable multiplexer), which the early
+macro clock branch of section 8.1 relieves once the tree is built. No
+path needed an RTL change. The worst setup slack of each start and end
+unit (flow/path_groups.tcl on build/hmc8/place/hmc.odb) is listed below;
+only nine pairs have endpoints within 2 ns of failing::
+
+    start -> end                     slack ns  endpoints
+    u_patch_hi -> u_patch_hi            0.154         32
+    u_ingest -> u_ingest                0.225         89
+    u_refresher -> u_refresher          0.382         60
+    u_patch_lo -> u_patch_lo            0.502         32
+    u_evaluator -> u_evaluator          0.616        143
+    u_refresher -> u_fitter             0.681        191
+    u_patch_hi -> u_evaluator           0.813         17
+    u_fitter -> u_fitter                1.327         56
+    u_evaluator -> u_refresher          1.936          1
+
+The evaluator's own paths, which carry the coefficients and results to
+eight units, have 0.616 ns at placement. Hold is -0.51 ns before the
+tree and its repair.
+
+The clock tree and global route were run on the same placement to see
+congestion (``make hmc8-route``). Global routing ended with no overflow on
+any layer, at 33.3% of Metal2, 28.7% of Metal3, 21.8% of Metal4 and 12.6%
+of Metal5, and 2,500,634 um of wire. The tightest spot, at (1454, 446) um
+in the evaluator channel near its east end, reaches 97% of what detailed
+routing can fill; 0.0% of the die is above 100%. Timing at global route is
++0.696 ns setup (slow) and +0.080 ns hold (fast). Detailed routing ended
+with no violation, at +0.696 ns setup and +0.056 ns hold with extracted
+wires. These later stages are previews for the closure and were not
+signed off.
+
+``signoff run signoff/hmc8.toml --early build/hmc8/place/hmc.def`` gave
+SIGNOFF PARTIAL with lock, constrained (19), exceptions (3) and sdc (23)
+passed and no failure.
+
+The figures of each stage are listed in the following table.
+
+==========  ========  ========  ==========  ========  =====  ===============
+Stage       WNS (ns)  TNS (ns)  Hold (ns)   Overflow  DRC    Cell area um2
+==========  ========  ========  ==========  ========  =====  ===============
+placement   +0.154    0.000     -0.51       n/a       n/a    648,101
+clock tree  +0.589    0.000     +0.100      n/a       n/a    664,287
+route       +0.696    0.000     +0.056      0         0      666,297
+==========  ========  ========  ==========  ========  =====  ===============
+
+What limits the derivative now is the 2P read into the pin registers and
+the accumulator read into the ingest, both macro read paths whose margin
+comes from the macro clock branch, and hold at the fast corner, which the
+closure must keep above the 0.05 ns uncertainty with extracted wires. Not
+run: the final stage, fill, GDS, the whole sign-off and the project's
+gate-level checks on hmc8.
+
+.. image:: 010_placed_hmc8.png
