@@ -66,8 +66,10 @@ in the evaluator channel near its east end, reaches 97% of what detailed
 routing can fill; 0.0% of the die is above 100%. Timing at global route is
 +0.696 ns setup (slow) and +0.080 ns hold (fast). Detailed routing ended
 with no violation, at +0.696 ns setup and +0.056 ns hold with extracted
-wires. These later stages are previews for the closure and were not
-signed off.
+wires. Timed as sign-off extracts (flow/timing_extracted.tcl, run 009), the
+routed preview gives +0.693 ns setup at the slow corner and +0.032 ns hold
+at the fast one. These later stages are previews for the closure and were
+not signed off.
 
 ``signoff run signoff/hmc8.toml --early build/hmc8/place/hmc.def`` gave
 SIGNOFF PARTIAL with lock, constrained (19), exceptions (3) and sdc (23)
@@ -85,8 +87,8 @@ route       +0.696    0.000     +0.056      0         0      666,297
 
 What limits the derivative now is the 2P read into the pin registers and
 the accumulator read into the ingest, both macro read paths whose margin
-comes from the macro clock branch, and hold at the fast corner, which the
-closure must keep above the 0.05 ns uncertainty with extracted wires. Not
+comes from the macro clock branch, and hold at the fast corner, which has only
++0.032 ns as sign-off extracts the routed preview. Not
 run: the final stage, fill, GDS, the whole sign-off and the project's
 gate-level checks on hmc8.
 

@@ -59,12 +59,53 @@ The RTL is frozen; revision B's change is `eco/revb_rtl.patch`, applied to
 a copy under the build folder by `make revb-sources`, and `rtl/` and `tb/`
 stay revision A's.
 
+The ECO stage now reports revision B's timing as sign-off extracts it
+(`flow/timing_extracted.tcl`: the technology LEF's via resistance and the
+corner's capacitance factor), +0.412 ns against sign-off's +0.436 ns, where
+it reported +0.696 ns before (run 009). The flow's other stages still time
+with the flow's own extraction, which reads wire-heavy paths optimistically,
+and the hand-off views stay 91 ps under sign-off on revision B.
+
+## Derivative hmc8 (in progress)
+
+hmc8 is a new mask set with eight multiply-add units, a shot every 4 cycles
+(30 Mshots/s) and revision B's function in the RTL, laid out in its own
+outline (specification section 14). Its sources are revision A's RTL with
+`eco/revb_*.patch` and `hmc8/*.patch`, written to `build/hmc8/src` by
+`make hmc8-sources`; `make hmc8-TARGET` runs any target of the flow on it,
+and `signoff/hmc8.toml` with the locked `signoff/hmc8.limits.toml` signs it
+off. It is **not signed off**: it has been taken through placement, and its
+closure and release 1.1 are the next work.
+
+| Item | Target | hmc8 | Run |
+|---|---|---|---|
+| Testbench, coverage, mutants | pass, 100% | 11 of 11 runs, 100% lines and branches, mutants 29/30 and 19/20 | `make hmc8-bench` |
+| Shot spacing, units, latency | 4, 8, 28 | 4.000, 8, 28 | `make hmc8-bench` |
+| Cells at synthesis | estimate 38,000, ceiling 76,000 | 36,138 (plus 1,626 synthesis buffers) | 010 |
+| Outline | 53% starting utilization, about 1.6 : 1 | die 1,824.48 x 1,149.12 um (2.097 mm2), 53.3% | 010 |
+| Placed setup, slow corner | within 5% of the period (>= -0.42 ns) | +0.154 ns | 010 |
+| Congestion at global route | no overflow | 0 overflow, Metal2 33% | 010 |
+| Spares | 3% within 100 um | 3.18%, 95.2 um on the rows | 010 |
+| Early sign-off | SIGNOFF PARTIAL, no failure | 4 passed, no failure | 010 |
+
+Closed for hmc8: sources, bench and vectors at eight units, the plan and
+its review (rows H1 to H9 of `doc/design_review.rst`), the outline, and the
+floorplan, grid, scan, spares and placement. Open: clock tree, routing and
+closure to GDS, the whole sign-off and the project's gate-level checks on
+hmc8 (the route of run 010 is a preview), and the IR drop, which is an
+estimate until then. The spare reach is measured on the standard-cell rows
+(specification section 8.4); points inside a macro lie up to 159 um from a
+cluster, in hmc as in hmc8. At II = 4 the backpressure run fills the FIFOs
+within 90 cycles, so the slow drift that it covers at six units is not
+reached there.
+
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface description, design review, integration notes |
 | `eco/` | Revision B's RTL and testbench changes as patches |
+| `hmc8/` | The derivative's RTL and testbench changes as patches |
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `model/` | Bit-exact reference model, vector generator, schedule generator |
 | `tb/` | Self-checking top-level testbench |
@@ -86,9 +127,10 @@ step stops at its start (seen once, exit -11).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test command: testbench with coverage and mutants, generated files, model check, flow through placement with its checks and equivalence, early sign-off, floorplan check |
+| `make ci` | The CI test command: testbench with coverage and mutants, generated files, model check, flow through placement with its checks and equivalence, early sign-off, floorplan check, for hmc and hmc8 |
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
+| `make hmc8-bench`, `make hmc8-place`, `make hmc8-early` | The derivative's testbench, layout through placement, and early sign-off |
 | `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views |
 | `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
 | `make antenna-strict`, `make revb-antenna-strict` | The kit's stricter antenna deck on each revision's GDS |
