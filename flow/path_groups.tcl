@@ -22,7 +22,7 @@ proc unit_of {pin} {
 set worst [dict create]
 set count [dict create]
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-    -slack_max 2.0 -sort_by_slack] {
+    -slack_max 4.0 -sort_by_slack] {
   set key "[unit_of [$path_end startpoint]] -> [unit_of [$path_end endpoint]]"
   set slack [$path_end slack]
   dict incr count $key
@@ -31,7 +31,7 @@ foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -en
   }
 }
 
-puts "Worst setup slack by start and end unit, endpoints within 2 ns of failing"
+puts "Worst setup slack by start and end unit, endpoints within 4 ns of failing"
 puts [format "%-44s %9s %9s" "start -> end" "slack ns" "endpoints"]
 set keys [lsort -command {apply {{a b} {
   expr {[dict get $::worst $a] < [dict get $::worst $b] ? -1 : 1}

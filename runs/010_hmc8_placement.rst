@@ -39,20 +39,21 @@ worst setup slack, against the bound of -0.42 ns (5% of the period). The
 worst path is the 2P read of patch_hi into its pin register (6.96 ns of
 read, one buffer and the register's enable multiplexer), which the early
 macro clock branch of section 8.1 relieves once the tree is built. No
-path needed an RTL change. The worst setup slack of each start and end
-unit (flow/path_groups.tcl on build/hmc8/place/hmc.odb) is listed below;
-only nine pairs have endpoints within 2 ns of failing::
+path needed an RTL change. The ten worst setup slacks by start and end
+unit, with the endpoints within 4 ns of failing (``make hmc8-path-groups``,
+flow/path_groups.tcl on build/hmc8/place/hmc.odb), are::
 
     start -> end                     slack ns  endpoints
     u_patch_hi -> u_patch_hi            0.154         32
-    u_ingest -> u_ingest                0.225         89
-    u_refresher -> u_refresher          0.382         60
+    u_ingest -> u_ingest                0.225        172
+    u_refresher -> u_refresher          0.382        119
     u_patch_lo -> u_patch_lo            0.502         32
-    u_evaluator -> u_evaluator          0.616        143
-    u_refresher -> u_fitter             0.681        191
-    u_patch_hi -> u_evaluator           0.813         17
-    u_fitter -> u_fitter                1.327         56
-    u_evaluator -> u_refresher          1.936          1
+    u_evaluator -> u_evaluator          0.616        279
+    u_refresher -> u_fitter             0.681        477
+    u_patch_hi -> u_evaluator           0.813         39
+    u_fitter -> u_fitter                1.327        213
+    u_evaluator -> u_refresher          1.936        135
+    u_evaluator -> u_fifo_opt           2.047          8
 
 The evaluator's own paths, which carry the coefficients and results to
 eight units, have 0.616 ns at placement. Hold is -0.51 ns before the
