@@ -31,4 +31,5 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 009    ECO timing  6          +0.412    0.000     +0.056      n/a         0            609,810
 010a   placement   8          +0.154    0.000     -0.51       n/a         n/a          648,101
 010b   route       8          +0.696    0.000     +0.056      0           0            666,297
+011    both        6          +0.783    0.000     +0.233      n/a         0            609,810
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============

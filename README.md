@@ -22,7 +22,11 @@ signoff` from a clean clone of commit 804e561 with an empty build folder
 rebuilt both revisions and ended with `SIGNOFF PASS hmc` and `SIGNOFF PASS
 hmc_b`, every project check passing (run 007).
 
-**Release 1.0** is this state: `signoff run --release` gave `SIGNOFF PASS
+After the changes for hmc8, `make signoff` rebuilt both revisions and
+gave `SIGNOFF PASS hmc: 30 passed` and `SIGNOFF PASS hmc_b: 31 passed` with
+the recorded figures, every project check passing (run 011).
+
+**Release 1.0** is `signoff run --release` gave `SIGNOFF PASS
 hmc` and `SIGNOFF PASS hmc_b` on commit 1158594 (run 008), and the commit
 that records those runs is tagged `v1.0`.
 
