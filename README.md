@@ -26,9 +26,9 @@ After the changes for hmc8, `make signoff` rebuilt both revisions and
 gave `SIGNOFF PASS hmc: 30 passed` and `SIGNOFF PASS hmc_b: 31 passed` with
 the recorded figures, every project check passing (run 011).
 
-**Release 1.0** is `signoff run --release` gave `SIGNOFF PASS
-hmc` and `SIGNOFF PASS hmc_b` on commit 1158594 (run 008), and the commit
-that records those runs is tagged `v1.0`.
+**Release 1.0** is commit cf04d9f, tagged `v1.0`: `signoff run --release`
+gave `SIGNOFF PASS hmc` and `SIGNOFF PASS hmc_b` on commit 1158594 (run 008),
+and cf04d9f records those runs.
 
 The targets of the specification and the measured results are listed
 below. Each figure names the run that made it (records in `runs/`).
