@@ -134,8 +134,9 @@ H2     Five operations take their addend one        M    The addend path (operan
 H3     Points inside the macros are up to 159 um    M    The reach is stated on the rows, with its   hmc8 floorplan check        passes on
        from a spare, so "every point of the core"        reason: an ECO changes only cells, and no   (95.2 um on the rows)       the rows;
        cannot be met                                     cell can stand inside a macro                                           core unmet
-H4     The 47 mW figure is called a bound, but      M    Stated as an estimate with the higher       whole sign-off of the       not run
-       delay registers and rewrites switch more          activity named; the drop stays under 0.5%   routed hmc8 (closure)
+H4     The 47 mW figure is called a bound, but      M    Stated as an estimate with the higher       trial sign-off of hmc8's    passes
+       delay registers and rewrites switch more          activity named; the drop stays under 0.5%   final layout, run 010       (0.22%,
+                                                                                                                                 37.1 mW)
 H5     The spare share at placement is given as     M    3.18% of the cells, measured                hmc8 floorplan check        passes
        3.2% with no figure behind it                                                                 (run 010)
 H6     The grid's pitches are not in the plan, so   M    Pitches of every strap in section 8.2       run 010 (no overflow at     passes

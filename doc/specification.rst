@@ -1034,8 +1034,8 @@ not a bound: the delay registers switch about 1.9 times as often, and
 rewrites during a shot stream keep the refresher busy in every cycle. With
 the evaluator's own share doubled the drop is still about 0.45%. Scaled
 from hmc's 0.21% with the 2.8% longer straps, the static drop at 47 mW is
-about 0.33%, against the limit of 3%. These are estimates, and the sign-off
-of the routed layout will measure the drop.
+about 0.33%, against the limit of 3%. These are estimates. A trial sign-off of
+the first final layout measured 37.1 mW and 0.22% (run 010).
 
 The scan plan is that of section 8.3: eight chains, seven on clk and one on
 sens_clk. Spares are placed by the same rule as in section 8.4. The larger

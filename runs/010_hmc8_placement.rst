@@ -72,6 +72,24 @@ routed preview gives +0.693 ns setup at the slow corner and +0.032 ns hold
 at the fast one. These later stages are previews for the closure and were
 not signed off.
 
+The flow was then let run on to its final layout (``make hmc8-final``, no
+change of any setting), and the whole sign-off was run on it once as a
+trial (``signoff run signoff/hmc8.toml -j 8``, 31 minutes, not recorded).
+Every check passed but ``record``, which fails because runs/signoff.csv
+holds no figures of hmc8 yet::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    figures: synth_cells=37764 die_area_um2=2.0965e+06 cell_area_um2=6.663e+05
+      power_mw=37.126 setup_slack_ns=0.71829 hold_slack_ns=0.038037
+      bench_shot_cycles=4 bench_mac_units=8 bench_latency_cycles=28
+    SIGNOFF FAIL hmc8 (not signed off): 29 passed; failed: record
+
+The trial gives setup +0.718 ns at the slow corner, hold +0.038 ns at the
+fast one, 37.1 mW and a static drop of 0.22% on VDD and 0.21% on VSS. The
+closure's own checks (equivalence of the routed netlist, scan shift, reset
+from X, clocks, spares, views) were not run on it.
+
 ``signoff run signoff/hmc8.toml --early build/hmc8/place/hmc.def`` gave
 SIGNOFF PARTIAL with lock, constrained (19), exceptions (3) and sdc (23)
 passed and no failure.
@@ -90,7 +108,7 @@ What limits the derivative now is the 2P read into the pin registers and
 the accumulator read into the ingest, both macro read paths whose margin
 comes from the macro clock branch, and hold at the fast corner, which has only
 +0.032 ns as sign-off extracts the routed preview. Not
-run: the final stage, fill, GDS, the whole sign-off and the project's
-gate-level checks on hmc8.
+run: a recorded whole sign-off and the project's gate-level and layout
+checks on hmc8's final layout.
 
 .. image:: 010_placed_hmc8.png

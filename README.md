@@ -91,14 +91,15 @@ closure and release 1.1 are the next work.
 | Congestion at global route | no overflow | 0 overflow, Metal2 33% | 010 |
 | Spares | 3% within 100 um | 3.18%, 95.2 um on the rows | 010 |
 | Early sign-off | SIGNOFF PARTIAL, no failure | 4 passed, no failure | 010 |
+| Trial whole sign-off of the first final layout (not recorded) | SIGNOFF PASS | 29 passed, `record` failed (no recorded figures); setup +0.718 ns, hold +0.038 ns, 37.1 mW, IR 0.22% | 010 |
 
 Closed for hmc8: sources, bench and vectors at eight units, the plan and
 its review (rows H1 to H9 of `doc/design_review.rst`), the outline, and the
-floorplan, grid, scan, spares and placement. Open: clock tree, routing and
-closure to GDS, the whole sign-off and the project's gate-level checks on
-hmc8 (the route of run 010 is a preview), and the IR drop, which is an
-estimate until then. The spare reach is measured on the standard-cell rows
-(specification section 8.4); points inside a macro lie up to 159 um from a
+floorplan, grid, scan, spares and placement. Open: the closure, a
+recorded whole sign-off and the project's gate-level and layout checks on
+hmc8's final layout (the final layout of run 010 is a trial, not signed
+off). The spare reach is measured on the standard-cell rows (specification
+section 8.4); points inside a macro lie up to 159 um from a
 cluster, in hmc as in hmc8. At II = 4 the backpressure run fills the FIFOs
 within 90 cycles, so the slow drift that it covers at six units is not
 reached there.
