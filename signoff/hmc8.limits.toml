@@ -82,3 +82,10 @@ max = 4
 figure = "bench_latency_cycles" # FIGURE latency_cycles: shot accepted to correction valid
 min = 28
 max = 28
+
+# Outline, fixed by the starting-utilization rule at eight units (53%, 1.60 : 1):
+# die 1,824.48 x 1,149.12 um = 2,096,546 um2
+[[goal]]
+figure = "die_area_um2"
+min = 2095500
+max = 2097600
