@@ -12,6 +12,10 @@ STAMPS       := $(BUILD)/stamps
 RTL_FILES    ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 FUNC_SDC     := constraints/func.sdc
 
+# Wire capacitance at the slow and fast corners against the typical
+# extraction, the maximum and minimum RC that sign-off times with
+CAP_FACTORS  := slow 1.12 fast 0.88
+
 # Sign-off configuration, outline, macro places and pin segments of the level
 LEVEL        ?= hmc
 PLAN         ?= flow/plan_$(LEVEL).tcl
@@ -19,6 +23,11 @@ export HMC_PLAN := $(abspath $(PLAN))
 
 # Synthesis keeps the connection points of a later metal change
 ECO_POINTS   ?= 1
+
+# Hold uncertainty at the macro clock pins in the flow's own repair, for a
+# level that needs more than the constraints give (none for hmc)
+MACRO_HOLD_UNCERTAINTY ?=
+export HMC_MACRO_HOLD_UNCERTAINTY := $(MACRO_HOLD_UNCERTAINTY)
 SDC_FILES    := $(wildcard constraints/*.sdc)
 
 FLOW_HOME    ?= /opt/orfs/flow
@@ -62,10 +71,10 @@ PLACE_INPUTS     = $(BUILD)/floorplan/hmc.odb tools/tools.mk flow/config.mk flow
                    flow/timing.tcl
 IMAGE_INPUTS     = $(BUILD)/place/hmc.def flow/image.tcl
 REPORT_INPUTS    = $(SDC_FILES) tools/tools.mk flow/config.mk flow/export.tcl flow/report.tcl \
-                   flow/arrival.tcl flow/image.tcl
+                   flow/extraction.tcl flow/arrival.tcl flow/image.tcl
 CTS_INPUTS       = $(BUILD)/place/hmc.odb $(REPORT_INPUTS) flow/cts_pre.tcl flow/cts_post.tcl \
-                   flow/macro_clock.tcl
-ROUTE_INPUTS     = $(BUILD)/cts/hmc.odb $(BUILD)/cts/hmc.sdc $(REPORT_INPUTS) flow/grt_pre.tcl
+                   flow/macro_clock.tcl flow/macro_hold.tcl
+ROUTE_INPUTS     = $(BUILD)/cts/hmc.odb $(BUILD)/cts/hmc.sdc $(REPORT_INPUTS) flow/grt_pre.tcl flow/macro_hold.tcl
 FINAL_INPUTS     = $(BUILD)/route/hmc.odb $(BUILD)/route/hmc.sdc $(REPORT_INPUTS)
 
 .PHONY: synth floorplan place cts route final equiv equiv-place image check-floorplan layout-checks ci-flow
@@ -97,10 +106,10 @@ place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),,$(BUILD)/place/hmc.def $(BUILD)/scan/chains.txt)
 
 cts: place
-	$(call stage,cts,$(CTS_INPUTS),,$(BUILD)/cts/hmc.def)
+	$(call stage,cts,$(CTS_INPUTS),$(MACRO_HOLD_UNCERTAINTY),$(BUILD)/cts/hmc.def)
 
 route: cts
-	$(call stage,route,$(ROUTE_INPUTS),,$(BUILD)/route/hmc.def)
+	$(call stage,route,$(ROUTE_INPUTS),$(MACRO_HOLD_UNCERTAINTY),$(BUILD)/route/hmc.def)
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),,$(BUILD)/final/hmc.def $(BUILD)/final/hmc.gds $(BUILD)/final/hmc.v)
@@ -140,9 +149,13 @@ layout-checks: place
 	@$(MAKE) --no-print-directory do-layout-checks
 
 # Worst setup slack by start and end unit of the placement
-.PHONY: path-groups
+.PHONY: path-groups path-groups-final
 path-groups: place
 	@$(MAKE) --no-print-directory do-path-groups
+
+# Worst setup and hold slack by start and end unit of the final layout
+path-groups-final: final
+	@$(MAKE) --no-print-directory do-path-groups-final
 
 # The sign-off's supply points, at both ends of each top strap of the grid
 .PHONY: supplies
@@ -219,6 +232,17 @@ early: place
 # Continuous integration
 # -----------------------------------------------------------------------------
 
+# Commands that the build calls, the sign-off's bench simulator included
+COMMANDS = signoff verilator openroad klayout patch $(PYTHON) $(TOOL_COMMANDS)
+
+.PHONY: check-commands
+check-commands:
+	@missing=0; \
+	for command in $(COMMANDS); do \
+	  command -v $$command > /dev/null || { echo "missing command: $$command"; missing=1; }; \
+	done; \
+	[ $$missing -eq 0 ] && echo "commands: $(words $(COMMANDS)) found"
+
 CI_STEPS = bench vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck \
            hmc8-bench hmc8-ci-flow hmc8-early hmc8-check-floorplan
 
@@ -244,16 +268,12 @@ TYP_LIBS     := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 VIEW_FILES    = hmc.gds hmc.lef hmc.v hmc_func.sdc hmc_shift.sdc \
                 $(foreach corner,slow typ fast,hmc_$(corner).lib hmc_$(corner).spef)
 VIEW_INPUTS   = $(addprefix $(BUILD)/final/,hmc.odb hmc.gds hmc.v) $(SDC_FILES) tools/tools.mk \
-                flow/views.tcl scripts/check_views.tcl scripts/check_gds.py
-
-# Wire capacitance at the slow and fast corners against the typical
-# extraction, the maximum and minimum RC that sign-off times with
-VIEW_CAP_FACTORS := slow 1.12 fast 0.88
+                flow/views.tcl flow/extraction.tcl scripts/check_views.tcl scripts/check_gds.py
 
 .PHONY: views check-views
 
 views: final
-	$(call stage,views,$(VIEW_INPUTS),$(VIEW_CAP_FACTORS),$(addprefix $(VIEWS)/,$(VIEW_FILES)))
+	$(call stage,views,$(VIEW_INPUTS),$(CAP_FACTORS),$(addprefix $(VIEWS)/,$(VIEW_FILES)))
 
 check-views:
 	@$(MAKE) --no-print-directory do-check-views
@@ -277,6 +297,14 @@ signoff-b: final
 	signoff run signoff/hmc_b.toml -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory revb-checks views-b
 
+# Revisions A and B keep the layouts of release 1.0, DEF and GDS
+RELEASE_LAYOUTS := runs/release_1.0_layouts.txt
+
+.PHONY: check-release-layouts
+check-release-layouts:
+	$(PYTHON) scripts/layout_digest.py --check $(RELEASE_LAYOUTS) \
+	  $(foreach level,hmc hmc_b,$(foreach kind,def gds,$(level)/final/hmc.$(kind)=build/$(level)/final/hmc.$(kind)))
+
 # Revision B's views come from its final layout alone
 views-b:
 	@test -f $(REVB)/final/hmc.odb || { echo "FAIL no revision B layout in $(REVB)/final"; exit 1; }
@@ -292,15 +320,29 @@ REVB         ?= build/hmc_b
 REVB_SRC     := $(REVB)/src
 REVB_PATCHES := $(sort $(wildcard eco/*.patch))
 
+# The copies are replaced only where they change, so that a sign-off run
+# that reads them can go on beside other targets
+# $(call patched_sources,FOLDER,PATCHES)
+define patched_sources
+	rm -rf $(1).new
+	mkdir -p $(1).new
+	cp -r rtl tb $(1).new/
+	for patch in $(2); do \
+	  patch -d $(1).new -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
+	done
+	if diff -r -q $(1) $(1).new > /dev/null 2>&1; then rm -rf $(1).new; else rm -rf $(1) && mv $(1).new $(1); fi
+endef
+
+# $(call design_description,FOLDER,ARGUMENTS)
+define design_description
+	$(PYTHON) scripts/patched_design.py $(2) --out $(1)/design.json.new
+	cmp -s $(1)/design.json.new $(1)/design.json && rm $(1)/design.json.new || mv $(1)/design.json.new $(1)/design.json
+endef
+
 .PHONY: revb-sources
 revb-sources:
-	rm -rf $(REVB_SRC)
-	mkdir -p $(REVB_SRC)
-	cp -r rtl tb $(REVB_SRC)/
-	for patch in $(REVB_PATCHES); do \
-	  patch -d $(REVB_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
-	done
-	$(PYTHON) scripts/revb_design.py --sources $(REVB_SRC) --out $(REVB)/design.json
+	$(call patched_sources,$(REVB_SRC),$(REVB_PATCHES))
+	$(call design_description,$(REVB),--sources $(REVB_SRC))
 
 # -----------------------------------------------------------------------------
 # Revision B ECO
@@ -312,7 +354,7 @@ REVB_RTL      = $(wildcard $(REVB_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wil
 REVB_FINAL    = $(addprefix $(REVB)/final/,hmc.odb hmc.def hmc.v hmc.gds hmc.sdc)
 ECO_LISTS     = $(REVB)/eco/eco1.txt $(REVB)/eco/eco2.txt
 ECO_INPUTS    = $(addprefix $(BUILD)/final/,hmc.odb hmc.sdc timing_func.txt timing_shift.txt) \
-                $(REPORT_INPUTS) flow/eco.tcl flow/grt_pre.tcl flow/timing_extracted.tcl
+                $(REPORT_INPUTS) flow/eco.tcl flow/grt_pre.tcl flow/macro_hold.tcl
 ECO_MOST      = 30
 
 .PHONY: eco revb-synth equiv-eco eco-cells xor-base revb-checks
@@ -415,15 +457,11 @@ HMC8_CASES   := tests/cases/hmc8
 # the sets written for eight units
 .PHONY: hmc8-sources
 hmc8-sources:
-	rm -rf $(HMC8_SRC)
-	mkdir -p $(HMC8_SRC)
-	cp -r rtl tb $(HMC8_SRC)/
-	for patch in $(HMC8_PATCHES); do \
-	  patch -d $(HMC8_SRC) -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
-	done
-	$(PYTHON) scripts/revb_design.py --sources $(HMC8_SRC) --cases $(HMC8_CASES) --out $(HMC8)/design.json
+	$(call patched_sources,$(HMC8_SRC),$(HMC8_PATCHES))
+	$(call design_description,$(HMC8),--sources $(HMC8_SRC) --cases $(HMC8_CASES))
 
 # Any target of revision A's flow and checks, on the derivative: make
 # hmc8-synth, hmc8-place, hmc8-early, hmc8-check-floorplan and so on
 hmc8-%: hmc8-sources
-	@$(MAKE) --no-print-directory LEVEL=hmc8 BUILD=$(HMC8) ECO_POINTS=0 RTL_FILES="$(HMC8_RTL)" $*
+	@$(MAKE) --no-print-directory LEVEL=hmc8 BUILD=$(HMC8) ECO_POINTS=0 MACRO_HOLD_UNCERTAINTY=0.15 \
+	  RTL_FILES="$(HMC8_RTL)" $*

@@ -7,20 +7,33 @@ foreach library $::env(HMC_LIBS) {
   read_liberty $library
 }
 read_db $::env(HMC_DB)
-source $::env(HMC_PLATFORM)/setRC.tcl
 
-# Wires from the placement, the global routes or extraction
+# Wires from the placement, the global routes or extraction. Extracted wires
+# are typical, and the corner's file carries the capacitance factor of
+# maximum or minimum RC in its unit, as sign-off times them.
+set corner $::env(HMC_CORNER)
 switch $::env(HMC_WIRES) {
   placement {
+    source $::env(HMC_PLATFORM)/setRC.tcl
     estimate_parasitics -placement
+    set wires "placement wires"
   }
   global {
+    source $::env(HMC_PLATFORM)/setRC.tcl
     estimate_parasitics -global_routing
+    set wires "global-route wires"
   }
   extracted {
-    extract_parasitics -ext_model_file $::env(HMC_PLATFORM)/rcx_patterns.rules
-    write_spef $::env(HMC_SPEF)
-    read_spef $::env(HMC_SPEF)
+    source $::env(HMC_FLOW)/extraction.tcl
+    set factor [dict get $::env(HMC_CAP_FACTORS) $corner]
+    set spef   [file rootname $::env(HMC_SPEF)]_$corner.spef
+    extract_typical $::env(HMC_SPEF)
+    scale_spef $::env(HMC_SPEF) $spef $factor
+    read_spef $spef
+    set wires "extracted wires, capacitance times $factor"
+  }
+  default {
+    utl::error FLW 962 "Unknown wires $::env(HMC_WIRES)"
   }
 }
 
@@ -28,7 +41,7 @@ set ::clock_tree_built 1
 source $::env(HMC_SDC)
 source $::env(HMC_FLOW)/arrival.tcl
 
-puts "corner $::env(HMC_CORNER): [file tail $::env(HMC_DB)] with [file tail $::env(HMC_SDC)], $::env(HMC_WIRES) wires"
+puts "corner $corner: [file tail $::env(HMC_DB)] with [file tail $::env(HMC_SDC)], $wires"
 report_worst_slack -max -digits 3
 report_tns -max -digits 3
 report_worst_slack -min -digits 3

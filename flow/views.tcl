@@ -28,29 +28,17 @@ proc read_corner_libraries {corners} {
 # -----------------------------------------------------------------------------
 
 # The abstract goes out before extraction, which can drop the router's patches
-# from the database in memory. Extraction gives the typical wires. The slow
-# and fast files scale their capacitance by the corner's factor in the
-# header, which gives the maximum and minimum RC of sign-off.
+# from the database in memory. The wires are extracted as sign-off extracts
+# them. The slow and fast files scale the typical capacitance by the corner's
+# factor in their unit, which gives the maximum and minimum RC of sign-off.
 if {$step eq "abstract"} {
   read_db $::env(HMC_DB)
   write_abstract_lef -bloat_occupied_layers $views/hmc.lef
 
-  extract_parasitics -ext_model_file $::env(HMC_PLATFORM)/rcx_patterns.rules
-  write_spef $views/hmc_typ.spef
-
+  source $::env(HMC_FLOW)/extraction.tcl
+  extract_typical $views/hmc_typ.spef
   foreach {corner factor} $::env(HMC_CAP_FACTORS) {
-    set source [open $views/hmc_typ.spef r]
-    set target [open $views/hmc_$corner.spef w]
-    while {[gets $source line] >= 0} {
-      if {[string match "*C_UNIT *" $line]} {
-        puts $target "*C_UNIT $factor PF"
-        break
-      }
-      puts $target $line
-    }
-    fcopy $source $target
-    close $source
-    close $target
+    scale_spef $views/hmc_typ.spef $views/hmc_$corner.spef $factor
   }
 }
 

@@ -2,16 +2,20 @@
 # check_clocks.tcl : clock skew, insertion delay and macro lead
 # =============================================================================
 
-# One corner a session, with extracted wires on a routed database and
-# estimated ones before routing
+# One corner a session, with wires extracted as sign-off extracts them on a
+# routed database and estimated ones before routing
 foreach library $::env(HMC_LIBS) {
   read_liberty $library
 }
 read_db $::env(HMC_DB)
-source $::env(HMC_PLATFORM)/setRC.tcl
 if {$::env(HMC_WIRES) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(HMC_PLATFORM)/rcx_patterns.rules -for_timing
+  source $::env(HMC_FLOW)/extraction.tcl
+  set spef [file rootname $::env(HMC_SPEF)]_$::env(HMC_CORNER).spef
+  extract_typical $::env(HMC_SPEF)
+  scale_spef $::env(HMC_SPEF) $spef [dict get $::env(HMC_CAP_FACTORS) $::env(HMC_CORNER)]
+  read_spef $spef
 } else {
+  source $::env(HMC_PLATFORM)/setRC.tcl
   estimate_parasitics -placement
 }
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # =============================================================================
-# revb_design.py : design description of a patched level
+# patched_design.py : design description of a patched level
 # =============================================================================
 """Writes the design description of revision B or hmc8 from design.json.
 
@@ -51,7 +51,7 @@ def main():
         with open(arguments.runs) as handle:
             runs = [line.strip() for line in handle if line.strip() and not line.startswith("#")]
     except (OSError, ValueError) as error:
-        print(f"FAIL revb_design: {error}")
+        print(f"FAIL patched_design: {error}")
         return 1
 
     design["files"] = [os.path.join(arguments.sources, name) for name in design["files"]]
@@ -61,7 +61,7 @@ def main():
 
     missing = [name for name in design["files"] + bench["files"] if not os.path.isfile(name)]
     if missing:
-        print(f"FAIL revb_design: missing {' '.join(missing)}")
+        print(f"FAIL patched_design: missing {' '.join(missing)}")
         return 1
 
     # Vector runs of the level
@@ -77,23 +77,23 @@ def main():
                 continue
             absent = [test for test in named if test not in present]
             if absent:
-                print(f"FAIL revb_design: no vector set {', '.join(absent)} in {arguments.cases}")
+                print(f"FAIL patched_design: no vector set {', '.join(absent)} in {arguments.cases}")
                 return 1
             bench["plusargs"][index] = f"{run} +cases={arguments.cases}"
             played += 1
         if played == 0:
-            print(f"FAIL revb_design: no bench run plays a vector set of {arguments.cases}")
+            print(f"FAIL patched_design: no bench run plays a vector set of {arguments.cases}")
             return 1
         bench["data"] = [arguments.cases]
 
     if len(bench["plusargs"]) > MOST_RUNS:
-        print(f"FAIL revb_design: {len(bench['plusargs'])} bench runs, the sign-off allows {MOST_RUNS}")
+        print(f"FAIL patched_design: {len(bench['plusargs'])} bench runs, the sign-off allows {MOST_RUNS}")
         return 1
 
     with open(arguments.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"revb_design: {arguments.out}, {len(bench['plusargs'])} bench runs")
+    print(f"patched_design: {arguments.out}, {len(bench['plusargs'])} bench runs")
     return 0
 
 
