@@ -8,6 +8,9 @@ EQCHECK   ?= eqcheck
 
 EQUIV_TOOL_FILES = tools/eqcheck.yaml tools/tools.mk
 
+# Commands of these steps, for the Makefile's check of the machine
+TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
+
 ORFS_WORK     = $(BUILD)/orfs
 ORFS_RESULTS  = $(ORFS_WORK)/results/ihp-sg13g2/hmc/base
 ORFS_LOGS     = $(ORFS_WORK)/logs/ihp-sg13g2/hmc/base
@@ -71,12 +74,29 @@ do-place:
 # Clock tree, routing and the final layout
 # -----------------------------------------------------------------------------
 
-# Timing of a database in one mode at one corner, added to a report
+# The extraction engine of laypnr's commit e6c046fa reads 1.2% more wire
+# capacitance than sign-off's extractor over revision B, the default engine
+# 3.6%, which put the ECO's slow setup slack 0.11 ns under sign-off's.
+EXTRACTION_SETUP = set_extraction_version e6c046fa
+
+# Timing of a database in one mode at one corner, added to a report. The
+# extracted wires are written beside the report.
 # $(call timing,REPORT,DATABASE,WIRES,MODE,CORNER,LIBRARIES)
 define timing
 	$(LAYOUT_ENV) HMC_LIBS="$(6)" HMC_CORNER=$(5) HMC_SDC=constraints/$(4).sdc HMC_DB=$(2) \
-	  HMC_WIRES=$(3) HMC_SPEF=$(dir $(1))hmc.spef \
+	  HMC_WIRES=$(3) HMC_SPEF=$(dir $(1))hmc.spef HMC_TECH_LEF=$(firstword $(LEFS)) \
+	  HMC_CAP_FACTORS="$(CAP_FACTORS)" HMC_EXTRACTION_SETUP="$(EXTRACTION_SETUP)" \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/report.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }
+endef
+
+# Both modes at both corners, into PREFIX_func.txt and PREFIX_shift.txt
+# $(call timings,PREFIX,DATABASE,WIRES)
+define timings
+	rm -f $(1)_func.txt $(1)_shift.txt
+	$(call timing,$(1)_func.txt,$(2),$(3),func,slow,$(SLOW_LIBS))
+	$(call timing,$(1)_func.txt,$(2),$(3),func,fast,$(FAST_LIBS))
+	$(call timing,$(1)_shift.txt,$(2),$(3),shift,slow,$(SLOW_LIBS))
+	$(call timing,$(1)_shift.txt,$(2),$(3),shift,fast,$(FAST_LIBS))
 endef
 
 # Each stage leaves its database, constraints, DEF, netlist, timing in both
@@ -88,11 +108,7 @@ define save_stage
 	cp $(ORFS_RESULTS)/$(3) $(BUILD)/$(1)/hmc.sdc
 	HMC_DB=$(BUILD)/$(1)/hmc.odb HMC_DEF=$(BUILD)/$(1)/hmc.def HMC_NETLIST=$(BUILD)/$(1)/hmc.v \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/export.tcl > $(BUILD)/$(1)/export.log 2>&1
-	rm -f $(BUILD)/$(1)/timing_func.txt $(BUILD)/$(1)/timing_shift.txt
-	$(call timing,$(BUILD)/$(1)/timing_func.txt,$(BUILD)/$(1)/hmc.odb,$(4),func,slow,$(SLOW_LIBS))
-	$(call timing,$(BUILD)/$(1)/timing_func.txt,$(BUILD)/$(1)/hmc.odb,$(4),func,fast,$(FAST_LIBS))
-	$(call timing,$(BUILD)/$(1)/timing_shift.txt,$(BUILD)/$(1)/hmc.odb,$(4),shift,slow,$(SLOW_LIBS))
-	$(call timing,$(BUILD)/$(1)/timing_shift.txt,$(BUILD)/$(1)/hmc.odb,$(4),shift,fast,$(FAST_LIBS))
+	$(call timings,$(BUILD)/$(1)/timing,$(BUILD)/$(1)/hmc.odb,$(4))
 	grep -E "^(corner|worst slack|tns)" $(BUILD)/$(1)/timing_func.txt
 	$(call picture,$(1))
 endef
@@ -131,13 +147,25 @@ do-final:
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/hmc.v
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/hmc.gds
 
-# Worst setup slack by start and end unit of the placed layout
-.PHONY: do-path-groups
+# Worst slack by start and end unit, of one check at one corner
+# $(call path_groups,REPORT,DATABASE,WIRES,CHECK,CORNER,LIBRARIES)
+define path_groups
+	$(LAYOUT_ENV) HMC_LIBS="$(6)" HMC_CORNER=$(5) HMC_CHECK=$(4) HMC_WIRES=$(3) HMC_DB=$(2) \
+	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/path_groups.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
+	sed -n '/^Worst/,$$p' $(1)
+endef
+
+# Setup on the placement, and on the final layout setup at the slow corner
+# and hold at the fast one, with the wires of its timing reports
+.PHONY: do-path-groups do-path-groups-final
 do-path-groups:
-	$(LAYOUT_ENV) HMC_DB=$(BUILD)/place/hmc.odb \
-	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/path_groups.tcl > $(BUILD)/place/path_groups.txt 2>&1 \
-	  || { tail -20 $(BUILD)/place/path_groups.txt; exit 1; }
-	sed -n '/^Worst setup slack by/,$$p' $(BUILD)/place/path_groups.txt
+	$(call path_groups,$(BUILD)/place/path_groups.txt,$(BUILD)/place/hmc.odb,placement,setup,slow,$(SLOW_LIBS))
+
+do-path-groups-final:
+	@test -f $(BUILD)/final/hmc_slow.spef -a -f $(BUILD)/final/hmc_fast.spef || \
+	  { echo "FAIL no extracted wires in $(BUILD)/final"; exit 1; }
+	$(call path_groups,$(BUILD)/final/path_groups_setup.txt,$(BUILD)/final/hmc.odb,$(BUILD)/final/hmc_slow.spef,setup,slow,$(SLOW_LIBS))
+	$(call path_groups,$(BUILD)/final/path_groups_hold.txt,$(BUILD)/final/hmc.odb,$(BUILD)/final/hmc_fast.spef,hold,fast,$(FAST_LIBS))
 
 # Warnings of names that match nothing count as failures
 do-layout-checks:
@@ -248,6 +276,8 @@ do-xcheck:
 # $(call clock_check,DATABASE,CORNER,LIBRARIES)
 define clock_check
 	$(LAYOUT_ENV) HMC_LIBS="$(3)" HMC_CORNER=$(2) HMC_DB=$(1) HMC_WIRES=$(CLOCK_WIRES) \
+	  HMC_SPEF=$(BUILD)/clocks.spef HMC_TECH_LEF=$(firstword $(LEFS)) HMC_CAP_FACTORS="$(CAP_FACTORS)" \
+	  HMC_EXTRACTION_SETUP="$(EXTRACTION_SETUP)" \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit scripts/check_clocks.tcl > $(BUILD)/clocks_$(2).log 2>&1; \
 	  status=$$?; grep -E "^(PASS|FAIL|corner)" $(BUILD)/clocks_$(2).log || tail -5 $(BUILD)/clocks_$(2).log; exit $$status
 endef
@@ -265,7 +295,8 @@ do-check-clocks:
 # -----------------------------------------------------------------------------
 
 VIEW_ENV = HMC_DB=$(BUILD)/final/hmc.odb HMC_VIEWS=$(VIEWS) HMC_WORK=$(VIEWS)/work \
-           HMC_PLATFORM=$(PLATFORM_DIR) HMC_CORNERS="slow typ fast" HMC_CAP_FACTORS="$(VIEW_CAP_FACTORS)" \
+           HMC_PLATFORM=$(PLATFORM_DIR) HMC_FLOW=$(CURDIR)/flow HMC_TECH_LEF=$(firstword $(LEFS)) \
+           HMC_EXTRACTION_SETUP="$(EXTRACTION_SETUP)" HMC_CORNERS="slow typ fast" HMC_CAP_FACTORS="$(CAP_FACTORS)" \
            HMC_LIBS_SLOW="$(SLOW_LIBS)" HMC_LIBS_TYP="$(TYP_LIBS)" HMC_LIBS_FAST="$(FAST_LIBS)"
 
 # $(call view,LOG,STEP,SETTINGS)
@@ -330,31 +361,6 @@ do-check-views:
 REVB_ORFS_RESULTS = $(REVB)/orfs/results/ihp-sg13g2/hmc/revb
 REVB_ORFS         = $(ORFS) WORK_HOME=$(REVB)/orfs FLOW_VARIANT=revb
 
-# The extraction engine of laypnr's commit e6c046fa reads 1.2% more wire
-# capacitance than sign-off's extractor over revision B, the default engine
-# 3.6%, which put the ECO's slow setup slack 0.11 ns under sign-off's.
-ECO_EXTRACTION = set_extraction_version e6c046fa
-
-# Timing of a layout in one mode at one corner as sign-off extracts it,
-# added to a report
-# $(call eco_timing,REPORT,DATABASE,SPEF FOLDER,MODE,CORNER,LIBRARIES)
-define eco_timing
-	$(LAYOUT_ENV) HMC_LIBS="$(6)" HMC_CORNER=$(5) HMC_SDC=constraints/$(4).sdc HMC_DB=$(2) \
-	  HMC_SPEF_DIR=$(3) HMC_TECH_LEF=$(firstword $(LEFS)) HMC_CAP_FACTORS="$(VIEW_CAP_FACTORS)" \
-	  HMC_EXTRACTION_SETUP="$(ECO_EXTRACTION)" \
-	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/timing_extracted.tcl >> $(1) 2>&1 || { tail -20 $(1); exit 1; }
-endef
-
-# Both modes at both corners
-# $(call eco_timings,PREFIX,DATABASE,SPEF FOLDER)
-define eco_timings
-	rm -f $(1)_func.txt $(1)_shift.txt
-	$(call eco_timing,$(1)_func.txt,$(2),$(3),func,slow,$(SLOW_LIBS))
-	$(call eco_timing,$(1)_func.txt,$(2),$(3),func,fast,$(FAST_LIBS))
-	$(call eco_timing,$(1)_shift.txt,$(2),$(3),shift,slow,$(SLOW_LIBS))
-	$(call eco_timing,$(1)_shift.txt,$(2),$(3),shift,fast,$(FAST_LIBS))
-endef
-
 # Worst slack of each corner and check in a timing report, one line each
 # $(call slacks,MODE,REPORT)
 slacks = awk -v mode=$(1) '/^corner/ {corner = $$2; sub(":", "", corner)} /^worst slack/ {print mode, corner, $$3, $$4}' $(2)
@@ -373,24 +379,21 @@ do-eco:
 	$(REVB_ORFS) do-6_report
 	$(REVB_ORFS) do-gds
 	@$(MAKE) --no-print-directory BUILD=$(REVB) ORFS_RESULTS=$(REVB_ORFS_RESULTS) do-eco-save
-	$(call eco_timings,$(REVB)/eco/before,$(BUILD)/final/hmc.odb,$(REVB)/eco)
 	@{ printf "%-6s %-6s %-4s %9s %9s\n" mode corner path "before" "after"; \
 	  for mode in func shift; do \
-	    paste -d ' ' <($(call slacks,$$mode,$(REVB)/eco/before_$$mode.txt)) \
+	    paste -d ' ' <($(call slacks,$$mode,$(BUILD)/final/timing_$$mode.txt)) \
 	      <($(call slacks,$$mode,$(REVB)/final/timing_$$mode.txt) | cut -d ' ' -f 4) | \
 	      awk '{printf "%-6s %-6s %-4s %9s %9s\n", $$1, $$2, $$3, $$4, $$5}'; \
 	  done; } | tee $(REVB)/eco/timing.txt
 
-# Saved like revision A's final stage, with BUILD set to REVB, but timed by
-# the ECO's timing step. Revision A is timed again in the same way for the
-# slacks before the change.
+# Saved like revision A's final stage, with BUILD set to REVB
 do-eco-save:
 	mkdir -p $(BUILD)/final
 	cp $(ORFS_RESULTS)/6_final.odb $(BUILD)/final/hmc.odb
 	cp $(ORFS_RESULTS)/6_final.sdc $(BUILD)/final/hmc.sdc
 	HMC_DB=$(BUILD)/final/hmc.odb HMC_DEF=$(BUILD)/final/hmc.def HMC_NETLIST=$(BUILD)/final/hmc.v \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/export.tcl > $(BUILD)/final/export.log 2>&1
-	$(call eco_timings,$(BUILD)/final/timing,$(BUILD)/final/hmc.odb,$(BUILD)/final)
+	$(call timings,$(BUILD)/final/timing,$(BUILD)/final/hmc.odb,extracted)
 	grep -E "^(corner|worst slack|tns)" $(BUILD)/final/timing_func.txt
 	$(call picture,final)
 	cp $(ORFS_RESULTS)/6_final.def $(BUILD)/final/hmc.def
