@@ -282,11 +282,13 @@ check-views:
 # Sign-off
 # -----------------------------------------------------------------------------
 
-# The whole sign-off of each revision's final layout, then the project's own
-# checks and the hand-off views. Revision B is made from revision A's final
-# layout by the ECO stage.
-.PHONY: signoff signoff-a signoff-b views-b
-signoff: signoff-a signoff-b
+# The whole sign-off of each configuration's final layout, then the
+# project's own checks and the hand-off views. Revision B is made from
+# revision A's final layout by the ECO stage, and both keep release 1.0's
+# layouts.
+.PHONY: signoff signoff-a signoff-b signoff-hmc8 views-b
+signoff: signoff-a signoff-b signoff-hmc8
+	@$(MAKE) --no-print-directory check-release-layouts
 
 signoff-a: final
 	signoff run signoff/hmc.toml -j $(NUM_CORES)
@@ -304,6 +306,14 @@ RELEASE_LAYOUTS := runs/release_1.0_layouts.txt
 check-release-layouts:
 	$(PYTHON) scripts/layout_digest.py --check $(RELEASE_LAYOUTS) \
 	  $(foreach level,hmc hmc_b,$(foreach kind,def gds,$(level)/final/hmc.$(kind)=build/$(level)/final/hmc.$(kind)))
+
+# The derivative's checks read its final layout as it is
+HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views
+
+signoff-hmc8:
+	@$(MAKE) --no-print-directory hmc8-final
+	signoff run signoff/hmc8.toml -j $(NUM_CORES)
+	@$(MAKE) --no-print-directory $(addprefix hmc8-,$(HMC8_CHECKS))
 
 # Revision B's views come from its final layout alone
 views-b:
@@ -452,13 +462,14 @@ HMC8_SRC     := $(HMC8)/src
 HMC8_PATCHES := $(REVB_PATCHES) $(sort $(wildcard hmc8/*.patch))
 HMC8_RTL      = $(wildcard $(HMC8_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(HMC8_SRC)/rtl/*.sv))
 HMC8_CASES   := tests/cases/hmc8
+HMC8_RUNS    := hmc8/runs.txt
 
 # The design description follows revision B's, with the vector runs reading
 # the sets written for eight units
 .PHONY: hmc8-sources
 hmc8-sources:
 	$(call patched_sources,$(HMC8_SRC),$(HMC8_PATCHES))
-	$(call design_description,$(HMC8),--sources $(HMC8_SRC) --cases $(HMC8_CASES))
+	$(call design_description,$(HMC8),--sources $(HMC8_SRC) --cases $(HMC8_CASES) --runs $(HMC8_RUNS))
 
 # Any target of revision A's flow and checks, on the derivative: make
 # hmc8-synth, hmc8-place, hmc8-early, hmc8-check-floorplan and so on

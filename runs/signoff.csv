@@ -16,6 +16,23 @@ hmc,setup_slack_ns,0.783006
 hmc,synth_cells,34152
 hmc,timed_endpoints,24255
 hmc,wire_length_um,1.67196e+06
+hmc8,bench_latency_cycles,28
+hmc8,bench_mac_units,8
+hmc8,bench_shot_cycles,4
+hmc8,cell_area_um2,667795
+hmc8,core_area_um2,2.03246e+06
+hmc8,die_area_um2,2.09655e+06
+hmc8,excepted_endpoints,216
+hmc8,exceptions,12
+hmc8,hold_slack_ns,0.056739
+hmc8,mac_slots_per_shot,32
+hmc8,max_delays_ns,8
+hmc8,period_ns,8.333
+hmc8,power_mw,37.1454
+hmc8,setup_slack_ns,0.811888
+hmc8,synth_cells,37764
+hmc8,timed_endpoints,26046
+hmc8,wire_length_um,1.78968e+06
 hmc_b,bench_latency_cycles,28
 hmc_b,bench_mac_units,6
 hmc_b,bench_shot_cycles,6
