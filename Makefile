@@ -310,10 +310,17 @@ check-release-layouts:
 # The derivative's checks read its final layout as it is
 HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views
 
+# The equivalence proof of hmc8's routed netlist takes most of an hour, so it
+# runs beside the sign-off, which reads the same layout and writes nothing
+# into it
 signoff-hmc8:
 	@$(MAKE) --no-print-directory hmc8-final
-	signoff run signoff/hmc8.toml -j $(NUM_CORES)
-	@$(MAKE) --no-print-directory $(addprefix hmc8-,$(HMC8_CHECKS))
+	@mkdir -p $(HMC8)
+	$(MAKE) --no-print-directory hmc8-equiv-final > $(HMC8)/equiv-final.log 2>&1 & proof=$$!; \
+	signoff run signoff/hmc8.toml -j $(NUM_CORES); status=$$?; \
+	wait $$proof; proved=$$?; grep -E "Verdict|FAIL" $(HMC8)/equiv-final.log; \
+	[ $$status -eq 0 ] && [ $$proved -eq 0 ]
+	@$(MAKE) --no-print-directory $(addprefix hmc8-,$(filter-out equiv-final,$(HMC8_CHECKS)))
 
 # Revision B's views come from its final layout alone
 views-b:

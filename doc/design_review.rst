@@ -152,3 +152,35 @@ H9     The outcome of a shot accepted after a       M    Interface section 6.1 g
                                                                                                      pairs II apart)
 =====  ===========================================  ===  ==========================================  ==========================  ==========
 
+3. Closure of hmc8
+==================
+
+A reading of the derivative's first closure, of its records and of the
+views of both revisions gave the findings of the following table, with
+the severities of section 1.
+
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+ID     Failing case                                 Sev  Fix                                         Covered by                  Status
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+D1     The views and the flow's stage reports time  S    One extraction for every stage report, the  make views and views-b      passes
+       with the flow's via resistance and no             ECO stage, the clock check and the views'   (HMC Integration Notes,     (B: +0.412
+       corner factor, so revision B's views read         SPEF (flow/extraction.tcl). Output paths    section 7.5), run 012,      against
+       0.09 ns under the sign-off, and its fast          read 55 ps low at the fast corner because   make check-release-layouts  +0.436 ns)
+       setup 55 ps under                                 the flow's timer takes a reference pin's
+                                                         early arrival (safe side, left as is)
+D2     At II = 4 the backpressure run fills the     M    A run with clk at 5 ns, where the rates     make hmc8-bench (12 runs)   passes; gap
+       FIFOs in 90 cycles, so the slow fill is not       match within 200 ppm (first full after                                  at 120 MHz
+       reached on hmc8                                   210,000 cycles); at the datasheet's                                     listed
+                                                         clocks the locked bench cannot reach it
+D3     The crossing search in shift mode was        M    The sign-off searches both modes: 1,480     sign-off crossings of run   passes
+       listed as never run                               crossings of hmc8 in shift mode, each       012 (9 of 9)
+                                                         under a listed entry
+D4     CI checked for openroad and yosys, not for   M    make check-commands looks for every         make check-commands with    passes;
+       the commands that the build calls                 command the build calls, from .ci/run       eqcheck left out of PATH    seen to fail
+D5     The design description script of both        M    Renamed scripts/patched_design.py           make hmc8-sources,          passes
+       patched levels is named for revision B                                                        make revb-sources
+D6     Hold into the SRAMs' write data was left     S    0.15 ns of hold uncertainty at the SRAM     run 012, sign-off hold      passes
+       at +0.032 ns as extracted on hmc8, since          clock pins in the flow's own repair, for    +0.057 ns
+       the repair on estimates lost 0.11 ns there        hmc8 (flow/macro_hold.tcl)
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+

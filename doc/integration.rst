@@ -188,8 +188,13 @@ The chip must provide the following for either revision.
 6.3 Not Run
 -----------
 
-Metal fill and the density rules, and a crossing search in shift mode, were
-not run on either revision. The kit's stricter antenna deck was run on both
+Metal fill and the density rules were not run on either revision. The
+sign-off's crossing search covers both modes. In shift mode it finds the
+crossings of functional mode and the reset paths that test_mode opens,
+which the configuration lists as an unverified scheme with its reason
+(recovery and removal are timed at every flip-flop in shift mode). The
+search does not follow scan paths, and every chain stays in one clock
+domain (section 5). The kit's stricter antenna deck was run on both
 GDS files (runs 005 and 006). The SRAMs' insides are black boxes to DRC,
 LVS and the timing checks, which read the kit's views.
 
@@ -197,9 +202,11 @@ LVS and the timing checks, which read the kit's views.
 =================
 
 The views of revision A are written from its final layout by ``make views``
-into ``build/hmc/views``, and those of revision B by ``make views-b`` into
-``build/hmc_b/views``. Each is read back there before the target passes. The layout is read as it is and never rebuilt. The files are listed
-in the following table.
+into ``build/hmc/views``, those of revision B by ``make views-b`` into
+``build/hmc_b/views`` and those of hmc8 by ``make hmc8-views`` into
+``build/hmc8/views``. Each is read back there before the target passes. The
+layout is read as it is and never rebuilt. The files of revision A are
+listed in the following table, and those of the others differ only in size.
 
 =============  ============================================  ==============================================
 File           Content                                       How made
@@ -259,11 +266,14 @@ sens_clk to scan_out[7]       1.469       0.913      0.600
 7.3 Parasitics and Constraints
 ------------------------------
 
-The slow and fast SPEF files differ from the typical one only in their
-capacitance unit, which scales every capacitance by 1.12 and 0.88 as the
-sign-off does for maximum and minimum RC. Resistance is the same in all
-three. Each file of revision A holds 39,686 nets, among them all 38,903 signal nets that
-have a driver and a load.
+The wires are extracted as the sign-off extracts them, with the platform's
+rules, the via resistance of the technology LEF (20 ohm a cut on Via1 to
+Via4) and the extraction setup that ``tools/README.rst`` names. The slow and
+fast SPEF files differ from the typical one only in their capacitance unit,
+which scales every capacitance by 1.12 and 0.88 as the sign-off does for
+maximum and minimum RC. Resistance is the same in all three. Each file of
+revision A holds 39,686 nets, among them all 38,903 signal nets that have a
+driver and a load.
 
 The constraints are written with propagated clocks and all three corners
 loaded. Each port budget therefore refers to one register clock pin, which is
@@ -301,19 +311,90 @@ hmc_*.spef           Every signal net with a driver and a load in       38,903 o
                      each file                                          38,929 of 38,929 (B)
 hmc_*.spef           Read back at the three corners, capacitance        1.120, 1.000, 0.880
                      scaled by the corner's factor
-hmc_func.sdc         Read back with the final layout, no name that      A: setup +0.736, +3.246,
-                     matches nothing, slack at slow, typ and fast       +3.489 ns; hold +0.222,
-                                                                        +0.115, +0.058 ns.
-                                                                        B: setup +0.345, +3.247,
-                                                                        +3.489 ns; hold +0.225,
-                                                                        +0.116, +0.058 ns
-hmc_shift.sdc        As for hmc_func.sdc                                setup +5.334, +6.456,
-                                                                        +7.046 ns; hold +0.222,
-                                                                        +0.115, +0.058 ns (A)
+hmc_func.sdc         Read back with the final layout, no name that      A: setup +0.770, +3.267,
+                     matches nothing, slack at slow, typ and fast       +3.505 ns; hold +0.229,
+                                                                        +0.124, +0.055 ns.
+                                                                        B: setup +0.412, +3.267,
+                                                                        +3.504 ns; hold +0.231,
+                                                                        +0.125, +0.056 ns
+hmc_shift.sdc        As for hmc_func.sdc                                setup +5.348, +6.462,
+                                                                        +7.048 ns; hold +0.229,
+                                                                        +0.124, +0.069 ns (A)
 ===================  =================================================  ============================
 
-The slack read back from the views differs from the sign-off's (runs 005
-and 006: setup +0.783 and +0.436 ns at the slow corner, hold +0.062 and
-+0.063 ns at the fast corner) by up to 0.09 ns, because the sign-off
-extracts the layout again with its own rules and the views use the flow's
-extraction scaled by corner.
+7.5 Timing of the Views
+-----------------------
+
+The chip times the block from these views, so their slack is compared with
+the sign-off's in the following table, in ns, for functional mode. The
+views' figures come from the check of hmc_func.sdc above (``make views``,
+``make views-b`` and ``make hmc8-views``), and the sign-off's from its
+timing of the same layouts (run 013 for hmc and hmc_b, run 012 for hmc8).
+
+==========  ======  ===========  ==============  ==========  =============
+Layout      Corner  Views setup  Sign-off setup  Views hold  Sign-off hold
+==========  ======  ===========  ==============  ==========  =============
+hmc         slow    +0.770       +0.783          +0.229      +0.233
+hmc         typ     +3.267       +3.322          +0.124      +0.128
+hmc         fast    +3.505       +3.544          +0.055      +0.062
+hmc_b       slow    +0.412       +0.436          +0.231      +0.232
+hmc_b       typ     +3.267       +3.322          +0.125      +0.129
+hmc_b       fast    +3.504       +3.545          +0.056      +0.063
+hmc8        slow    +0.798       +0.812          +0.258      +0.255
+hmc8        typ     +3.190       +3.256          +0.136      +0.134
+hmc8        fast    +3.451       +3.512          +0.059      +0.059
+==========  ======  ===========  ==============  ==========  =============
+
+Every setup figure of the views lies on the safe side of the sign-off's,
+and so does every hold figure but those of hmc8 at the slow and typical
+corners, which read 3 and 2 ps more than the sign-off's, far from any
+limit. The
+SPEF files now come from the extraction that the sign-off's timing matches
+(the via resistance of the LEF and the extraction setup of
+``tools/README.rst``). Before, they kept the flow's via resistance of
+2 ohm a cut, and revision B's views read +0.345 ns at the slow corner. The
+remaining differences have two causes. The views' constraints refer each
+port budget to one register for all three corners, where the sign-off
+picks one at each corner, and the flow's timer takes that register's early
+arrival for the capture edge of a setup check where the sign-off's takes
+the late one. At the typical and fast corners the worst setup path is an
+output (corr_data), which therefore reads 40 to 55 ps low. At the slow
+corner the worst paths are SRAM reads, and the extraction reads 1% more
+wire capacitance than the sign-off's.
+
+8. Derivative hmc8
+==================
+
+hmc8 is a block of its own with eight multiply-add units, a shot every four
+cycles and revision B's function (HMC Datasheet, section 14). Its ports,
+packets, registers, clocks, resets, test rules and port budgets are those
+of sections 3 to 5, and the status word gives NUM_MAC as 8. The figures
+below come from run 012, whose whole sign-off ended with SIGNOFF PASS hmc8.
+The differences from hmc are listed in the following table.
+
+==========================  ======================================  ======================================
+Item                        hmc (revisions A and B)                 hmc8
+==========================  ======================================  ======================================
+Outline                     1,774.08 x 1,118.88 um (1.985 mm2)      1,824.48 x 1,149.12 um (2.097 mm2)
+West pins (shot_*)          y 387.16 to 563.22                      y 387.16 to 593.46
+East pins (corr_*)          y 219.77 to 876.43                      y 219.77 to 906.67
+North pins (sens_*)         x 416.64 to 1,068.00                    x 416.64 to 1,118.40
+South pins                  clk at x 876.96, others 776.96 to       clk at x 902.16, others 802.16 to
+                            976.96                                  1,002.16
+TopMetal1 straps            23 of each net                          24 of each net
+Power, static drop          31.3 mW, 0.21%                          37.1 mW, 0.22% (VDD), 0.21% (VSS)
+clk mean insertion          1.66 ns slow, 0.70 ns fast              2.23 ns slow, 0.89 ns fast
+sens_clk mean insertion     0.61 ns slow, 0.26 ns fast              0.59 ns slow, 0.25 ns fast
+Scan chains 0 to 6, chain   552 each, 544                           604 or 605 each, 544
+7
+Setup, hold (sign-off)      +0.783 ns, +0.062 ns (A)                +0.812 ns, +0.057 ns
+==========================  ======================================  ======================================
+
+Pin segments are in core coordinates, as in section 1. The insertion
+figures are the sign-off's mean arrivals at the registers. The clk tree of
+hmc8 is 0.57 ns longer at the slow corner than hmc's, which the chip's
+clock tree must allow for.
+The SRAMs' clock pins lead the register mean of clk by 0.495 ns at the slow corner and 0.152 ns at the fast corner (``make hmc8-check-clocks``). hmc8
+keeps no connection points for a metal change, and its 88 spare clusters
+(3.08% of the final cell area of 667,795 um2, every row point within 95.2 um) are placed as in section 6.1.
+

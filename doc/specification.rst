@@ -1034,10 +1034,24 @@ not a bound: the delay registers switch about 1.9 times as often, and
 rewrites during a shot stream keep the refresher busy in every cycle. With
 the evaluator's own share doubled the drop is still about 0.45%. Scaled
 from hmc's 0.21% with the 2.8% longer straps, the static drop at 47 mW is
-about 0.33%, against the limit of 3%. These are estimates. A trial sign-off of
-the first final layout measured 37.1 mW and 0.22% (run 010).
+about 0.33%, against the limit of 3%. These are estimates. The signed-off
+layout measured 37.1 mW and 0.22% on VDD (run 012).
 
 The scan plan is that of section 8.3: eight chains, seven on clk and one on
 sens_clk. Spares are placed by the same rule as in section 8.4. The larger
 core takes 88 clusters, 20,543 um2 or 3.18% of the cell area at placement,
 with every point of the rows within 95.2 um of a cluster (run 010).
+
+14.6 Closure
+------------
+
+The flow repairs hold on estimated wires with a margin of 0.1 ns. On the
+SRAMs' write-data pins the estimates read the short nets slower than they
+extract at the fast corner, and the SRAMs' hold time of 0.31 to 0.37 ns
+grows with the sharper slew, so 0.11 ns of the margin was lost there and
++0.032 ns was left. The flow therefore gives the ten SRAM clock pins of
+hmc8 a hold uncertainty of 0.15 ns in its own repairs (0.05 ns of the
+constraints and 0.10 ns for the loss). The sign-off reads the committed
+constraints. The thinnest hold is then that of the shot inputs, +0.057 ns
+at the fast corner, as in hmc, and the worst setup is the 2P read of
+u_patch_hi at +0.812 ns (run 012).

@@ -7,4 +7,9 @@ foreach lef $::env(HMC_LEFS) {
 }
 read_def $::env(HMC_DEF)
 
-save_image -resolution 1.5 $::env(HMC_IMAGE)
+# Microns a pixel, 1.5 unless the caller asks for a smaller picture
+set resolution 1.5
+if {[info exists ::env(HMC_IMAGE_RESOLUTION)]} {
+  set resolution $::env(HMC_IMAGE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(HMC_IMAGE)

@@ -9,8 +9,11 @@ The runs that decided something are listed in the following table, with a
 record of each in this folder. Timing is at the slow corner in func mode.
 Hold is the worst hold slack, overflow the global-route overflow and DRC the
 router's violation count. Runs 005 and 006 give the sign-off's slacks for
-revision A and revision B. Run 010 is the derivative hmc8 (eight units),
-whose route is a preview and not signed off.
+revision A and revision B. Run 010 is the derivative hmc8 (eight units)
+through placement, and run 012 its closure: 012a is the first final layout
+timed as sign-off extracts it, 012b the layout with the SRAM hold
+uncertainty of the flow, and 012c its sign-off. From run 012 on, routed
+stages are timed as sign-off extracts them.
 
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC          Cell area um2
@@ -32,4 +35,7 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 010a   placement   8          +0.154    0.000     -0.51       n/a         n/a          648,101
 010b   route       8          +0.696    0.000     +0.056      0           0            666,297
 011    both        6          +0.783    0.000     +0.233      n/a         0            609,810
+012a   route       8          +0.693    0.000     +0.032      0           0            n/a
+012b   route       8          +0.798    0.000     +0.059      0           0            667,795
+012c   sign-off    8          +0.812    0.000     +0.059      n/a         0            667,795
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============

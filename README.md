@@ -9,100 +9,73 @@ with a 64-bit correction exactly 28 cycles after accepting it. It is one flat
 block, `hmc`, in IHP SG13G2 at 120 MHz, with about 32,000 cells and eight
 SRAM macros.
 
-![Routed layout of revision A](runs/005_routed_a.png)
+![Routed layout of hmc8](runs/hmc8_small.png)
+
+The picture is the routed layout of the derivative hmc8 (run 012), drawn by
+`flow/image.tcl` at 6 um a pixel.
 
 ## Targets and results
 
-Both revisions are **signed off**. Revision A's whole sign-off (run 005,
-commit 9359bfd) ends with `SIGNOFF PASS hmc: 29 passed`, and revision B's,
-made from it by two metal-only ECOs (run 006, commit 9359bfd), with
-`SIGNOFF PASS hmc_b: 30 passed`, frozen placement, clock tree and base
-layers included. The project's own checks pass on both layouts. `make
-signoff` from a clean clone of commit 804e561 with an empty build folder
-rebuilt both revisions and ended with `SIGNOFF PASS hmc` and `SIGNOFF PASS
-hmc_b`, every project check passing (run 007).
-
-After the changes for hmc8, `make signoff` rebuilt both revisions and
-gave `SIGNOFF PASS hmc: 30 passed` and `SIGNOFF PASS hmc_b: 31 passed` with
-the recorded figures, every project check passing (run 011).
-
-**Release 1.0** is commit cf04d9f, tagged `v1.0`: `signoff run --release`
-gave `SIGNOFF PASS hmc` and `SIGNOFF PASS hmc_b` on commit 1158594 (run 008),
-and cf04d9f records those runs.
+Three configurations are **signed off**: revision A (`hmc`), revision B
+(`hmc_b`, two metal-only ECOs on revision A's layout) and the derivative
+hmc8 (eight units, a shot every four cycles, its own outline). **Release
+1.1** is prepared by run 013: from a clean clone with an empty build
+folder, `make signoff` is to end with `SIGNOFF PASS hmc`, `SIGNOFF PASS
+hmc_b` and `SIGNOFF PASS hmc8`, and `signoff run --release` is to pass for
+each. Revisions A and B keep the layouts of release 1.0
+(commit cf04d9f, tag `v1.0`): `make check-release-layouts` finds their DEF
+and GDS equal to those of `v1.0`, dates aside. Only their views changed.
 
 The targets of the specification and the measured results are listed
-below. Each figure names the run that made it (records in `runs/`).
+below. Each figure names its run (records in `runs/`); run 012 was made at
+commit 6fa6c6d.
 
-| Target | Specification | Revision A | Revision B | Run |
-|---|---|---|---|---|
-| Core clock, func, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.783 ns | +0.436 ns | 005, 006 |
-| Hold, func, fast corner | >= 0 | +0.062 ns | +0.063 ns | 005, 006 |
-| Shift and capture, both clocks at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns, removal +0.310 ns | same | 005, 006 |
-| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | 005, 006 |
-| Latency, shot rate | exactly 28 cycles, 6 cycles with six units | 28, 6.0 | 28, 6.0 | bench |
-| Cells | about 32,000 | 34,152 at synthesis (NUM_MAC = 6), 609,810 um2 final | same cells | 005 |
-| Outline | die fixed at 1,774.08 x 1,118.88 um | 1.985 mm2 | same | 005, 006 |
-| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | signals on Metal2 to Metal5 | same | 005, 006 |
-| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 005, 006 |
-| Spare cells | 3% of the final cell area, within 100 um | 3.08%, 93.7 um | 30 cells used | 005, 006 |
-| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells changed, XOR empty on 51 base layers | 006 |
-| DRC, LVS | clean | 0 markers (862 rules), LVS clean | same | 005, 006 |
-| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 005, 006 |
+| Target | Specification | hmc (A) | hmc_b (B) | hmc8 | Run |
+|---|---|---|---|---|---|
+| Core clock, func, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.783 ns | +0.436 ns | +0.812 ns | 013, 012 |
+| Hold, fast corner, both modes | >= 0 | +0.062 ns | +0.063 ns | +0.057 ns | 013, 012 |
+| Shift and capture at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns | same | setup +5.668 ns, hold +0.057 ns | 013, 012 |
+| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | 013, 012 |
+| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 013, 012 |
+| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 013, 012 |
+| Cell area, final | | 609,810 um2 | 609,810 um2 | 667,795 um2 | 013, 012 |
+| Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | 013, 012 |
+| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | 013, 012 |
+| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 0.22% at 37.1 mW | 013, 012 |
+| Spare cells | 3% of the final cell area, within 100 um on the rows | 3.08%, 93.7 um | 30 cells used | 3.08%, 95.2 um | 005, 012 |
+| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | 006 |
+| DRC, LVS, antennas | clean | 0 markers (862 rules), LVS clean | same | 0 markers (862 rules), LVS clean | 013, 012 |
+| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 005, 006, 012 |
+| Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | `doc/integration.rst` 7.5 |
 
-Closed: the accumulator packet race (case S5, fixed in the RTL with a bench
-case that failed before), the sensor reset at an edge (S4, covered by the
-bench), the spare share on the final area, the FIFO-full path, scan_en and
-the test-mode resets timed in shift mode (C1 to C4), and review finding R2
-with revision B's bench case. Open and not run: metal fill and the density
-rules (left to the chip), and a crossing search in shift mode. The
-sign-off's `rtl` check rests on random cycles for 232 of 14,353 points
-(multipliers); the equivalence checker proves both routed netlists in full.
-The block is flat, so flat timing across a hierarchy does not apply.
+Closed for all three: the sign-offs and the project's own checks on each
+final layout (routed-netlist equivalence, scan shift of all eight chains,
+reset from X, clock skew, insertion and macro lead, spares, views), and the
+stage reports, ECO stage, clock check and views' SPEF timed as sign-off
+extracts (run 009, run 012). Closed for hmc8: the hold class of the SRAM
+write data (run 012: 0.15 ns of hold uncertainty at the SRAM clock pins in
+the flow's own repair; the shot inputs now hold the margin, +0.057 ns as
+in revision A), the slow fill of the sensor FIFOs (an added bench run with
+clk at 5 ns, `tb/README.rst` section 8), and the crossing search, which the
+sign-off runs in both modes (1,480 crossings in shift mode, all listed).
 
-The RTL is frozen; revision B's change is `eco/revb_rtl.patch`, applied to
-a copy under the build folder by `make revb-sources`, and `rtl/` and `tb/`
-stay revision A's.
+Open or not run, for all three: metal fill and the density rules (left to
+the chip). The spare reach is measured on the standard-cell rows
+(specification section 8.4): an ECO changes only cells, and no cell can
+stand inside a macro, so points inside a macro lie up to 159 um from a
+cluster. The sign-off's `rtl` check rests on random cycles for the
+multiplier points (232 of 14,353 on hmc, 322 of 15,433 on hmc8); the
+equivalence checker proves each routed netlist in full. The locked bench
+reaches the slow fill of hmc8's FIFOs only with clk at 5 ns, outside the
+datasheet's 120 MHz, because its packets come at every II; a packet-gap
+plusarg would reach it at the specified clocks. The flow's timer reads
+output paths 40 to 55 ps low at the typical and fast corners (on the safe
+side, `tools/README.rst` section 7).
 
-The ECO stage now reports revision B's timing as sign-off extracts it
-(`flow/timing_extracted.tcl`: the technology LEF's via resistance and the
-corner's capacitance factor), +0.412 ns against sign-off's +0.436 ns, where
-it reported +0.696 ns before (run 009). The flow's other stages still time
-with the flow's own extraction, which reads wire-heavy paths optimistically,
-and the hand-off views stay 91 ps under sign-off on revision B.
-
-## Derivative hmc8 (in progress)
-
-hmc8 is a new mask set with eight multiply-add units, a shot every 4 cycles
-(30 Mshots/s) and revision B's function in the RTL, laid out in its own
-outline (specification section 14). Its sources are revision A's RTL with
-`eco/revb_*.patch` and `hmc8/*.patch`, written to `build/hmc8/src` by
-`make hmc8-sources`; `make hmc8-TARGET` runs any target of the flow on it,
-and `signoff/hmc8.toml` with the locked `signoff/hmc8.limits.toml` signs it
-off. It is **not signed off**: it has been taken through placement, and its
-closure and release 1.1 are the next work.
-
-| Item | Target | hmc8 | Run |
-|---|---|---|---|
-| Testbench, coverage, mutants | pass, 100% | 11 of 11 runs, 100% lines and branches, mutants 29/30 and 19/20 | `make hmc8-bench` |
-| Shot spacing, units, latency | 4, 8, 28 | 4.000, 8, 28 | `make hmc8-bench` |
-| Cells at synthesis | estimate 38,000, ceiling 76,000 | 36,138 (plus 1,626 synthesis buffers) | 010 |
-| Outline | 53% starting utilization, about 1.6 : 1 | die 1,824.48 x 1,149.12 um (2.097 mm2), 53.3% | 010 |
-| Placed setup, slow corner | within 5% of the period (>= -0.42 ns) | +0.154 ns | 010 |
-| Congestion at global route | no overflow | 0 overflow, Metal2 33% | 010 |
-| Spares | 3% within 100 um | 3.18%, 95.2 um on the rows | 010 |
-| Early sign-off | SIGNOFF PARTIAL, no failure | 4 passed, no failure | 010 |
-| Trial whole sign-off of the first final layout (not recorded) | SIGNOFF PASS | 29 passed, `record` failed (no recorded figures); setup +0.718 ns, hold +0.038 ns, 37.1 mW, IR 0.22% | 010 |
-
-Closed for hmc8: sources, bench and vectors at eight units, the plan and
-its review (rows H1 to H9 of `doc/design_review.rst`), the outline, and the
-floorplan, grid, scan, spares and placement. Open: the closure, a
-recorded whole sign-off and the project's gate-level and layout checks on
-hmc8's final layout (the final layout of run 010 is a trial, not signed
-off). The spare reach is measured on the standard-cell rows (specification
-section 8.4); points inside a macro lie up to 159 um from a
-cluster, in hmc as in hmc8. At II = 4 the backpressure run fills the FIFOs
-within 90 cycles, so the slow drift that it covers at six units is not
-reached there.
+The RTL is frozen. Revision B's change is `eco/revb_rtl.patch`, and hmc8's
+is that patch with `hmc8/rtl.patch`. Both are applied to copies under the
+build folder (`make revb-sources`, `make hmc8-sources`), and `rtl/` and
+`tb/` stay revision A's. `make hmc8-TARGET` runs any target on hmc8.
 
 ## Repository
 
@@ -135,11 +108,13 @@ step stops at its start (seen once, exit -11).
 | `make ci` | The CI test command: testbench with coverage and mutants, generated files, model check, flow through placement with its checks and equivalence, early sign-off, floorplan check, for hmc and hmc8 |
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
-| `make hmc8-bench`, `make hmc8-place`, `make hmc8-early` | The derivative's testbench, layout through placement, and early sign-off |
-| `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views |
+| `make hmc8-bench`, `make hmc8-final`, `make hmc8-early` | The derivative's testbench, layout to GDS, and early sign-off |
+| `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8 likewise; then `check-release-layouts` |
+| `make check-release-layouts` | Revisions A and B against the DEF and GDS digests of release 1.0 (`runs/release_1.0_layouts.txt`) |
+| `make path-groups-final`, `make check-commands` | Worst setup and hold by start and end unit of the final layout; the commands the build calls |
 | `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
 | `make antenna-strict`, `make revb-antenna-strict` | The kit's stricter antenna deck on each revision's GDS |
-| `make views`, `make views-b` | Hand-off views of each revision: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC (doc/integration.rst) |
+| `make views`, `make views-b`, `make hmc8-views` | Hand-off views of each configuration: GDS, LEF, Liberty and SPEF for each corner, netlist, SDC (doc/integration.rst) |
 | `make model-check` | Convergence, worst coefficient and datapath bounds of the reference model |
 
 `build/` should be a link to a folder outside the checkout.
