@@ -286,17 +286,21 @@ check-views:
 # project's own checks and the hand-off views. Revision B is made from
 # revision A's final layout by the ECO stage, and both keep release 1.0's
 # layouts.
+# SIGNOFF_FLAGS=--release makes each run a release run, which allows no
+# open item
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff signoff-a signoff-b signoff-hmc8 views-b
 signoff: signoff-a signoff-b signoff-hmc8
 	@$(MAKE) --no-print-directory check-release-layouts
 
 signoff-a: final
-	signoff run signoff/hmc.toml -j $(NUM_CORES)
+	signoff run signoff/hmc.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-spares check-clocks model-check views
 
 signoff-b: final
 	@$(MAKE) --no-print-directory eco revb-synth
-	signoff run signoff/hmc_b.toml -j $(NUM_CORES)
+	signoff run signoff/hmc_b.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory revb-checks views-b
 
 # Revisions A and B keep the layouts of release 1.0, DEF and GDS
@@ -317,7 +321,7 @@ signoff-hmc8:
 	@$(MAKE) --no-print-directory hmc8-final
 	@mkdir -p $(HMC8)
 	$(MAKE) --no-print-directory hmc8-equiv-final > $(HMC8)/equiv-final.log 2>&1 & proof=$$!; \
-	signoff run signoff/hmc8.toml -j $(NUM_CORES); status=$$?; \
+	signoff run signoff/hmc8.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES); status=$$?; \
 	wait $$proof; proved=$$?; grep -E "Verdict|FAIL" $(HMC8)/equiv-final.log; \
 	[ $$status -eq 0 ] && [ $$proved -eq 0 ]
 	@$(MAKE) --no-print-directory $(addprefix hmc8-,$(filter-out equiv-final,$(HMC8_CHECKS)))

@@ -19,10 +19,10 @@ The picture is the routed layout of the derivative hmc8 (run 012), drawn by
 Three configurations are **signed off**: revision A (`hmc`), revision B
 (`hmc_b`, two metal-only ECOs on revision A's layout) and the derivative
 hmc8 (eight units, a shot every four cycles, its own outline). **Release
-1.1** is prepared by run 013: from a clean clone with an empty build
-folder, `make signoff` is to end with `SIGNOFF PASS hmc`, `SIGNOFF PASS
-hmc_b` and `SIGNOFF PASS hmc8`, and `signoff run --release` is to pass for
-each. Revisions A and B keep the layouts of release 1.0
+1.1** is the commit tagged `v1.1`. Its release run is `make signoff
+SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
+which builds all three configurations and runs each sign-off as a release
+run (run 013). Revisions A and B keep the layouts of release 1.0
 (commit cf04d9f, tag `v1.0`): `make check-release-layouts` finds their DEF
 and GDS equal to those of `v1.0`, dates aside. Only their views changed.
 
@@ -110,6 +110,7 @@ step stops at its start (seen once, exit -11).
 | `make bench` | The testbench runs under the sign-off command |
 | `make hmc8-bench`, `make hmc8-final`, `make hmc8-early` | The derivative's testbench, layout to GDS, and early sign-off |
 | `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8 likewise; then `check-release-layouts` |
+| `make signoff SIGNOFF_FLAGS=--release` | The same, with each sign-off a release run that allows no open item |
 | `make check-release-layouts` | Revisions A and B against the DEF and GDS digests of release 1.0 (`runs/release_1.0_layouts.txt`) |
 | `make path-groups-final`, `make check-commands` | Worst setup and hold by start and end unit of the final layout; the commands the build calls |
 | `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
