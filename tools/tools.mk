@@ -185,9 +185,13 @@ do-layout-checks:
 comma := ,
 space := $(empty) $(empty)
 
+# eqcheck's search slows with more threads: revision A's routed netlist
+# took 2 minutes on 3 threads and over 20 on 12
+EQUIV_CORES ?= 3
+
 # $(call eq_job,FOLDER,EXTRA LINES)
 define eq_job
-	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(NUM_CORES)|' \
+	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(EQUIV_CORES)|' \
 	  tools/eqcheck.yaml > $(1)/job.yaml
 	printf '%s\n' $(2) >> $(1)/job.yaml
 endef
