@@ -48,13 +48,14 @@ so the chip times the block's ports against these latencies.
 ==========  =========================  =========================  ============
 Clock       Mean insertion, slow (ns)  Mean insertion, fast (ns)  Skew (slow)
 ==========  =========================  =========================  ============
-clk         1.66                       0.70                       0.098 ns
-sens_clk    0.61                       0.26                       0.052 ns
+clk         1.81                       0.73                       0.130 ns
+sens_clk    0.56                       0.24                       0.016 ns
 ==========  =========================  =========================  ============
 
-The SRAMs' clock pins lead the register mean of clk by 0.54 ns at the slow
-corner and 0.21 ns at the fast corner. The figures come from
-``make check-clocks``, with the flow's extraction of the final layout.
+The SRAMs' clock pins lead the register mean of clk by 0.53 ns at the slow
+corner and 0.19 ns at the fast corner. The figures come from
+``make check-clocks`` on revision A's final layout, extracted as the
+sign-off extracts it (run 013).
 
 clk and sens_clk are asynchronous. rst_n and sens_rst_n are asynchronous,
 active low, at least 160 ns and 80 ns long, and may be asserted and released
@@ -89,7 +90,7 @@ sens_rst_n               mode                           every flip-flop
 =======
 
 The block has eight scan chains, each from scan_in[n] to scan_out[n]. Chains
-0 to 6 are on clk with 552 flip-flops each, and chain 7 is on sens_clk with
+0 to 6 are on clk with 553 or 554 flip-flops each, and chain 7 is on sens_clk with
 544. During test, test_mode is 1 and both clocks run at 40 ns. Every bit
 appears at scan_out after exactly its chain's length. test_mode also bypasses the
 reset synchronizers, opens every clock gate and holds the SRAMs disabled.
@@ -383,17 +384,17 @@ South pins                  clk at x 876.96, others 776.96 to       clk at x 902
                             976.96                                  1,002.16
 TopMetal1 straps            23 of each net                          24 of each net
 Power, static drop          31.3 mW, 0.21%                          37.1 mW, 0.22% (VDD), 0.21% (VSS)
-clk mean insertion          1.66 ns slow, 0.70 ns fast              2.23 ns slow, 0.89 ns fast
-sens_clk mean insertion     0.61 ns slow, 0.26 ns fast              0.59 ns slow, 0.25 ns fast
-Scan chains 0 to 6, chain   552 each, 544                           604 or 605 each, 544
+clk mean insertion          1.81 ns slow, 0.73 ns fast              2.22 ns slow, 0.89 ns fast
+sens_clk mean insertion     0.56 ns slow, 0.24 ns fast              0.59 ns slow, 0.25 ns fast
+Scan chains 0 to 6, chain   553 or 554 each, 544                    604 or 605 each, 544
 7
 Setup, hold (sign-off)      +0.783 ns, +0.062 ns (A)                +0.812 ns, +0.057 ns
 ==========================  ======================================  ======================================
 
 Pin segments are in core coordinates, as in section 1. The insertion
-figures are the sign-off's mean arrivals at the registers. The clk tree of
-hmc8 is 0.57 ns longer at the slow corner than hmc's, which the chip's
-clock tree must allow for.
+figures come from ``make check-clocks`` and ``make hmc8-check-clocks``. The
+clk tree of hmc8 is 0.41 ns longer at the slow corner than hmc's, which
+the chip's clock tree must allow for.
 The SRAMs' clock pins lead the register mean of clk by 0.495 ns at the slow corner and 0.152 ns at the fast corner (``make hmc8-check-clocks``). hmc8
 keeps no connection points for a metal change, and its 88 spare clusters
 (3.08% of the final cell area of 667,795 um2, every row point within 95.2 um) are placed as in section 6.1.

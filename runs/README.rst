@@ -13,7 +13,9 @@ revision A and revision B. Run 010 is the derivative hmc8 (eight units)
 through placement, and run 012 its closure: 012a is the first final layout
 timed as sign-off extracts it, 012b the layout with the SRAM hold
 uncertainty of the flow, and 012c its sign-off. From run 012 on, routed
-stages are timed as sign-off extracts them.
+stages are timed as sign-off extracts them. Run 013 is release 1.1 of all
+three; its row gives revision A, and hmc8 had +0.812 ns and 667,795 um2
+there.
 
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC          Cell area um2
@@ -38,4 +40,5 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC   
 012a   route       8          +0.693    0.000     +0.032      0           0            n/a
 012b   route       8          +0.798    0.000     +0.059      0           0            667,795
 012c   sign-off    8          +0.812    0.000     +0.059      n/a         0            667,795
+013    release     6 and 8    +0.783    0.000     +0.233      n/a         0            609,810
 =====  ==========  =========  ========  ========  ==========  ==========  ===========  =============

@@ -19,10 +19,12 @@ The picture is the routed layout of the derivative hmc8 (run 012), drawn by
 Three configurations are **signed off**: revision A (`hmc`), revision B
 (`hmc_b`, two metal-only ECOs on revision A's layout) and the derivative
 hmc8 (eight units, a shot every four cycles, its own outline). **Release
-1.1** is the commit tagged `v1.1`. Its release run is `make signoff
-SIGNOFF_FLAGS=--release` from a clean clone with an empty build folder,
-which builds all three configurations and runs each sign-off as a release
-run (run 013). Revisions A and B keep the layouts of release 1.0
+1.1** is commit 6b8ca8f, tagged `v1.1`. From clean clones of it with empty
+build folders, `make signoff SIGNOFF_FLAGS=--release` (hmc8's part as
+`make signoff-hmc8` in a second clone, beside revision B's last proof)
+built all three configurations, and each sign-off, run as a release run,
+ended with `SIGNOFF PASS hmc: 30 passed`, `SIGNOFF PASS hmc_b: 31 passed`
+and `SIGNOFF PASS hmc8: 30 passed`, with the recorded figures (run 013). Revisions A and B keep the layouts of release 1.0
 (commit cf04d9f, tag `v1.0`): `make check-release-layouts` finds their DEF
 and GDS equal to those of `v1.0`, dates aside. Only their views changed.
 
