@@ -185,8 +185,8 @@ do-layout-checks:
 comma := ,
 space := $(empty) $(empty)
 
-# eqcheck's search slows with more threads: revision A's routed netlist
-# took 2 minutes on 3 threads and over 20 on 12
+# eqcheck's run time varies widely with the thread count (revision A's
+# routed netlist: 2 minutes on 3 threads, over 20 on 12), so it is pinned
 EQUIV_CORES ?= 3
 
 # $(call eq_job,FOLDER,EXTRA LINES)
