@@ -16,7 +16,9 @@ SIGNOFF_FLAGS=--release NUM_CORES=12``) was started beside it in a second
 clean clone of the same commit, once revision B's sign-off had ended, and
 the first clone's target was stopped where it would have begun hmc8.
 ``make check-release-layouts`` was then run in the first clone. Only one
-whole sign-off ran at a time. The verdicts were::
+whole sign-off ran at a time. hmc8's part ended with status 0 after 63
+minutes, 57 of them in its routed-netlist proof, which runs beside its
+sign-off. Its layout equals that of run 012 (DEF and netlist). The verdicts were::
 
     SIGNOFF PASS hmc: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS hmc_b: 31 passed; not applicable: rebuilt, levels, faults
