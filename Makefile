@@ -24,6 +24,20 @@ export HMC_PLAN := $(abspath $(PLAN))
 # Synthesis keeps the connection points of a later metal change
 ECO_POINTS   ?= 1
 
+# Core clock period and the bound on crossings and asynchronous inputs, for
+# a level that differs from hmc's 8.333 and 8.0 ns (constraints/func.sdc and
+# constraints/hmc_common.sdc read them from the environment)
+CLK_PERIOD   ?=
+CROSSING_NS  ?=
+export HMC_CLK_PERIOD  := $(CLK_PERIOD)
+export HMC_CROSSING_NS := $(CROSSING_NS)
+LEVEL_TIMING  = $(CLK_PERIOD) $(CROSSING_NS)
+
+# Lead of the SRAM macros' clock over the registers' at the slow corner, for
+# a level that needs other than flow/macro_clock.tcl's 0.50 ns
+MACRO_LEAD   ?=
+export HMC_MACRO_LEAD := $(MACRO_LEAD)
+
 # Hold uncertainty at the macro clock pins in the flow's own repair, for a
 # level that needs more than the constraints give (none for hmc)
 MACRO_HOLD_UNCERTAINTY ?=
@@ -84,7 +98,7 @@ FINAL_INPUTS     = $(BUILD)/route/hmc.odb $(BUILD)/route/hmc.sdc $(REPORT_INPUTS
 # -----------------------------------------------------------------------------
 
 synth:
-	$(call stage,synth,$(SYNTH_INPUTS),$(RTL_FILES) $(ECO_POINTS),$(BUILD)/synth/hmc.v)
+	$(call stage,synth,$(SYNTH_INPUTS),$(RTL_FILES) $(ECO_POINTS) $(LEVEL_TIMING),$(BUILD)/synth/hmc.v)
 
 equiv: synth
 	$(call stage,equiv-synth,$(BUILD)/synth/hmc.v $(EQUIV_INPUTS),$(RTL_FILES),$(BUILD)/equiv/synth/run.log)
@@ -100,19 +114,19 @@ equiv-final: final
 # -----------------------------------------------------------------------------
 
 floorplan: synth
-	$(call stage,floorplan,$(FLOORPLAN_INPUTS),,$(BUILD)/floorplan/hmc.def)
+	$(call stage,floorplan,$(FLOORPLAN_INPUTS),$(LEVEL_TIMING),$(BUILD)/floorplan/hmc.def)
 
 place: floorplan
-	$(call stage,place,$(PLACE_INPUTS),,$(BUILD)/place/hmc.def $(BUILD)/scan/chains.txt)
+	$(call stage,place,$(PLACE_INPUTS),$(LEVEL_TIMING),$(BUILD)/place/hmc.def $(BUILD)/scan/chains.txt)
 
 cts: place
-	$(call stage,cts,$(CTS_INPUTS),$(MACRO_HOLD_UNCERTAINTY),$(BUILD)/cts/hmc.def)
+	$(call stage,cts,$(CTS_INPUTS),$(MACRO_HOLD_UNCERTAINTY) $(LEVEL_TIMING) $(MACRO_LEAD),$(BUILD)/cts/hmc.def)
 
 route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(MACRO_HOLD_UNCERTAINTY),$(BUILD)/route/hmc.def)
+	$(call stage,route,$(ROUTE_INPUTS),$(MACRO_HOLD_UNCERTAINTY) $(LEVEL_TIMING),$(BUILD)/route/hmc.def)
 
 final: route
-	$(call stage,final,$(FINAL_INPUTS),,$(BUILD)/final/hmc.def $(BUILD)/final/hmc.gds $(BUILD)/final/hmc.v)
+	$(call stage,final,$(FINAL_INPUTS),$(LEVEL_TIMING),$(BUILD)/final/hmc.def $(BUILD)/final/hmc.gds $(BUILD)/final/hmc.v)
 
 image: place
 	$(call stage,image,$(IMAGE_INPUTS),,$(BUILD)/place/hmc.png)
@@ -156,6 +170,21 @@ path-groups: place
 # Worst setup and hold slack by start and end unit of the final layout
 path-groups-final: final
 	@$(MAKE) --no-print-directory do-path-groups-final
+
+# Another level's final layout timed under this level's constraints, with
+# its setup and hold path groups: the starting picture of a speed grade
+# (make hmc8f-retime FROM=build/hmc8). It reads FROM as it is.
+FROM ?=
+.PHONY: retime
+retime:
+	@test -f "$(FROM)/final/hmc.odb" || { echo "FAIL no final layout in FROM=$(FROM)"; exit 1; }
+	rm -rf $(BUILD)/retime
+	mkdir -p $(BUILD)/retime
+	cp $(FROM)/final/hmc.odb $(BUILD)/retime/hmc.odb
+	$(call timings,$(BUILD)/retime/timing,$(BUILD)/retime/hmc.odb,extracted)
+	grep -E "^(corner|worst slack|tns)" $(BUILD)/retime/timing_func.txt
+	$(call path_groups,$(BUILD)/retime/path_groups_setup.txt,$(BUILD)/retime/hmc.odb,$(BUILD)/retime/hmc_slow.spef,setup,slow,$(SLOW_LIBS))
+	$(call path_groups,$(BUILD)/retime/path_groups_hold.txt,$(BUILD)/retime/hmc.odb,$(BUILD)/retime/hmc_fast.spef,hold,fast,$(FAST_LIBS))
 
 # The sign-off's supply points, at both ends of each top strap of the grid
 .PHONY: supplies
@@ -273,7 +302,7 @@ VIEW_INPUTS   = $(addprefix $(BUILD)/final/,hmc.odb hmc.gds hmc.v) $(SDC_FILES) 
 .PHONY: views check-views
 
 views: final
-	$(call stage,views,$(VIEW_INPUTS),$(CAP_FACTORS),$(addprefix $(VIEWS)/,$(VIEW_FILES)))
+	$(call stage,views,$(VIEW_INPUTS),$(CAP_FACTORS) $(LEVEL_TIMING),$(addprefix $(VIEWS)/,$(VIEW_FILES)))
 
 check-views:
 	@$(MAKE) --no-print-directory do-check-views
@@ -487,3 +516,33 @@ hmc8-sources:
 hmc8-%: hmc8-sources
 	@$(MAKE) --no-print-directory LEVEL=hmc8 BUILD=$(HMC8) ECO_POINTS=0 MACRO_HOLD_UNCERTAINTY=0.15 \
 	  RTL_FILES="$(HMC8_RTL)" $*
+
+# -----------------------------------------------------------------------------
+# Speed grade hmc8f
+# -----------------------------------------------------------------------------
+
+# hmc8 at 135 MHz in hmc8's outline, pins, macro places, grid and spare plan
+# (specification section 15). Its sources are hmc8's with the patches of
+# hmc8f/, if any, and clk runs at 7.407 ns in every bench run, gate
+# simulation and power workload of its sign-off.
+HMC8F         ?= build/hmc8f
+HMC8F_SRC     := $(HMC8F)/src
+HMC8F_PATCHES := $(HMC8_PATCHES) $(sort $(wildcard hmc8f/*.patch))
+HMC8F_RTL      = $(wildcard $(HMC8F_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(HMC8F_SRC)/rtl/*.sv))
+HMC8F_PERIOD  := 7.407
+HMC8F_CROSSING:= 7.0
+
+# Settings of the speed grade's flow, which apply to it alone
+HMC8F_FLOW     = CLK_PERIOD=$(HMC8F_PERIOD) CROSSING_NS=$(HMC8F_CROSSING) MACRO_HOLD_UNCERTAINTY=0.15 \
+                 MACRO_LEAD=0.75
+
+.PHONY: hmc8f-sources
+hmc8f-sources:
+	$(call patched_sources,$(HMC8F_SRC),$(HMC8F_PATCHES))
+	$(call design_description,$(HMC8F),--sources $(HMC8F_SRC) --cases $(HMC8_CASES) --runs $(HMC8_RUNS) \
+	  --period $(HMC8F_PERIOD))
+
+# Any target of revision A's flow and checks, on the speed grade
+hmc8f-%: hmc8f-sources
+	@$(MAKE) --no-print-directory LEVEL=hmc8f PLAN=flow/plan_hmc8.tcl BUILD=$(HMC8F) ECO_POINTS=0 \
+	  $(HMC8F_FLOW) RTL_FILES="$(HMC8F_RTL)" $*

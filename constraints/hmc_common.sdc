@@ -3,6 +3,19 @@
 # =============================================================================
 
 # -----------------------------------------------------------------------------
+# Level
+# -----------------------------------------------------------------------------
+
+# Bound on every crossing and asynchronous input: 8.0 ns unless the level
+# sets HMC_CROSSING_NS, as hmc8f does (7.0 ns, under its clk period, so that
+# no Gray pointer bit arrives a whole clk cycle after another)
+if {[info exists ::env(HMC_CROSSING_NS)] && $::env(HMC_CROSSING_NS) ne ""} {
+  set crossing_bound $::env(HMC_CROSSING_NS)
+} else {
+  set crossing_bound 8.0
+}
+
+# -----------------------------------------------------------------------------
 # Clocks
 # -----------------------------------------------------------------------------
 
@@ -116,7 +129,7 @@ if {$test_enable} {
   # Both resets are asserted at any time and released through two-stage
   # synchronizers, and sens_rst_n reaches clk through u_flush_sync, so only
   # their delay across the die is bounded
-  set_max_delay 8.0 -ignore_clock_latency -from $reset_ports
+  set_max_delay $crossing_bound -ignore_clock_latency -from $reset_ports
 
   # The resets change at any time, so no hold check applies to them
   set_false_path -hold -from $reset_ports
@@ -135,27 +148,27 @@ set clearing    [get_cells u_clear.clearing*]
 set block_sync  [get_pins u_block_sync.stage1*/D]
 
 # Write pointers reach clk in Gray code through two-stage synchronizers
-set_max_delay 8.0 -ignore_clock_latency -from $write_gray -to $write_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $write_gray -to $write_sync
 
 # Gray pointer crossing, launched and captured by unrelated clocks
 set_false_path -hold -from $write_gray -to $write_sync
 
 # Read pointers reach sens_clk in Gray code through two-stage synchronizers
-set_max_delay 8.0 -ignore_clock_latency -from $read_gray -to $read_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $read_gray -to $read_sync
 
 # Gray pointer crossing, launched and captured by unrelated clocks
 set_false_path -hold -from $read_gray -to $read_sync
 
 # A FIFO entry is read in clk only once the synchronized write pointer shows
 # it full, so it has been stable for at least two clk edges
-set_max_delay 8.0 -ignore_clock_latency -from $entries -to [get_clocks clk]
+set_max_delay $crossing_bound -ignore_clock_latency -from $entries -to [get_clocks clk]
 
 # FIFO entries are held while they are read, whatever the two clocks do
 set_false_path -hold -from $entries -to [get_clocks clk]
 
 # The reset-or-clearing flag is a level that reaches sens_clk through
 # u_block_sync
-set_max_delay 8.0 -ignore_clock_latency -from $clearing -to $block_sync
+set_max_delay $crossing_bound -ignore_clock_latency -from $clearing -to $block_sync
 
 # Level synchronizer input, launched and captured by unrelated clocks
 set_false_path -hold -from $clearing -to $block_sync

@@ -12,7 +12,11 @@ set dbu   [$block getDbUnitsPerMicron]
 # Settings
 # -----------------------------------------------------------------------------
 
+# The level may ask for another lead (HMC_MACRO_LEAD)
 set lead          0.50
+if {[info exists ::env(HMC_MACRO_LEAD)] && $::env(HMC_MACRO_LEAD) ne ""} {
+  set lead $::env(HMC_MACRO_LEAD)
+}
 set tolerance     0.05
 set corner        slow
 set root_buffer   sg13g2_buf_8

@@ -28,10 +28,15 @@ source $::env(HMC_FLOW)/arrival.tcl
 
 # The register trees are built with a skew bound of 0.15 ns; arrivals at the
 # registers may spread by twice that with the gated branches. The macros are
-# tapped about 0.5 ns ahead of the register mean at the slow corner.
+# tapped ahead of the register mean at the slow corner by the level's lead
+# (0.5 ns unless HMC_MACRO_LEAD sets it), within 0.2 ns.
+set lead_target      0.50
+if {[info exists ::env(HMC_MACRO_LEAD)] && $::env(HMC_MACRO_LEAD) ne ""} {
+  set lead_target $::env(HMC_MACRO_LEAD)
+}
 set limit(skew)      0.30
-set limit(lead_min)  0.30
-set limit(lead_max)  0.70
+set limit(lead_min)  [expr {$lead_target - 0.20}]
+set limit(lead_max)  [expr {$lead_target + 0.20}]
 set corner           $::env(HMC_CORNER)
 
 set failed 0

@@ -2,14 +2,16 @@
 # =============================================================================
 # patched_design.py : design description of a patched level
 # =============================================================================
-"""Writes the design description of revision B or hmc8 from design.json.
+"""Writes the design description of revision B, hmc8 or hmc8f from design.json.
 
 Sources and bench files point at the patched copies under the build folder,
 and the bench runs of eco/revb_runs.txt follow those of revision A. With
 --cases, every run that plays a vector set reads it from that folder, which
 must hold each set that such a run names. Exits 1 if an input cannot be
 read, a patched copy or a vector set is missing, or the runs exceed the
-sign-off's limit.
+sign-off's limit. With --period, the core clock clk has that period and
+target, so that every bench run, gate simulation and power workload of the
+sign-off runs at it.
 """
 
 import argparse
@@ -42,6 +44,7 @@ def main():
     parser.add_argument("--runs", default="eco/revb_runs.txt")
     parser.add_argument("--sources", required=True, help="folder of the patched rtl/ and tb/")
     parser.add_argument("--cases", help="folder of the level's own vector sets")
+    parser.add_argument("--period", type=float, help="period and target of clk in ns")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -85,6 +88,15 @@ def main():
             print(f"FAIL patched_design: no bench run plays a vector set of {arguments.cases}")
             return 1
         bench["data"] = [arguments.cases]
+
+    # Core clock of the level
+    if arguments.period is not None:
+        clocks = [clock for clock in design["clocks"] if clock["port"] == "clk"]
+        if len(clocks) != 1 or arguments.period <= 0:
+            print(f"FAIL patched_design: no single clk to give {arguments.period} ns")
+            return 1
+        clocks[0]["period_ns"] = arguments.period
+        clocks[0]["target_ns"] = arguments.period
 
     if len(bench["plusargs"]) > MOST_RUNS:
         print(f"FAIL patched_design: {len(bench['plusargs'])} bench runs, the sign-off allows {MOST_RUNS}")

@@ -7,7 +7,9 @@ design  = "design.json"
 patience = 3
 
 [vars]
-build = "build/hmc"
+build       = "build/hmc"
+clk_period  = "8.333"
+crossing_ns = "8.0"
 
 [files]
 synth = "$build/synth/hmc.v"

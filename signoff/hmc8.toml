@@ -8,7 +8,9 @@ design  = "build/hmc8/design.json"
 patience = 3
 
 [vars]
-build = "build/hmc8"
+build       = "build/hmc8"
+clk_period  = "8.333"
+crossing_ns = "8.0"
 
 [files]
 synth = "$build/synth/hmc.v"

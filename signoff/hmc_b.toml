@@ -8,7 +8,9 @@ design  = "build/hmc_b/design.json"
 patience = 3
 
 [vars]
-build = "build/hmc_b"
+build       = "build/hmc_b"
+clk_period  = "8.333"
+crossing_ns = "8.0"
 
 # The synthesis netlist is that of the patched RTL, which the equivalence
 # check compares with the changed layout

@@ -6,13 +6,17 @@
 # Modes
 # ----------------------------------------------------------------------------
 
+# The level's clk period and crossing bound reach the constraints as
+# environment variables ([vars] of each level's configuration)
 [[mode]]
 name = "func"
 sdc  = ["constraints/func.sdc"]
+vars = { HMC_CLK_PERIOD = "$clk_period", HMC_CROSSING_NS = "$crossing_ns" }
 
 [[mode]]
 name = "shift"
 sdc  = ["constraints/shift.sdc"]
+vars = { HMC_CROSSING_NS = "$crossing_ns" }
 
 # ----------------------------------------------------------------------------
 # Macros and their simulation models
