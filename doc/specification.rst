@@ -1055,3 +1055,151 @@ constraints and 0.10 ns for the loss). The sign-off reads the committed
 constraints. The thinnest hold is then that of the shot inputs, +0.057 ns
 at the fast corner, as in hmc, and the worst setup is the 2P read of
 u_patch_hi at +0.812 ns (run 012).
+
+15. Speed Grade hmc8f
+=====================
+
+15.1 Scope
+----------
+
+hmc8f is hmc8 at 135 MHz. Its core clock runs at 7.407 ns, so that a shot
+every 4 cycles gives 33.75 Mshots/s, and it takes hmc8's place in the chip.
+The RTL, the outline, the pin places and edges, the macro places, the power
+grid, the scan plan and the spare plan are those of hmc8 (section 14). Its
+sources are made by ``make hmc8f-sources`` from hmc8's with the patches of
+hmc8f/, of which there are none, and its sign-off configuration is
+signoff/hmc8f.toml. The differences from hmc8 are listed in the following
+table.
+
+==================================  =================  =================
+Item                                hmc8               hmc8f
+==================================  =================  =================
+clk period (func mode)              8.333 ns           7.407 ns
+Shot interval at II = 4             33.33 ns           29.63 ns
+Shot rate                           30 Mshots/s        33.75 Mshots/s
+Latency, 28 cycles                  233.3 ns           207.4 ns
+Crossing and asynchronous bound     8.0 ns             7.0 ns
+Synthesis and repair target         8.333 ns           7.407 ns
+Macro clock lead, slow corner       0.50 ns            0.75 ns
+==================================  =================  =================
+
+sens_clk stays at 40 ns, scan shift at 25 MHz (40 ns for both clocks in
+shift mode), and the port budgets in ns, the uncertainty and the OCV are
+those of section 9. The crossing bound lies under one clk period, so that
+no Gray pointer bit can reach its synchronizer a whole clk cycle after
+another. The constraints are the files of section 9 with the period and
+the bound set by level (HMC_CLK_PERIOD and HMC_CROSSING_NS, which the
+build and the sign-off's mode variables give).
+
+The period is 7.407 ns and not 7.5 ns because of the sensor clock. The
+race run of the testbench needs sens_clk edges in every fifth of the clk
+cycle. With 40 / 7.5 = 5 1/3 the edges step by a third of a cycle and fall
+on three phases only, and the race run then fails on hmc8's sources (no
+reference transfer in phase 0 of 5). With 40 / 7.407 = 5.4 they step by
+0.4 of a cycle and fall on all five.
+
+15.2 Starting Point
+-------------------
+
+hmc8's final layout (run 012), timed against the 7.407 ns constraints with
+extracted wires (``make hmc8f-retime FROM=build/hmc8``), misses setup by
+0.128 ns at the slow corner, with a total of -1.653 ns. Its ten worst path
+groups by start and end unit are listed in the following table.
+
+==============================  ============  =========
+Start -> end                    Slack (ns)    Endpoints
+==============================  ============  =========
+u_patch_hi -> u_patch_hi        -0.128        32
+u_patch_lo -> u_patch_lo        -0.088        32
+u_ingest -> u_ingest            -0.073        269
+u_evaluator -> u_evaluator      -0.034        679
+u_patch_hi -> u_evaluator       +0.037        55
+u_refresher -> u_refresher      +0.085        450
+u_fitter -> u_fitter            +0.288        284
+u_refresher -> u_fitter         +0.351        482
+u_evaluator -> u_refresher      +0.886        96
+u_ingest -> u_fifo_opt          +0.958        7
+==============================  ============  =========
+
+The patch groups are the port B reads into their pin registers (B_DOUT to
+b_rdata), and the ingest group is the read of acc0 into its pin register.
+Hold at the fast corner is unchanged by the period (+0.059 ns func, +0.057 ns
+shift), and its worst paths are the shot inputs.
+
+15.3 Timing Budgets
+-------------------
+
+Each budget below is the clk period less the setup uncertainty of 0.25 ns
+and the late-derated macro or logic delay, before the capture register's
+setup and the clock lead. The figures are listed in the following table,
+with the slack of hmc8's layout at 7.407 ns (lead 0.495 ns) and that of
+hmc8f's first final layout (lead 0.707 ns, run 014).
+
+===================================  ====================================  ===========  ===========
+Path                                 Budget at 7.407 ns                    hmc8 layout  hmc8f
+===================================  ====================================  ===========  ===========
+2P read to pin register              7.407 - 0.25 - 6.6 x 1.05 = 0.227 ns  -0.128 ns    +0.143 ns
+1P 512x32 read to pin register       7.407 - 0.25 - 6.4 x 1.05 = 0.437 ns  -0.073 ns    +0.252 ns
+1P 256x16 read to pin register       7.407 - 0.25 - 5.0 x 1.05 = 1.907 ns  +1.164 ns    +1.413 ns
+Accumulator write data (A_DIN)       one cycle less the lead               +0.203 ns    +0.900 ns
+Accumulator enables (A_MEN)          one cycle less the lead               +0.350 ns    +1.297 ns
+Evaluator product register           7.407 - 0.25 - 0.57 - 0.34 = 6.25 ns  -0.034 ns    +0.046 ns
+Crossings (sample_data)              7.0 ns, less the capture setup        +4.55 ns     +4.55 ns
+===================================  ====================================  ===========  ===========
+
+A read into a pin register also pays the register's setup (about 0.33 ns)
+and its load-enable multiplexer and wire (0.20 to 0.35 ns), about 0.6 ns in
+all, so the 2P read needs about 0.4 ns of lead at its register and the
+1P 512x32 read about 0.2 ns. The local lead differs from the mean by the
+register's place on the tree (0.339 ns at b_rdata[2] of patch_hi for a
+mean of 0.495 ns in hmc8's layout). The accumulator's read-add-write loop
+runs from the pin register through the adder to A_DIN of the same macro,
+whose clock arrives a lead earlier, so every ns of lead is taken from it.
+The evaluator's product paths run from register to register through one
+multiplier and adder of a unit (section 5.6), and no lead reaches them.
+
+15.4 Macro Clock Lead
+---------------------
+
+The lead of the macro branch (section 8.1) is raised from 0.50 to 0.75 ns
+at the slow corner. At 0.25 ns more the reads of hmc8's layout would lie at
+about +0.12 ns (2P) and +0.18 ns (1P 512x32), and the accumulator's A_DIN
+at about -0.05 ns, which synthesis at 7.407 ns recovers with a faster
+adder. The lead is paid by every SRAM input, of which only the accumulator
+write data and enables lie within 1.5 ns. At the fast corner the branch
+leads by about 0.27 ns, which raises hold slack into the macros and lowers
+that from the macros' outputs, whose access time of about 2 ns at the
+fast corner leaves over 1.4 ns. The lead cannot close the evaluator's
+product paths or the refresher's register paths. Those are closed by
+synthesis and repair at 7.407 ns, and no RTL change is needed.
+
+The macro places are kept. The 2P reads are registered in the channel
+next to the pins, and the lead, not a shorter wire, is what they lack.
+
+15.5 Hold, Crossings, Power and IR
+----------------------------------
+
+Hold is repaired as in hmc8, with 0.15 ns of hold uncertainty at the SRAM
+clock pins in the flow's repairs (section 14.6). The shot inputs stay the
+thinnest hold paths, because their budget of section 9 does not depend on
+the period. Every crossing and asynchronous input is bounded at 7.0 ns,
+and the longest crossing data path of hmc8f's layout is 2.1 ns.
+
+Dynamic power grows with the clock. Scaled from hmc8's 37.15 mW at
+120 MHz (run 012) by 135 / 120, the block takes about 41.8 mW, and the
+static drop of 0.219% grows to about 0.25%, against the limit of 3%. The
+grid of section 14.5 is kept. These are estimates, and the sign-off
+measures both on its own workload at 7.407 ns.
+
+15.6 Testbench at 7.407 ns
+--------------------------
+
+The bench runs are hmc8's twelve (section 14), each at 7.407 ns, since the
+sign-off appends the design description's period. The 12th run sets its
+own clk of 5 ns, which only sets the rate ratio of its slow fill. The
+schedule of section 14.2 is counted in cycles and does not change, so a
+shot is accepted every 4 cycles and corr_valid follows in cycle 28. At the
+full packet rate the ingest keeps 0.25 updates a cycle, 33.75 Mupdates/s,
+against the sensors' 50 Msamples/s, so the FIFOs fill within about 90
+cycles and the sensors are held by ready, as in hmc8. The slow fill of
+section 6 is therefore reached only by the 12th run, as in hmc8.
