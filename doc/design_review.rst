@@ -127,7 +127,8 @@ ID     Failing case                                 Sev  Fix                    
 H1     The schedule seems to issue t1_3 in cycle    M    The cycle convention is stated: a cycle     schedule check (full rate   passes
        5, a cycle before the coefficients arrive,        number is when a register holds a value,    and random gaps), hmc8
        so back-to-back shots on different patches        so row 3 read in cycle 3 is in the          bench run workload (every
-       would use the previous shot's row                 coefficient register in cycle 5             correction exact at II = 4)
+       would use the previous shot's row                 coefficient register in cycle 5             correction exact at
+                                                                                                     II = 4)
 H2     Five operations take their addend one        M    The addend path (operand c in the second    run 010 placed timing       passes
        cycle after it was issued, which the plan         stage, one cycle after issue) is stated     (evaluator paths +0.616
        does not state or budget                          and timed with every other path             ns), hmc8 bench workload
@@ -176,7 +177,8 @@ D3     The crossing search in shift mode was        M    The sign-off searches b
        listed as never run                               crossings of hmc8 in shift mode, each       012 (9 of 9)
                                                          under a listed entry
 D4     CI checked for openroad and yosys, not for   M    make check-commands looks for every         make check-commands with    passes;
-       the commands that the build calls                 command the build calls, from .ci/run       eqcheck left out of PATH    seen to fail
+       the commands that the build calls                 command the build calls, from .ci/run       the equivalence checker     seen to fail
+                                                                                                     left out of PATH
 D5     The design description script of both        M    Renamed scripts/patched_design.py           make hmc8-sources,          passes
        patched levels is named for revision B                                                        make revb-sources
 D6     Hold into the SRAMs' write data was left     S    0.15 ns of hold uncertainty at the SRAM     run 012, sign-off hold      passes

@@ -989,16 +989,16 @@ between them is 686.90 um tall (606.90 um of rows inside the halos) and
 its mouth is 50.40 um further east than in hmc. The macros are listed in the
 following table, in core coordinates of their lower left corners.
 
-================  =============  ===========  ==================
-Instance          Orientation    x (um)       y (um)
-================  =============  ===========  ==================
-acc0              R0             0.00         935.10 (flush)
-acc1              MX             0.00         593.46
-height0, 1        MX             0.00, 316.80 0.00 (flush)
-height2, 3        R0             0.00, 316.80 268.38
-patch_hi          R0             1,118.40     906.67 (flush)
-patch_lo          MX             1,118.40     0.00 (flush)
-================  =============  ===========  ==================
+================  =============  =============  ==================
+Instance          Orientation    x (um)         y (um)
+================  =============  =============  ==================
+acc0              R0             0.00           935.10 (flush)
+acc1              MX             0.00           593.46
+height0, 1        MX             0.00, 316.80   0.00 (flush)
+height2, 3        R0             0.00, 316.80   268.38
+patch_hi          R0             1,118.40       906.67 (flush)
+patch_lo          MX             1,118.40       0.00 (flush)
+================  =============  =============  ==================
 
 The pins keep their edges. The shot pins span 387.16 to 593.46 um on the
 west edge, the correction pins 219.77 to 906.67 um on the east edge, the

@@ -25,13 +25,13 @@ floorplan check (``make hmc8-check-floorplan``, 12 of 12 passed) reads::
 
 The outline is listed in the following table.
 
-==================  ====================  ====================
-Item                Core                  Die
-==================  ====================  ====================
-Size (um)           1,804.32 x 1,126.44   1,824.48 x 1,149.12
-Area                2,032,458 um2         2,096,546 um2
-Grid                3,759 sites, 298 rows margins 10.08, 11.34
-==================  ====================  ====================
+==================  ======================  ====================
+Item                Core                    Die
+==================  ======================  ====================
+Size (um)           1,804.32 x 1,126.44     1,824.48 x 1,149.12
+Area                2,032,458 um2           2,096,546 um2
+Grid                3,759 sites, 298 rows   margins 10.08, 11.34
+==================  ======================  ====================
 
 Placed timing at the slow corner in func mode, with scan flip-flops, clock
 gates, 5% OCV, 0.25 ns setup uncertainty and ideal clocks, is +0.154 ns of

@@ -85,18 +85,19 @@ as sign-off extracts them. Timing is in func mode, setup at the slow corner
 and hold at the fast one. Cell area is that of the standard cells without
 fill.
 
-==============  ==========  ========  =========  ========  ===========  =============
-Stage           Wires       WNS (ns)  TNS (ns)   Hold (ns) Overflow     Cell area um2
-==============  ==========  ========  =========  ========  ===========  =============
-Placement       placement   +0.15     0.00       -0.51     n/a          648,100
-Clock tree      placement   +0.689    0.000      +0.100    n/a          663,005
-Global route    global      +0.754    0.000      +0.101    0            667,763
-Detailed route  extracted   +0.798    0.000      +0.059    0 DRC        n/a
-Final           extracted   +0.798    0.000      +0.059    0 DRC        667,795
-Sign-off        sign-off    +0.812   0.000      +0.059    0 DRC        667,795
-==============  ==========  ========  =========  ========  ===========  =============
+==============  ==========  ========  =========  =========  ===========  =============
+Stage           Wires       WNS (ns)  TNS (ns)   Hold (ns)  Overflow     Cell area um2
+==============  ==========  ========  =========  =========  ===========  =============
+Placement       placement   +0.15     0.00       -0.51 (s)  n/a          648,100
+Clock tree      placement   +0.689    0.000      +0.100     n/a          663,005
+Global route    global      +0.754    0.000      +0.101     0            667,763
+Detailed route  extracted   +0.798    0.000      +0.059     0 DRC        n/a
+Final           extracted   +0.798    0.000      +0.059     0 DRC        667,795
+Sign-off        sign-off    +0.812    0.000      +0.059     0 DRC        667,795
+==============  ==========  ========  =========  =========  ===========  =============
 
-Placement hold is with ideal clocks and before any hold repair. The global
+Placement hold is with ideal clocks and before any hold repair, and was
+timed at the slow corner only (s). The global
 route's congestion is listed in the following table. Its fullest gcell,
 (1468.8, 446.4) to (1497.6, 475.2) um at the evaluator's side of the
 channel, is at 96% of what the detailed router can fill, and no part of the
@@ -121,20 +122,20 @@ The worst setup slack at the slow corner and hold slack at the fast corner
 by start and end unit (``make hmc8-path-groups-final``) are listed below,
 with the count of endpoints within 4 ns (setup) and 0.5 ns (hold).
 
-=============================  ==============  =========  ============================  =============  =========
-Setup, start -> end            Slack slow (ns) Endpoints  Hold, start -> end            Slack fast (ns) Endpoints
-=============================  ==============  =========  ============================  =============  =========
-u_patch_hi -> u_patch_hi       +0.798          32         port -> u_evaluator           +0.059         57
-u_patch_lo -> u_patch_lo       +0.838          32         spare_73_flop -> port         +0.076         1
-u_ingest -> u_ingest           +0.853          247        port -> u_refresher           +0.086         2
-u_evaluator -> u_evaluator     +0.892          282        spare_72_flop -> port         +0.097         1
-u_patch_hi -> u_evaluator      +0.963          44         spare_44_flop -> u_evaluator  +0.100         1
-u_refresher -> u_refresher     +1.011          208        spare_26_flop -> u_fitter     +0.103         1
-u_fitter -> u_fitter           +1.214          240        spare_13_flop -> u_evaluator  +0.105         1
-u_refresher -> u_fitter        +1.277          482        spare_1_flop -> u_fitter      +0.107         1
-u_evaluator -> u_refresher     +1.812          72         spare_50_flop -> u_regs       +0.108         1
-u_ingest -> u_fifo_opt         +1.884          7          spare_79_flop -> u_evaluator  +0.109         1
-=============================  ==============  =========  ============================  =============  =========
+=============================  ===============  =========  ============================  ===============  =========
+Setup, start -> end            Slack slow (ns)  Endpoints  Hold, start -> end            Slack fast (ns)  Endpoints
+=============================  ===============  =========  ============================  ===============  =========
+u_patch_hi -> u_patch_hi       +0.798           32         port -> u_evaluator           +0.059           57
+u_patch_lo -> u_patch_lo       +0.838           32         spare_73_flop -> port         +0.076           1
+u_ingest -> u_ingest           +0.853           247        port -> u_refresher           +0.086           2
+u_evaluator -> u_evaluator     +0.892           282        spare_72_flop -> port         +0.097           1
+u_patch_hi -> u_evaluator      +0.963           44         spare_44_flop -> u_evaluator  +0.100           1
+u_refresher -> u_refresher     +1.011           208        spare_26_flop -> u_fitter     +0.103           1
+u_fitter -> u_fitter           +1.214           240        spare_13_flop -> u_evaluator  +0.105           1
+u_refresher -> u_fitter        +1.277           482        spare_1_flop -> u_fitter      +0.107           1
+u_evaluator -> u_refresher     +1.812           72         spare_50_flop -> u_regs       +0.108           1
+u_ingest -> u_fifo_opt         +1.884           7          spare_79_flop -> u_evaluator  +0.109           1
+=============================  ===============  =========  ============================  ===============  =========
 
 The spare flip-flops are in the scan chains, so their hold paths run along
 the chains to the next flop or to a scan_out port.

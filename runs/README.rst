@@ -5,40 +5,45 @@
 Runs
 ====
 
-The runs that decided something are listed in the following table, with a
-record of each in this folder. Timing is at the slow corner in func mode.
-Hold is the worst hold slack, overflow the global-route overflow and DRC the
-router's violation count. Runs 005 and 006 give the sign-off's slacks for
-revision A and revision B. Run 010 is the derivative hmc8 (eight units)
-through placement, and run 012 its closure: 012a is the first final layout
-timed as sign-off extracts it, 012b the layout with the SRAM hold
-uncertainty of the flow, and 012c its sign-off. From run 012 on, routed
-stages are timed as sign-off extracts them. Run 013 is release 1.1 of all
-three; its row gives revision A, and hmc8 had +0.812 ns and 667,795 um2
+The runs that decided something are listed in the following table, with
+WNS and TNS at the slow corner and Hold at the fast corner, all in func
+mode. A record of each run is in this folder. Hold is the worst hold slack,
+overflow the global-route overflow and DRC the router's violation count.
+The placements of runs 002, 003a and 010a were timed at the slow corner
+alone, so their Hold entry is the slow figure and is marked as such.
+Runs 005 and 006 give the sign-off's slacks for revision A and revision B,
+and runs 007 and 008 the figures of runs/signoff.csv, which the record
+check of their sign-offs held within 2%. Run 010 is the derivative hmc8
+(eight units) through placement, and run 012 its closure: 012a is the first
+final layout timed as sign-off extracts it, 012b the layout with the SRAM
+hold uncertainty of the flow, and 012c its sign-off, whose hold over both
+modes is +0.057 ns (shift mode). From run 012 on, routed stages are timed
+as sign-off extracts them. Run 013 is release 1.1 of all three. Its row
+gives revision A, and hmc8 had +0.812 ns, +0.057 ns of hold and 667,795 um2
 there.
 
-=====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
-Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)   Overflow    DRC          Cell area um2
-=====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
-001    synthesis   8 and 6    n/a       n/a       n/a         n/a         n/a          551,076 / 480,128
-002a   placement   8          -1.39     -18.07    -0.48       not run     not run      640,694
-002b   placement   6          -1.02     -4.14     -0.55       not run     not run      587,154
-002c   placement   6          +0.18     0.00      -0.50       not run     not run      587,122
-003a   placement   6          +0.08     0.00      -0.53       not run     not run      590,074
-003b   clock tree  6          +0.748    0.000     +0.264      n/a         n/a          604,190
-003c   route       6          +0.817    0.000     +0.249      0           0            606,843
-003d   sign-off    6          +0.787    0.000     +0.254      n/a         0            606,842
-004    sign-off    6          +0.787    0.000     +0.254      n/a         0            606,842
-005    sign-off    6          +0.783    0.000     +0.233      n/a         0            609,810
-006    ECO, B      6          +0.436    0.000     +0.233      n/a         0            609,810
-007    both        6          +0.783    0.000     +0.233      n/a         0            609,810
-008    release     6          +0.783    0.000     +0.233      n/a         0            609,810
-009    ECO timing  6          +0.412    0.000     +0.056      n/a         0            609,810
-010a   placement   8          +0.154    0.000     -0.51       n/a         n/a          648,101
-010b   route       8          +0.696    0.000     +0.056      0           0            666,297
-011    both        6          +0.783    0.000     +0.233      n/a         0            609,810
-012a   route       8          +0.693    0.000     +0.032      0           0            n/a
-012b   route       8          +0.798    0.000     +0.059      0           0            667,795
-012c   sign-off    8          +0.812    0.000     +0.059      n/a         0            667,795
-013    release     6 and 8    +0.783    0.000     +0.233      n/a         0            609,810
-=====  ==========  =========  ========  ========  ==========  ==========  ===========  =============
+=====  ==========  =========  ========  ========  ============  ==========  ===========  =============
+Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
+=====  ==========  =========  ========  ========  ============  ==========  ===========  =============
+001    synthesis   8 and 6    n/a       n/a       n/a           n/a         n/a          551,076 / 480,128
+002a   placement   8          -1.39     -18.07    -0.48 (slow)  not run     not run      640,694
+002b   placement   6          -1.02     -4.14     -0.55 (slow)  not run     not run      587,154
+002c   placement   6          +0.18     0.00      -0.50 (slow)  not run     not run      587,122
+003a   placement   6          +0.08     0.00      -0.53 (slow)  not run     not run      590,074
+003b   clock tree  6          +0.748    0.000     +0.101        n/a         n/a          604,190
+003c   route       6          +0.817    0.000     +0.070        0           0            606,843
+003d   sign-off    6          +0.787    0.000     +0.064        n/a         0            606,842
+004    sign-off    6          +0.787    0.000     +0.064        n/a         0            606,842
+005    sign-off    6          +0.783    0.000     +0.062        n/a         0            609,810
+006    ECO, B      6          +0.436    0.000     +0.063        n/a         0            609,810
+007    both        6          +0.783    0.000     +0.062        n/a         0            609,810
+008    release     6          +0.783    0.000     +0.062        n/a         0            609,810
+009    ECO timing  6          +0.412    0.000     +0.056        n/a         0            609,810
+010a   placement   8          +0.154    0.000     -0.51 (slow)  n/a         n/a          648,101
+010b   route       8          +0.696    0.000     +0.056        0           0            666,297
+011    both        6          +0.783    0.000     +0.062        n/a         0            609,810
+012a   route       8          +0.693    0.000     +0.032        0           0            n/a
+012b   route       8          +0.798    0.000     +0.059        0           0            667,795
+012c   sign-off    8          +0.812    0.000     +0.059        n/a         0            667,795
+013    release     6 and 8    +0.783    0.000     +0.062        n/a         0            609,810
+=====  ==========  =========  ========  ========  ============  ==========  ===========  =============

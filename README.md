@@ -19,14 +19,24 @@ The picture is the routed layout of the derivative hmc8 (run 012), drawn by
 Three configurations are **signed off**: revision A (`hmc`), revision B
 (`hmc_b`, two metal-only ECOs on revision A's layout) and the derivative
 hmc8 (eight units, a shot every four cycles, its own outline). **Release
-1.1** is commit 6b8ca8f, tagged `v1.1`. From clean clones of it with empty
-build folders, `make signoff SIGNOFF_FLAGS=--release` (hmc8's part as
-`make signoff-hmc8` in a second clone, beside revision B's last proof)
-built all three configurations, and each sign-off, run as a release run,
-ended with `SIGNOFF PASS hmc: 30 passed`, `SIGNOFF PASS hmc_b: 31 passed`
-and `SIGNOFF PASS hmc8: 30 passed`, with the recorded figures (run 013). Revisions A and B keep the layouts of release 1.0
-(commit cf04d9f, tag `v1.0`): `make check-release-layouts` finds their DEF
-and GDS equal to those of `v1.0`, dates aside. Only their views changed.
+1.1** is commit 6b8ca8f. From clean clones of it with empty build folders,
+`make signoff SIGNOFF_FLAGS=--release` (hmc8's part as `make signoff-hmc8`
+in a second clone, beside revision B's last proof) built all three
+configurations, and each sign-off, run as a release run, ended with
+`SIGNOFF PASS hmc: 30 passed`, `SIGNOFF PASS hmc_b: 31 passed` and
+`SIGNOFF PASS hmc8: 30 passed`, with the recorded figures (run 013).
+Revisions A and B keep the layouts of release 1.0 (commit cf04d9f):
+`make check-release-layouts` finds their DEF and GDS equal to those of
+that release, dates aside. Only their views changed.
+
+The releases are listed in the following table. A clone carries no tags,
+so each release is named by its commit. Runs 008 and 013 name the same
+commits by the tags `v1.0` and `v1.1`.
+
+| Release | Commit | Configurations | Run record |
+|---|---|---|---|
+| 1.0 | cf04d9f | hmc, hmc_b | `runs/008_release.rst` |
+| 1.1 | 6b8ca8f | hmc, hmc_b, hmc8 | `runs/013_release.rst` |
 
 The targets of the specification and the measured results are listed
 below. Each figure names its run (records in `runs/`); run 012 was made at
@@ -70,9 +80,16 @@ multiplier points (232 of 14,353 on hmc, 322 of 15,433 on hmc8); the
 equivalence checker proves each routed netlist in full. The locked bench
 reaches the slow fill of hmc8's FIFOs only with clk at 5 ns, outside the
 datasheet's 120 MHz, because its packets come at every II; a packet-gap
-plusarg would reach it at the specified clocks. The flow's timer reads
-output paths 40 to 55 ps low at the typical and fast corners (on the safe
-side, `tools/README.rst` section 7).
+plusarg would reach it at the specified clocks. The locked bench's race
+run places the sensor transfers against clk by waiting for sens_clk
+edges, so with a clk period whose ratio to the 40 ns of sens_clk has a
+denominator below five it cannot reach all five fifths of the clk cycle
+that it checks. At 8.333 ns (ratio 4.8) and 7.407 ns (ratio 5.4) it
+reaches all five, and with clk at 7.5 ns (ratio 5 1/3) it reaches three
+and fails on hmc8's sources. A sens_clk phase step of its own for each
+trial would remove this (`tb/README.rst` section 9). The flow's timer
+reads output paths 40 to 55 ps low at the typical and fast corners (on
+the safe side, `tools/README.rst` section 7).
 
 The RTL is frozen. Revision B's change is `eco/revb_rtl.patch`, and hmc8's
 is that patch with `hmc8/rtl.patch`. Both are applied to copies under the
