@@ -272,18 +272,14 @@ check-commands:
 	done; \
 	[ $$missing -eq 0 ] && echo "commands: $(words $(COMMANDS)) found"
 
-CI_STEPS = bench vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck \
-           hmc8-bench hmc8-ci-flow hmc8-early hmc8-check-floorplan
+# Lanes run side by side, the steps of each in turn. The testbench steps are
+# long compiles, so each has a lane of its own.
+CI_LANES = "bench" "hmc8-bench" "revb-bench" \
+           "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck" \
+           "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early"
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step FAILED"; fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(PYTHON) scripts/ci_lanes.py --cores $(NUM_CORES) --logs build/ci $(CI_LANES)
 
 # -----------------------------------------------------------------------------
 # Hand-off views
@@ -319,8 +315,8 @@ check-views:
 # open item
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-a signoff-b signoff-hmc8 views-b
-signoff: signoff-a signoff-b signoff-hmc8
+.PHONY: signoff signoff-a signoff-b signoff-hmc8 signoff-hmc8f views-b
+signoff: signoff-a signoff-b signoff-hmc8 signoff-hmc8f
 	@$(MAKE) --no-print-directory check-release-layouts
 
 signoff-a: final
@@ -332,13 +328,14 @@ signoff-b: final
 	signoff run signoff/hmc_b.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory revb-checks views-b
 
-# Revisions A and B keep the layouts of release 1.0, DEF and GDS
-RELEASE_LAYOUTS := runs/release_1.0_layouts.txt
+# hmc, hmc_b and hmc8 keep the layouts of release 1.1, DEF and GDS
+RELEASE_LAYOUTS := runs/release_1.1_layouts.txt
+RELEASE_LEVELS  := hmc hmc_b hmc8
 
 .PHONY: check-release-layouts
 check-release-layouts:
 	$(PYTHON) scripts/layout_digest.py --check $(RELEASE_LAYOUTS) \
-	  $(foreach level,hmc hmc_b,$(foreach kind,def gds,$(level)/final/hmc.$(kind)=build/$(level)/final/hmc.$(kind)))
+	  $(foreach level,$(RELEASE_LEVELS),$(foreach kind,def gds,$(level)/final/hmc.$(kind)=build/$(level)/final/hmc.$(kind)))
 
 # The derivative's checks read its final layout as it is
 HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views
@@ -388,6 +385,11 @@ define design_description
 	$(PYTHON) scripts/patched_design.py $(2) --out $(1)/design.json.new
 	cmp -s $(1)/design.json.new $(1)/design.json && rm $(1)/design.json.new || mv $(1)/design.json.new $(1)/design.json
 endef
+
+# Revision B's testbench on its patched RTL
+.PHONY: revb-bench
+revb-bench: revb-sources
+	signoff run signoff/hmc_b.toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/hmc_b.bench
 
 .PHONY: revb-sources
 revb-sources:
@@ -485,7 +487,7 @@ endef
 
 .PHONY: antenna-strict revb-antenna-strict
 antenna-strict:
-	$(call antenna_strict,$(BUILD)/final/hmc.gds,$(BUILD)/antenna,hmc)
+	$(call antenna_strict,$(BUILD)/final/hmc.gds,$(BUILD)/antenna,$(LEVEL))
 
 revb-antenna-strict:
 	$(call antenna_strict,$(REVB)/final/hmc.gds,$(REVB)/antenna,hmc_b)
@@ -546,3 +548,20 @@ hmc8f-sources:
 hmc8f-%: hmc8f-sources
 	@$(MAKE) --no-print-directory LEVEL=hmc8f PLAN=flow/plan_hmc8.tcl BUILD=$(HMC8F) ECO_POINTS=0 \
 	  $(HMC8F_FLOW) RTL_FILES="$(HMC8F_RTL)" $*
+
+# The speed grade's checks read its final layout as it is. The routed-netlist
+# proof and the stricter antenna deck run beside the sign-off, which reads
+# the same layout and writes nothing into it.
+HMC8F_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views
+HMC8F_BESIDE = equiv-final antenna-strict
+
+signoff-hmc8f:
+	@$(MAKE) --no-print-directory hmc8f-final
+	@mkdir -p $(HMC8F)
+	$(MAKE) --no-print-directory hmc8f-equiv-final > $(HMC8F)/equiv-final.log 2>&1 & proof=$$!; \
+	$(MAKE) --no-print-directory hmc8f-antenna-strict > $(HMC8F)/antenna-strict.log 2>&1 & antenna=$$!; \
+	signoff run signoff/hmc8f.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES); status=$$?; \
+	wait $$proof; proved=$$?; grep -E "Verdict|FAIL" $(HMC8F)/equiv-final.log; \
+	wait $$antenna; clean=$$?; grep -E "^(PASS|FAIL)" $(HMC8F)/antenna-strict.log; \
+	[ $$status -eq 0 ] && [ $$proved -eq 0 ] && [ $$clean -eq 0 ]
+	@$(MAKE) --no-print-directory $(addprefix hmc8f-,$(filter-out $(HMC8F_BESIDE),$(HMC8F_CHECKS)))
