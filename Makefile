@@ -278,7 +278,10 @@ CI_LANES = "bench" "hmc8-bench" "revb-bench" \
            "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck" \
            "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early"
 
+# The patched sources are made once ahead of the lanes, which then find them
+# unchanged
 ci:
+	@$(MAKE) --no-print-directory revb-sources hmc8-sources hmc8f-sources
 	$(PYTHON) scripts/ci_lanes.py --cores $(NUM_CORES) --logs build/ci $(CI_LANES)
 
 # -----------------------------------------------------------------------------
@@ -370,20 +373,20 @@ REVB_PATCHES := $(sort $(wildcard eco/*.patch))
 # The copies are replaced only where they change, so that a sign-off run
 # that reads them can go on beside other targets
 # $(call patched_sources,FOLDER,PATCHES)
+# Each call patches a copy of its own, so that calls side by side (the CI
+# lanes) do not meet.
 define patched_sources
-	rm -rf $(1).new
-	mkdir -p $(1).new
-	cp -r rtl tb $(1).new/
+	@new=$(1).new.$$$$; rm -rf $$new && mkdir -p $$new && cp -r rtl tb $$new/ && \
 	for patch in $(2); do \
-	  patch -d $(1).new -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; exit 1; }; \
-	done
-	if diff -r -q $(1) $(1).new > /dev/null 2>&1; then rm -rf $(1).new; else rm -rf $(1) && mv $(1).new $(1); fi
+	  patch -d $$new -p1 --no-backup-if-mismatch -s < $$patch || { echo "FAIL $$patch does not apply"; rm -rf $$new; exit 1; }; \
+	done; \
+	if diff -r -q $(1) $$new > /dev/null 2>&1; then rm -rf $$new; else rm -rf $(1) && mv $$new $(1) && echo "sources: $(1) written"; fi
 endef
 
 # $(call design_description,FOLDER,ARGUMENTS)
 define design_description
-	$(PYTHON) scripts/patched_design.py $(2) --out $(1)/design.json.new
-	cmp -s $(1)/design.json.new $(1)/design.json && rm $(1)/design.json.new || mv $(1)/design.json.new $(1)/design.json
+	@new=$(1)/design.json.new.$$$$; $(PYTHON) scripts/patched_design.py $(2) --out $$new || exit 1; \
+	cmp -s $$new $(1)/design.json && rm $$new || mv $$new $(1)/design.json
 endef
 
 # Revision B's testbench on its patched RTL
