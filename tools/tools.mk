@@ -6,7 +6,7 @@ GATESYN   ?= gatesyn
 LAYPNR    ?= /usr/local/bin/laypnr
 EQCHECK   ?= eqcheck
 
-EQUIV_TOOL_FILES = tools/eqcheck.yaml tools/tools.mk
+EQUIV_TOOL_FILES = tools/eqcheck.yaml tools/eqcheck_link.yaml tools/tools.mk
 
 # Commands of these steps, for the Makefile's check of the machine
 TOOL_COMMANDS = $(GATESYN) $(LAYPNR) $(EQCHECK) $(POPPY)
@@ -189,10 +189,10 @@ space := $(empty) $(empty)
 # routed netlist: 2 minutes on 3 threads, over 20 on 12), so it is pinned
 EQUIV_CORES ?= 3
 
-# $(call eq_job,FOLDER,EXTRA LINES)
+# $(call eq_job,FOLDER,EXTRA LINES[,TEMPLATE])
 define eq_job
 	sed -e 's|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(SLOW_LIBS)))|' -e 's|@THREADS@|$(EQUIV_CORES)|' \
-	  tools/eqcheck.yaml > $(1)/job.yaml
+	  $(or $(3),tools/eqcheck.yaml) > $(1)/job.yaml
 	printf '%s\n' $(2) >> $(1)/job.yaml
 endef
 
@@ -210,26 +210,42 @@ do-equiv-synth:
 	  status=$$?; grep -E "Verdict" run.log; exit $$status
 
 # Scan is held off, and the scan outputs, which the RTL ties low, are taken
-# off both sides. $(call eq_layout,STAGE) proves build/hmc/STAGE/hmc.v.
-define eq_layout
-	rm -rf $(BUILD)/equiv/$(1)
-	mkdir -p $(BUILD)/equiv/$(1)/in
-	$(PYTHON) tools/drop_port.py scan_out $(BUILD)/$(1)/hmc.v > $(BUILD)/equiv/$(1)/in/hmc.v
-	cp -r $(BUILD)/synth/stages $(BUILD)/equiv/$(1)/in/stages
+# off both sides. $(call eq_rtl,FOLDER,NETLIST,STAGES,RTL) proves NETLIST
+# against the RTL, guided by the stages of its synthesis.
+define eq_rtl
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(PYTHON) tools/drop_port.py scan_out $(2) > $(1)/in/hmc.v
+	cp -r $(3) $(1)/in/stages
 	$(GATESYN) ref --top hmc $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  -o $(BUILD)/equiv/$(1)/in/ref.v --findings $(BUILD)/equiv/$(1)/in/ref.found $(RTL_FILES) \
-	  > $(BUILD)/equiv/$(1)/ref.log 2>&1
-	$(call eq_job,$(BUILD)/equiv/$(1),'constants: {scan_en: 0}')
-	cd "$$(realpath $(BUILD))/equiv/$(1)" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  -o $(1)/in/ref.v --findings $(1)/in/ref.found $(4) > $(1)/ref.log 2>&1
+	$(call eq_job,$(1),'constants: {scan_en: 0}')
+	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E "Verdict" run.log; exit $$status
+endef
+
+# The clock tree stage rebuilds cones of logic (RSZ-9903), which the stages
+# of synthesis no longer lead to, and the search without them takes up to
+# an hour on hmc8. A routed netlist is therefore proved against an earlier
+# netlist of its own build, under the same mode, constants and ports, after
+# that netlist was proved against the RTL. The two jobs together prove the
+# routed netlist against the RTL. $(call eq_link,FOLDER,EARLIER,NETLIST)
+define eq_link
+	rm -rf $(1)
+	mkdir -p $(1)/in
+	$(PYTHON) tools/drop_port.py scan_out $(2) > $(1)/in/earlier.v
+	$(PYTHON) tools/drop_port.py scan_out $(3) > $(1)/in/hmc.v
+	$(call eq_job,$(1),'constants: {scan_en: 0}',tools/eqcheck_link.yaml)
+	cd "$$(realpath $(1))" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E "Verdict" run.log; exit $$status
 endef
 
 .PHONY: do-equiv-final
 do-equiv-place:
-	$(call eq_layout,place)
+	$(call eq_rtl,$(BUILD)/equiv/place,$(BUILD)/place/hmc.v,$(BUILD)/synth/stages,$(RTL_FILES))
 
-do-equiv-final:
-	$(call eq_layout,final)
+do-equiv-final: do-equiv-place
+	$(call eq_link,$(BUILD)/equiv/final,$(BUILD)/place/hmc.v,$(BUILD)/final/hmc.v)
 
 # -----------------------------------------------------------------------------
 # Gate-level simulation
@@ -404,17 +420,10 @@ do-eco-save:
 	cp $(ORFS_RESULTS)/6_final.v $(BUILD)/final/hmc.v
 	cp $(ORFS_RESULTS)/6_final.gds $(BUILD)/final/hmc.gds
 
-# The routed netlist of revision B against the patched RTL, with the hints of
-# revision A's synthesis, from which all but the ECO cells come
+# Revision B has no placed netlist of its own, so the ECO netlist is proved
+# against the synthesis of the patched RTL (revb-synth), which is proved
+# against the patched RTL with the stages of that synthesis
 .PHONY: do-equiv-eco
 do-equiv-eco:
-	rm -rf $(REVB)/equiv/final
-	mkdir -p $(REVB)/equiv/final/in
-	$(PYTHON) tools/drop_port.py scan_out $(REVB)/final/hmc.v > $(REVB)/equiv/final/in/hmc.v
-	cp -r $(BUILD)/synth/stages $(REVB)/equiv/final/in/stages
-	$(GATESYN) ref --top hmc $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
-	  -o $(REVB)/equiv/final/in/ref.v --findings $(REVB)/equiv/final/in/ref.found $(REVB_RTL) \
-	  > $(REVB)/equiv/final/ref.log 2>&1
-	$(call eq_job,$(REVB)/equiv/final,'constants: {scan_en: 0}')
-	cd "$$(realpath $(REVB))/equiv/final" && $(EQCHECK) --config job.yaml > run.log 2>&1; \
-	  status=$$?; grep -E "Verdict" run.log; exit $$status
+	$(call eq_rtl,$(REVB)/equiv/synth,$(REVB)/synth/hmc.v,$(REVB)/synth/stages,$(REVB_RTL))
+	$(call eq_link,$(REVB)/equiv/final,$(REVB)/synth/hmc.v,$(REVB)/final/hmc.v)
