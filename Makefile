@@ -38,6 +38,9 @@ LEVEL_TIMING  = $(CLK_PERIOD) $(CROSSING_NS)
 MACRO_LEAD   ?=
 export HMC_MACRO_LEAD := $(MACRO_LEAD)
 
+# Repair settings of the flow that a level may give on its make line
+REPAIR_WORDS  = $(SKIP_PIN_SWAP) $(SETUP_SLACK_MARGIN)
+
 # Hold uncertainty at the macro clock pins in the flow's own repair, for a
 # level that needs more than the constraints give (none for hmc)
 MACRO_HOLD_UNCERTAINTY ?=
@@ -107,7 +110,7 @@ equiv-place: place
 	$(call stage,equiv-place,$(BUILD)/place/hmc.v $(EQUIV_INPUTS) tools/drop_port.py,$(RTL_FILES),$(BUILD)/equiv/place/run.log)
 
 equiv-final: final
-	$(call stage,equiv-final,$(BUILD)/final/hmc.v $(EQUIV_INPUTS) tools/drop_port.py,$(RTL_FILES),$(BUILD)/equiv/final/run.log)
+	$(call stage,equiv-final,$(BUILD)/place/hmc.v $(BUILD)/final/hmc.v $(EQUIV_INPUTS) tools/drop_port.py,$(RTL_FILES),$(BUILD)/equiv/final/run.log)
 
 # -----------------------------------------------------------------------------
 # Layout
@@ -120,10 +123,10 @@ place: floorplan
 	$(call stage,place,$(PLACE_INPUTS),$(LEVEL_TIMING),$(BUILD)/place/hmc.def $(BUILD)/scan/chains.txt)
 
 cts: place
-	$(call stage,cts,$(CTS_INPUTS),$(MACRO_HOLD_UNCERTAINTY) $(LEVEL_TIMING) $(MACRO_LEAD),$(BUILD)/cts/hmc.def)
+	$(call stage,cts,$(CTS_INPUTS),$(MACRO_HOLD_UNCERTAINTY) $(LEVEL_TIMING) $(MACRO_LEAD) $(REPAIR_WORDS),$(BUILD)/cts/hmc.def)
 
 route: cts
-	$(call stage,route,$(ROUTE_INPUTS),$(MACRO_HOLD_UNCERTAINTY) $(LEVEL_TIMING),$(BUILD)/route/hmc.def)
+	$(call stage,route,$(ROUTE_INPUTS),$(MACRO_HOLD_UNCERTAINTY) $(LEVEL_TIMING) $(REPAIR_WORDS),$(BUILD)/route/hmc.def)
 
 final: route
 	$(call stage,final,$(FINAL_INPUTS),$(LEVEL_TIMING),$(BUILD)/final/hmc.def $(BUILD)/final/hmc.gds $(BUILD)/final/hmc.v)
@@ -343,9 +346,8 @@ check-release-layouts:
 # The derivative's checks read its final layout as it is
 HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views
 
-# The equivalence proof of hmc8's routed netlist takes most of an hour, so it
-# runs beside the sign-off, which reads the same layout and writes nothing
-# into it
+# The equivalence proof of hmc8's routed netlist runs beside the sign-off,
+# which reads the same layout and writes nothing into it
 signoff-hmc8:
 	@$(MAKE) --no-print-directory hmc8-final
 	@mkdir -p $(HMC8)
@@ -418,7 +420,8 @@ eco: STAMPS := $(REVB)/stamps
 eco:
 	$(call stage,eco,$(ECO_INPUTS),$(ECO_MOST),$(REVB_FINAL) $(ECO_LISTS))
 
-# Synthesis of the patched RTL, for the sign-off's equivalence check. It
+# Synthesis of the patched RTL, for the sign-off's equivalence check and as
+# the earlier netlist of equiv-eco. It
 # builds the operators as revision A's synthesis did, because the checker
 # left 18 product bits of a multiplier undecided between the routed netlist
 # and a free synthesis, and proved them in 13 s against this one.
@@ -428,9 +431,9 @@ revb-synth: revb-sources
 	  SYNTH_LIKE=$(abspath $(BUILD))/synth/choices.txt SYNTH_INPUTS="$(SYNTH_INPUTS) $(BUILD)/synth/choices.txt" synth
 
 equiv-eco: STAMPS := $(REVB)/stamps
-equiv-eco: eco
+equiv-eco: eco revb-synth
 	@test -n "$(REVB_RTL)" || { echo "FAIL no patched RTL in $(REVB_SRC), make revb-sources first"; exit 1; }
-	$(call stage,equiv-eco,$(REVB)/final/hmc.v $(BUILD)/synth/hmc.v $(REVB_RTL) $(EQUIV_TOOL_FILES) \
+	$(call stage,equiv-eco,$(REVB)/final/hmc.v $(REVB)/synth/hmc.v $(REVB_RTL) $(EQUIV_TOOL_FILES) \
 	  tools/drop_port.py,,$(REVB)/equiv/final/run.log)
 
 eco-cells: eco
@@ -539,7 +542,13 @@ HMC8F_CROSSING:= 7.0
 
 # Settings of the speed grade's flow, which apply to it alone
 HMC8F_FLOW     = CLK_PERIOD=$(HMC8F_PERIOD) CROSSING_NS=$(HMC8F_CROSSING) MACRO_HOLD_UNCERTAINTY=0.15 \
-                 MACRO_LEAD=0.75
+                 MACRO_LEAD=0.75 $(HMC8F_REPAIR)
+
+# The repairs after the tree and the global route rebuild cones of logic
+# with their pin swaps, which the hints of synthesis then no longer lead
+# the equivalence proof through. The speed grade's repairs swap no pins,
+# and the repair aims at a setup margin for the extraction that follows.
+HMC8F_REPAIR  ?= SKIP_PIN_SWAP=1 SETUP_SLACK_MARGIN=0.05
 
 .PHONY: hmc8f-sources
 hmc8f-sources:
