@@ -257,6 +257,11 @@ bench:
 	signoff run signoff/$(LEVEL).toml --only lock,design,bench,coverage,mutants -j $(NUM_CORES) \
 	  --out build/signoff/$(LEVEL).bench
 
+# The testbench alone, without coverage and mutants
+.PHONY: bench-only
+bench-only:
+	signoff run signoff/$(LEVEL).toml --only lock,design,bench -j $(NUM_CORES) --out build/signoff/$(LEVEL).bench-only
+
 early: place
 	signoff run signoff/$(LEVEL).toml --early $(BUILD)/place/hmc.def --out build/signoff/$(LEVEL).early
 
@@ -276,8 +281,9 @@ check-commands:
 	[ $$missing -eq 0 ] && echo "commands: $(words $(COMMANDS)) found"
 
 # Lanes run side by side, the steps of each in turn. The testbench steps are
-# long compiles, so each has a lane of its own.
-CI_LANES = "bench" "hmc8-bench" "revb-bench" \
+# long compiles, so each has a lane of its own. Coverage and mutants run on
+# hmc's testbench here; hmc8's and hmc8f's are run by their whole sign-offs.
+CI_LANES = "bench" "hmc8-bench-only" "revb-bench" \
            "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck" \
            "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early"
 
