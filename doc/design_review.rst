@@ -186,3 +186,34 @@ D6     Hold into the SRAMs' write data was left     S    0.15 ns of hold uncerta
        the repair on estimates lost 0.11 ns there        hmc8 (flow/macro_hold.tcl)
 =====  ===========================================  ===  ==========================================  ==========================  ==========
 
+
+4. Release 1.1 and the Speed Grade
+==================================
+
+A reading of release 1.1 and of the plan for the speed grade hmc8f gave
+the findings of the following table.
+
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+ID     Failing case                                 Sev  Fix                                         Covered by                  Status
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+G1     The runs table gives hold at the slow        M    Hold at the fast corner in every row        runs/README.rst, against    fixed
+       corner for some runs and at the fast one          measured there, and rows timed at the       the records and
+       for others under one heading                      slow corner only marked                     runs/signoff.csv
+G2     hmc8's routed-netlist proof takes 41 to      S    The tree stage's repair rebuilds cones      make hmc8-equiv-final       passes
+       60 minutes: the tree stage's repair               (RSZ-9903), 679 points undecided. The       (3.5 min with the rebuild,  (39 s on
+       rebuilds 410 cones, which the hints of            routed netlist is proved against the        proof 39 s); link job       hmc8)
+       synthesis no longer lead through                  placed one after that is proved against     seen failing on a NOR2
+                                                         the RTL (tools/README.rst section 4);       made NAND2
+                                                         hmc8f's repairs swap no pins
+G3     A clone holds no tags, so the README's       M    Releases named by commit in a table;        make check-release-layouts  passes
+       tags name nothing                                 runs/release_1.1_layouts.txt holds hmc,     (6 of 6 equal)
+                                                         hmc_b and hmc8
+G4     CI never runs revision B's bench on its      M    make revb-bench in CI; CI in five lanes     .ci/run from a clean clone  passes
+       patched RTL                                       side by side (scripts/ci_lanes.py)          (15 of 15, 47 min; see
+                                                                                                     the README)
+G5     A review row names the equivalence           L    Row D4 speaks of the equivalence checker    grep of the four tool       fixed
+       checker by its command                                                                        names outside tools/
+G6     The race run reaches three fifths of the     M    Listed as a bench weakness (tb/README.rst   hmc8f bench at 7.407 ns     listed
+       clk cycle at a period of 7.5 ns                   section 9); hmc8f runs at 7.407 ns, where   (16 of 16 passed)
+                                                         it reaches five
+=====  ===========================================  ===  ==========================================  ==========================  ==========

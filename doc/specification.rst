@@ -1203,3 +1203,17 @@ full packet rate the ingest keeps 0.25 updates a cycle, 33.75 Mupdates/s,
 against the sensors' 50 Msamples/s, so the FIFOs fill within about 90
 cycles and the sensors are held by ready, as in hmc8. The slow fill of
 section 6 is therefore reached only by the 12th run, as in hmc8.
+
+15.7 Closure
+------------
+
+Synthesis at 7.407 ns with a lead of 0.75 ns closed the reads and the
+accumulator loop at the first run (run 014a, +0.046 ns), and left the
+evaluator's product paths the worst. The repairs after the tree and the
+global route then aimed at a setup margin of 0.05 ns and swapped no pins,
+since the logic that pin swapping rebuilds slows the routed-netlist proof
+(HMC8F_REPAIR in the Makefile, for hmc8f alone). The final layout of run
+014b has +0.090 ns of setup at the slow corner as extracted, its worst
+group the refresher's coefficient path, and +0.057 ns of hold at the fast
+corner at the shot inputs. The macro lead measured 0.688 ns at the slow
+corner and 0.263 ns at the fast one. No RTL change was needed.
