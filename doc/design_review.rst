@@ -217,3 +217,36 @@ G6     The race run reaches three fifths of the     M    Listed as a bench weakn
        clk cycle at a period of 7.5 ns                   section 9); hmc8f runs at 7.407 ns, where   (16 of 16 passed)
                                                          it reaches five
 =====  ===========================================  ===  ==========================================  ==========================  ==========
+
+5. Speed Grade Plan
+===================
+
+A reading of specification section 15 by a reader who had no part in it,
+working its budgets, hold, crossings, power and bench through with
+numbers, gave the findings of the following table. Those marked open are
+listed and not yet fixed.
+
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+ID     Failing case                                 Sev  Fix                                         Covered by                  Status
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+J1     The 7.0 ns reset bound reaches only the      M    State and time the assertion delay to       none yet                    open
+       synchronizers; assertion through the              each handshake port
+       reset tree to the ready ports takes about
+       4 to 5 ns, two thirds of a cycle
+J2     CI runs hmc8f's early sign-off but not its   M    An hmc8f bench lane in CI                   hmc8f's sign-off bench      open
+       bench at 7.407 ns                                                                             (16 of 16, run 014)
+J3     Shift mode's thinnest hold is sens_rst_n     L    Stated in section 15.5                      run 014b timing             fixed
+       into u_flush_sync (+0.049 ns), not the
+       shot inputs
+J4     Height-bank address and write-enable paths   L    To be added to section 15.4                 run 014b timing             open
+       also lie within 1.5 ns (+1.05 to +1.2 ns)
+J5     The hmc8f column of 15.3 is run 014a's       L    Column named as run 014a                    run 014 record              fixed
+J6     The 0.4 ns lead for the 2P read is after     L    To be restated with OCV and the macros'     run 014b timing             open
+       OCV (about 0.52 ns stated), and the loop          negative write-data setup
+       budget omits the -0.7 ns macro setup
+J7     The FIFO fill takes 117 to 133 cycles at     L    Corrected in section 15.6                   hmc8f bench                 fixed
+       7.407 ns, not 90
+J8     Fast-corner access is 2.30 to 2.51 ns        L    Corrected in section 15.4                   Liberty, run 014b           fixed
+J9     15.5 drops the caveat that the power         L    To be restated per rail with the sign-off   run 014 sign-off (power,    open
+       figure is no bound, and scales VDD only           figures                                     ir)
+=====  ===========================================  ===  ==========================================  ==========================  ==========

@@ -1133,7 +1133,7 @@ Each budget below is the clk period less the setup uncertainty of 0.25 ns
 and the late-derated macro or logic delay, before the capture register's
 setup and the clock lead. The figures are listed in the following table,
 with the slack of hmc8's layout at 7.407 ns (lead 0.495 ns) and that of
-hmc8f's first final layout (lead 0.707 ns, run 014).
+hmc8f's first final layout (lead 0.705 ns, run 014a).
 
 ===================================  ====================================  ===========  ===========
 Path                                 Budget at 7.407 ns                    hmc8 layout  hmc8f
@@ -1168,8 +1168,8 @@ at about -0.05 ns, which synthesis at 7.407 ns recovers with a faster
 adder. The lead is paid by every SRAM input, of which only the accumulator
 write data and enables lie within 1.5 ns. At the fast corner the branch
 leads by about 0.27 ns, which raises hold slack into the macros and lowers
-that from the macros' outputs, whose access time of about 2 ns at the
-fast corner leaves over 1.4 ns. The lead cannot close the evaluator's
+that from the macros' outputs, whose access time of 2.30 to 2.51 ns at
+the fast corner leaves over 1.4 ns. The lead cannot close the evaluator's
 product paths or the refresher's register paths. Those are closed by
 synthesis and repair at 7.407 ns, and no RTL change is needed.
 
@@ -1182,7 +1182,8 @@ next to the pins, and the lead, not a shorter wire, is what they lack.
 Hold is repaired as in hmc8, with 0.15 ns of hold uncertainty at the SRAM
 clock pins in the flow's repairs (section 14.6). The shot inputs stay the
 thinnest hold paths, because their budget of section 9 does not depend on
-the period. Every crossing and asynchronous input is bounded at 7.0 ns,
+the period. In shift mode the thinnest is sens_rst_n into
+u_flush_sync.stage1 (+0.049 ns in run 014b). Every crossing and asynchronous input is bounded at 7.0 ns,
 and the longest crossing data path of hmc8f's layout is 2.1 ns.
 
 Dynamic power grows with the clock. Scaled from hmc8's 37.15 mW at
@@ -1200,8 +1201,8 @@ own clk of 5 ns, which only sets the rate ratio of its slow fill. The
 schedule of section 14.2 is counted in cycles and does not change, so a
 shot is accepted every 4 cycles and corr_valid follows in cycle 28. At the
 full packet rate the ingest keeps 0.25 updates a cycle, 33.75 Mupdates/s,
-against the sensors' 50 Msamples/s, so the FIFOs fill within about 90
-cycles and the sensors are held by ready, as in hmc8. The slow fill of
+against the sensors' 50 Msamples/s, so the FIFOs fill within about 117 to
+133 cycles and the sensors are held by ready, as in hmc8. The slow fill of
 section 6 is therefore reached only by the 12th run, as in hmc8.
 
 15.7 Closure
