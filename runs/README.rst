@@ -20,7 +20,9 @@ hold uncertainty of the flow, and 012c its sign-off, whose hold over both
 modes is +0.057 ns (shift mode). From run 012 on, routed stages are timed
 as sign-off extracts them. Run 013 is release 1.1 of all three. Its row
 gives revision A, and hmc8 had +0.812 ns, +0.057 ns of hold and 667,795 um2
-there.
+there. Run 014 is the speed grade hmc8f at 7.407 ns: 014a the first
+final layout, 014b the one with the repair settings of hmc8f, and 014c
+its sign-off, whose hold over both modes is +0.050 ns (shift mode).
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
@@ -46,4 +48,7 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC 
 012b   route       8          +0.798    0.000     +0.059        0           0            667,795
 012c   sign-off    8          +0.812    0.000     +0.059        n/a         0            667,795
 013    release     6 and 8    +0.783    0.000     +0.062        n/a         0            609,810
+014a   final       8 (8f)     +0.046    0.000     +0.057        0           0            not kept
+014b   final       8 (8f)     +0.090    0.000     +0.057        0           0            668,824
+014c   sign-off    8 (8f)     +0.161    0.000     +0.057        n/a         0            668,824
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============

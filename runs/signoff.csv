@@ -33,6 +33,24 @@ hmc8,setup_slack_ns,0.811888
 hmc8,synth_cells,37764
 hmc8,timed_endpoints,26046
 hmc8,wire_length_um,1.78968e+06
+hmc8f,bench_latency_cycles,28
+hmc8f,bench_mac_units,8
+hmc8f,bench_shot_cycles,4
+hmc8f,cell_area_um2,668824
+hmc8f,core_area_um2,2.03246e+06
+hmc8f,die_area_um2,2.09655e+06
+hmc8f,excepted_endpoints,216
+hmc8f,exceptions,12
+hmc8f,hold_slack_ns,0.049869
+hmc8f,mac_slots_per_shot,32
+hmc8f,max_delays_ns,7
+hmc8f,period_ns,7.407
+hmc8f,power_mw,41.267
+hmc8f,setup_slack_ns,0.16121
+hmc8f,shot_interval_ns,29.628
+hmc8f,synth_cells,38095
+hmc8f,timed_endpoints,26046
+hmc8f,wire_length_um,1.79554e+06
 hmc_b,bench_latency_cycles,28
 hmc_b,bench_mac_units,6
 hmc_b,bench_shot_cycles,6

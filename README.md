@@ -7,7 +7,8 @@ toward them under a thin-plate bending penalty, keeps bicubic B-spline
 patches of the rows ahead of the writing sweep, and answers each 48-bit shot
 with a 64-bit correction exactly 28 cycles after accepting it. It is one flat
 block, `hmc`, in IHP SG13G2 at 120 MHz, with about 32,000 cells and eight
-SRAM macros.
+SRAM macros. Its speed grade hmc8f runs the eight-unit derivative at
+135 MHz (7.407 ns) in the same outline.
 
 ![Routed layout of hmc8](runs/hmc8_small.png)
 
@@ -42,23 +43,23 @@ The targets of the specification and the measured results are listed
 below. Each figure names its run (records in `runs/`); run 012 was made at
 commit 6fa6c6d.
 
-| Target | Specification | hmc (A) | hmc_b (B) | hmc8 | Run |
-|---|---|---|---|---|---|
-| Core clock, func, slow corner with OCV | 8.333 ns, setup slack >= 0 | +0.783 ns | +0.436 ns | +0.812 ns | 013, 012 |
-| Hold, fast corner, both modes | >= 0 | +0.062 ns | +0.063 ns | +0.057 ns | 013, 012 |
-| Shift and capture at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns | same | setup +5.668 ns, hold +0.057 ns | 013, 012 |
-| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | 013, 012 |
-| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 013, 012 |
-| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 013, 012 |
-| Cell area, final | | 609,810 um2 | 609,810 um2 | 667,795 um2 | 013, 012 |
-| Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | 013, 012 |
-| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | 013, 012 |
-| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 0.22% at 37.1 mW | 013, 012 |
-| Spare cells | 3% of the final cell area, within 100 um on the rows | 3.08%, 93.7 um | 30 cells used | 3.08%, 95.2 um | 005, 012 |
-| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | 006 |
-| DRC, LVS, antennas | clean | 0 markers (862 rules), LVS clean | same | 0 markers (862 rules), LVS clean | 013, 012 |
-| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 005, 006, 012 |
-| Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | `doc/integration.rst` 7.5 |
+| Target | Specification | hmc (A) | hmc_b (B) | hmc8 | hmc8f | Run |
+|---|---|---|---|---|---|---|
+| Core clock, func, slow corner with OCV | 8.333 ns (hmc8f 7.407 ns), setup slack >= 0 | +0.783 ns | +0.436 ns | +0.812 ns | +0.161 ns at 7.407 ns | 013, 012, 014 |
+| Hold, fast corner, both modes | >= 0 | +0.062 ns | +0.063 ns | +0.057 ns | +0.050 ns (shift; func +0.057 ns) | 013, 012, 014 |
+| Shift and capture at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns | same | setup +5.668 ns, hold +0.057 ns | setup +4.413 ns, hold +0.050 ns | 013, 012, 014 |
+| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | met | 013, 012, 014 |
+| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 28, 4, 8 (29.63 ns a shot) | 013, 012, 014 |
+| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 38,095 with buffers | 013, 012, 014 |
+| Cell area, final |  | 609,810 um2 | 609,810 um2 | 667,795 um2 | 668,824 um2 | 013, 012, 014 |
+| Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | hmc8's | 013, 012, 014 |
+| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | same | 013, 012, 014 |
+| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 0.22% at 37.1 mW | 0.25% at 41.3 mW | 013, 012, 014 |
+| Spare cells | 3% of the final cell area, within 100 um on the rows | 3.08%, 93.7 um | 30 cells used | 3.08%, 95.2 um | 3.09%, 95.8 um | 005, 012, 014 |
+| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | n/a | 006 |
+| DRC, LVS, antennas | clean | 0 markers (862 rules), LVS clean | same | 0 markers (862 rules), LVS clean | 0 markers, LVS clean | 013, 012, 014 |
+| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 0 markers in 31 rules | 005, 006, 012, 014 |
+| Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | not yet compared | `doc/integration.rst` 7.5 |
 
 Closed for all three: the sign-offs and the project's own checks on each
 final layout (routed-netlist equivalence, scan shift of all eight chains,
@@ -70,6 +71,12 @@ the flow's own repair; the shot inputs now hold the margin, +0.057 ns as
 in revision A), the slow fill of the sensor FIFOs (an added bench run with
 clk at 5 ns, `tb/README.rst` section 8), and the crossing search, which the
 sign-off runs in both modes (1,480 crossings in shift mode, all listed).
+
+Closed for hmc8f: the budgets at 7.407 ns with a macro clock lead of
+0.75 ns and synthesis at the new period (specification section 15), with
+no RTL change (run 014). Open for hmc8f: release 1.2, the clean
+`make signoff` of all four configurations as release runs, was not run;
+hmc8f's sign-off is run 014's `--record` run, `SIGNOFF PASS hmc8f: 29 passed`.
 
 Open or not run, for all three: metal fill and the density rules (left to
 the chip). The spare reach is measured on the standard-cell rows
@@ -124,13 +131,14 @@ step stops at its start (seen once, exit -11).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test command: testbench with coverage and mutants, generated files, model check, flow through placement with its checks and equivalence, early sign-off, floorplan check, for hmc and hmc8 |
+| `make ci` | The CI test command, in five lanes side by side (`scripts/ci_lanes.py`): hmc's testbench with coverage and mutants, hmc8's and revision B's testbenches, generated files, model check, flow through placement with its checks and equivalence for hmc and hmc8, early sign-off of hmc, hmc8 and hmc8f, floorplan checks |
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
 | `make hmc8-bench`, `make hmc8-final`, `make hmc8-early` | The derivative's testbench, layout to GDS, and early sign-off |
-| `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8 likewise; then `check-release-layouts` |
+| `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8 and hmc8f likewise; then `check-release-layouts` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same, with each sign-off a release run that allows no open item |
-| `make check-release-layouts` | Revisions A and B against the DEF and GDS digests of release 1.0 (`runs/release_1.0_layouts.txt`) |
+| `make check-release-layouts` | hmc, hmc_b and hmc8 against the DEF and GDS digests of release 1.1 (`runs/release_1.1_layouts.txt`) |
+| `make hmc8f-TARGET`, `make signoff-hmc8f`, `make hmc8f-retime FROM=build/hmc8` | Any target on the speed grade, its sign-off with its checks and views, and another level's layout timed at its constraints |
 | `make path-groups-final`, `make check-commands` | Worst setup and hold by start and end unit of the final layout; the commands the build calls |
 | `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
 | `make antenna-strict`, `make revb-antenna-strict` | The kit's stricter antenna deck on each revision's GDS |
