@@ -283,7 +283,8 @@ check-commands:
 # Lanes run side by side, the steps of each in turn. The testbench steps are
 # long compiles, so each has a lane of its own. Coverage and mutants run on
 # hmc's testbench here; hmc8's and hmc8f's are run by their whole sign-offs.
-CI_LANES = "bench" "hmc8-bench-only" "revb-bench" \
+# hmc8f's bench runs hmc8's sources at the 7.407 ns clock.
+CI_LANES = "bench" "hmc8-bench-only" "hmc8f-bench-only" "revb-bench" \
            "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck" \
            "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early"
 
