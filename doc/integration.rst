@@ -329,8 +329,9 @@ hmc_shift.sdc        As for hmc_func.sdc                                setup +5
 The chip times the block from these views, so their slack is compared with
 the sign-off's in the following table, in ns, for functional mode. The
 views' figures come from the check of hmc_func.sdc above (``make views``,
-``make views-b`` and ``make hmc8-views``), and the sign-off's from its
-timing of the same layouts (run 013 for hmc and hmc_b, run 012 for hmc8).
+``make views-b``, ``make hmc8-views`` and ``make hmc8f-views``), and the
+sign-off's from its timing of the same layouts (run 013 for hmc and hmc_b,
+run 012 for hmc8, run 014 for hmc8f, whose clk period is 7.407 ns).
 
 ==========  ======  ===========  ==============  ==========  =============
 Layout      Corner  Views setup  Sign-off setup  Views hold  Sign-off hold
@@ -344,6 +345,9 @@ hmc_b       fast    +3.504       +3.545          +0.056      +0.063
 hmc8        slow    +0.798       +0.812          +0.258      +0.255
 hmc8        typ     +3.190       +3.256          +0.136      +0.134
 hmc8        fast    +3.451       +3.512          +0.059      +0.059
+hmc8f       slow    +0.090       +0.161          +0.218      +0.218
+hmc8f       typ     +2.308       +2.386          +0.121      +0.121
+hmc8f       fast    +2.554       +2.607          +0.056      +0.057
 ==========  ======  ===========  ==============  ==========  =============
 
 Every setup figure of the views lies on the safe side of the sign-off's,
@@ -361,7 +365,12 @@ arrival for the capture edge of a setup check where the sign-off's takes
 the late one. At the typical and fast corners the worst setup path is an
 output (corr_data), which therefore reads 40 to 55 ps low. At the slow
 corner the worst paths are SRAM reads, and the extraction reads 1% more
-wire capacitance than the sign-off's.
+wire capacitance than the sign-off's. On hmc8f the views' worst slow-corner
+path is the refresher's coefficient path (u_refresher.k_load to
+patch_wdata, about 30 cells of logic), whose arrival reads 65 ps later on
+the views' SPEF than on the sign-off's, so the views read 71 ps under the
+sign-off there. The sign-off's worst path is the 2P read of patch_hi at
++0.161 ns, and it gives the coefficient path +0.164 ns.
 
 8. Derivative hmc8
 ==================
@@ -399,3 +408,34 @@ The SRAMs' clock pins lead the register mean of clk by 0.495 ns at the slow corn
 keeps no connection points for a metal change, and its 88 spare clusters
 (3.08% of the final cell area of 667,795 um2, every row point within 95.2 um) are placed as in section 6.1.
 
+
+9. Speed Grade hmc8f
+====================
+
+hmc8f is hmc8 run at a clk period of 7.407 ns (135 MHz), a shot every four
+cycles or 29.63 ns (HMC Datasheet, section 15). It has hmc8's RTL, outline,
+pins, macro places, power grid and spare plan, so it drops into hmc8's
+place in the chip. Its ports, packets, registers and port budgets in ns are
+those of section 8. The figures below come from run 014, whose whole
+sign-off ended with SIGNOFF PASS hmc8f. The differences from hmc8 are
+listed in the following table.
+
+==========================  ==========================  ==========================
+Item                        hmc8                        hmc8f
+==========================  ==========================  ==========================
+clk period                  8.333 ns                    7.407 ns
+Shot interval               33.33 ns                    29.63 ns
+Crossing and asynchronous   8.0 ns                      7.0 ns
+input bound
+Power, static drop          37.1 mW, 0.22%              41.3 mW, 0.25%
+clk mean insertion          2.22 ns slow, 0.89 ns fast  1.84 ns slow, 0.75 ns fast
+sens_clk mean insertion     0.59 ns slow, 0.25 ns fast  0.60 ns slow, 0.25 ns fast
+SRAM clock lead             0.495 ns slow               0.688 ns slow, 0.263 ns fast
+Setup, hold (sign-off)      +0.812 ns, +0.057 ns        +0.161 ns, +0.050 ns
+==========================  ==========================  ==========================
+
+The insertion and lead figures come from ``make hmc8f-check-clocks``. The
+clk tree of hmc8f is 0.38 ns shorter at the slow corner than hmc8's, so a
+chip that holds both grades in one slot must balance its tree for each.
+The views are written by ``make hmc8f-views`` under the same names as
+hmc8's, and their timing is compared with the sign-off's in section 7.5.

@@ -59,7 +59,7 @@ commit 6fa6c6d.
 | Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | n/a | 006 |
 | DRC, LVS, antennas | clean | 0 markers (862 rules), LVS clean | same | 0 markers (862 rules), LVS clean | 0 markers, LVS clean | 013, 012, 014 |
 | Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 0 markers in 31 rules | 005, 006, 012, 014 |
-| Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | not yet compared | `doc/integration.rst` 7.5 |
+| Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | +0.090 against +0.161 ns | `doc/integration.rst` 7.5 |
 
 Closed for all three: the sign-offs and the project's own checks on each
 final layout (routed-netlist equivalence, scan shift of all eight chains,
