@@ -174,6 +174,47 @@ path-groups: place
 path-groups-final: final
 	@$(MAKE) --no-print-directory do-path-groups-final
 
+# Reset assertion through the flip-flops' reset pins to the output ports,
+# at the slow and the fast corner, one a session with the views' wires. It
+# reads the final layout and its views as they are and never rebuilds them.
+RESET_PORTS ?= shot_ready corr_valid sens_cap_ready sens_opt_ready
+RESET_OUT    = $(BUILD)/reset
+
+# A corner passes only with exit status 0 and its closing line of no failures
+# $(call reset_arrival,CORNER,LIBRARIES)
+define reset_arrival
+	$(LAYOUT_ENV) HMC_LIBS="$(2)" HMC_CORNER=$(1) HMC_DB=$(BUILD)/final/hmc.odb HMC_SPEF=$(VIEWS)/hmc_$(1).spef \
+	  HMC_RESET_PORTS="$(RESET_PORTS)" $(LAYPNR) -threads $(NUM_CORES) -exit flow/reset_arrival.tcl \
+	  > $(RESET_OUT)/reset_$(1).txt 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|corner)" $(RESET_OUT)/reset_$(1).txt; \
+	  if [ $$status -ne 0 ] || ! grep -q "^corner $(1): 0 of the checks failed" $(RESET_OUT)/reset_$(1).txt; then \
+	    grep -q "^corner $(1): [0-9]* of the checks failed" $(RESET_OUT)/reset_$(1).txt || tail -5 $(RESET_OUT)/reset_$(1).txt; \
+	    false; fi
+endef
+
+.PHONY: reset-arrival
+reset-arrival:
+	@test -f $(BUILD)/final/hmc.odb || { echo "FAIL no final layout in $(BUILD)/final"; exit 1; }
+	@cmp -s $(BUILD)/final/hmc.v $(VIEWS)/hmc.v || { echo "FAIL no views of the final layout in $(VIEWS)"; exit 1; }
+	@mkdir -p $(RESET_OUT)
+	@echo "reset-arrival: $(LEVEL), $(BUILD)/final/hmc.odb"
+	@$(call reset_arrival,slow,$(SLOW_LIBS))
+	@$(call reset_arrival,fast,$(FAST_LIBS))
+
+# Setup slack at the SRAM pins by class, and the worst read and write
+# paths, at the slow corner with the views' wires. FROM names another
+# build's final layout to be timed under this level's constraints
+# (make hmc8f-macro-pins FROM=build/hmc8). It never rebuilds a layout.
+.PHONY: macro-pins
+macro-pins:
+	@test -f $(or $(FROM),$(BUILD))/views/hmc_slow.spef || { echo "FAIL no views in $(or $(FROM),$(BUILD))"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	$(LAYOUT_ENV) HMC_LIBS="$(SLOW_LIBS)" HMC_DB=$(or $(FROM),$(BUILD))/final/hmc.odb \
+	  HMC_SPEF=$(or $(FROM),$(BUILD))/views/hmc_slow.spef $(LAYPNR) -threads $(NUM_CORES) -exit flow/macro_pins.tcl \
+	  > $(BUILD)/reports/macro_pins$(if $(FROM),_$(notdir $(FROM))).txt 2>&1 || \
+	  { tail -5 $(BUILD)/reports/macro_pins$(if $(FROM),_$(notdir $(FROM))).txt; exit 1; }
+	@grep -E "^(lead|worst|pins|macro-pins)" $(BUILD)/reports/macro_pins$(if $(FROM),_$(notdir $(FROM))).txt
+
 # Another level's final layout timed under this level's constraints, with
 # its setup and hold path groups: the starting picture of a speed grade
 # (make hmc8f-retime FROM=build/hmc8). It reads FROM as it is.

@@ -229,24 +229,35 @@ listed and not yet fixed.
 =====  ===========================================  ===  ==========================================  ==========================  ==========
 ID     Failing case                                 Sev  Fix                                         Covered by                  Status
 =====  ===========================================  ===  ==========================================  ==========================  ==========
-J1     The 7.0 ns reset bound reaches only the      M    State and time the assertion delay to       none yet                    open
-       synchronizers; assertion through the              each handshake port
-       reset tree to the ready ports takes about
-       4 to 5 ns, two thirds of a cycle
+J1     The 7.0 ns reset bound reaches only the      M    flow/reset_arrival.tcl (make                run 015, make               fixed
+       synchronizers; assertion through the              reset-arrival) times the fall of both       hmc8f-reset-arrival and
+       reset tree to the ready ports takes about         resets through the flip-flops' reset pins   make hmc8-reset-arrival
+       4 to 5 ns, two thirds of a cycle                  to every output, at the slow and the fast   (4 of 4 ports at both
+                                                         corner, one a session. Sections 15.5 and    corners); seen failing on
+                                                         3.2 give the delay to each handshake port   a wrong port name
+                                                         and what the chip must allow for
 J2     CI runs hmc8f's early sign-off but not its   M    An hmc8f bench lane in CI                   hmc8f's sign-off bench      open
        bench at 7.407 ns                                                                             (16 of 16, run 014)
 J3     Shift mode's thinnest hold is sens_rst_n     L    Stated in section 15.5                      run 014b timing             fixed
        into u_flush_sync (+0.049 ns), not the
        shot inputs
-J4     Height-bank address and write-enable paths   L    To be added to section 15.4                 run 014b timing             open
-       also lie within 1.5 ns (+1.05 to +1.2 ns)
+J4     Height-bank address and write-enable paths   L    Section 15.4 lists the slack of the SRAM    run 015, make               fixed
+       also lie within 1.5 ns (+1.05 to +1.2 ns)         inputs within 1.5 ns. Height banks 0 and 2  hmc8f-macro-pins on   
+                                                         come to about +1.07 to +1.23 ns on hmc8's   hmc8f's and hmc8's layouts
+                                                         layout with the raised lead, and lie at
+                                                         +1.71 ns or more in run 014b
 J5     The hmc8f column of 15.3 is run 014a's       L    Column named as run 014a                    run 014 record              fixed
-J6     The 0.4 ns lead for the 2P read is after     L    To be restated with OCV and the macros'     run 014b timing             open
-       OCV (about 0.52 ns stated), and the loop          negative write-data setup
-       budget omits the -0.7 ns macro setup
+J6     The 0.4 ns lead for the 2P read is after     L    Section 15.3 counts the lead after OCV      run 014b's worst 2P read    fixed
+       OCV (about 0.52 ns stated), and the loop          (0.95 L - 0.10 M), so the 2P read needs     (+0.160 ns) and A_DIN
+       budget omits the -0.7 ns macro setup              0.37 ns after OCV, about 0.52 ns as         path (+0.795 ns), broken
+                                                         measured. The loop has 6.96 ns              down in run 015
+                                                         (7.407 - 0.25 - 0.90 + 0.70) with the
+                                                         -0.7 ns write-data setup
 J7     The FIFO fill takes 117 to 133 cycles at     L    Corrected in section 15.6                   hmc8f bench                 fixed
        7.407 ns, not 90
 J8     Fast-corner access is 2.30 to 2.51 ns        L    Corrected in section 15.4                   Liberty, run 014b           fixed
-J9     15.5 drops the caveat that the power         L    To be restated per rail with the sign-off   run 014 sign-off (power,    open
-       figure is no bound, and scales VDD only           figures                                     ir)
+J9     15.5 drops the caveat that the power         L    Section 15.5 gives the power as an          run 014 sign-off (power     fixed
+       figure is no bound, and scales VDD only           estimate on the sign-off's workload and no  41.27 mW; ir VDD 3.01 mV,
+                                                         bound, and the static drop of VDD (0.25%)   VSS 2.80 mV)
+                                                         and VSS (0.23%) against the limit of 3%
 =====  ===========================================  ===  ==========================================  ==========================  ==========

@@ -90,7 +90,11 @@ reaches the sens_clk domain through its own synchronizer. After rst_n is
 released, the clear sequencer zeroes the accumulator and height memories
 (section 5.5) and the patch window is emptied. While rst_n is low, and until
 the clear ends, shot_ready, sens_cap_ready and sens_opt_ready are low and
-corr_valid is low. The sensor side learns of the clear from a clk flip-flop
+corr_valid is low. They do not fall at once. The fall of rst_n clears a
+reset synchronizer, runs through the reset tree and clears the output's own
+flip-flop, which takes several ns (section 15.5 gives the delays of hmc8 and
+hmc8f), and the chip must not take these outputs as valid until that delay
+after rst_n falls. The sensor side learns of the clear from a clk flip-flop
 that holds "reset or clearing" (its reset value is 1), synchronized into
 sens_clk.
 
@@ -1131,7 +1135,9 @@ shift), and its worst paths are the shot inputs.
 
 Each budget below is the clk period less the setup uncertainty of 0.25 ns
 and the late-derated macro or logic delay, before the capture register's
-setup and the clock lead. The figures are listed in the following table,
+setup and the clock lead. The budget of the accumulator write data counts
+the lead and the macro's setup in, and is what is left for the loop's
+logic. The figures are listed in the following table,
 with the slack of hmc8's layout at 7.407 ns (lead 0.495 ns) and that of
 hmc8f's first final layout (lead 0.705 ns, run 014a).
 
@@ -1141,22 +1147,57 @@ Path                                 Budget at 7.407 ns                    hmc8 
 2P read to pin register              7.407 - 0.25 - 6.6 x 1.05 = 0.227 ns  -0.128 ns    +0.143 ns
 1P 512x32 read to pin register       7.407 - 0.25 - 6.4 x 1.05 = 0.437 ns  -0.073 ns    +0.252 ns
 1P 256x16 read to pin register       7.407 - 0.25 - 5.0 x 1.05 = 1.907 ns  +1.164 ns    +1.413 ns
-Accumulator write data (A_DIN)       one cycle less the lead               +0.203 ns    +0.900 ns
+Accumulator write data (A_DIN)       7.407 - 0.25 - 0.90 + 0.70 = 6.96 ns  +0.203 ns    +0.900 ns
 Accumulator enables (A_MEN)          one cycle less the lead               +0.350 ns    +1.297 ns
 Evaluator product register           7.407 - 0.25 - 0.57 - 0.34 = 6.25 ns  -0.034 ns    +0.046 ns
 Crossings (sample_data)              7.0 ns, less the capture setup        +4.55 ns     +4.55 ns
 ===================================  ====================================  ===========  ===========
 
-A read into a pin register also pays the register's setup (about 0.33 ns)
+A read into a pin register also pays the register's setup (about 0.32 ns)
 and its load-enable multiplexer and wire (0.20 to 0.35 ns), about 0.6 ns in
-all, so the 2P read needs about 0.4 ns of lead at its register and the
-1P 512x32 read about 0.2 ns. The local lead differs from the mean by the
-register's place on the tree (0.339 ns at b_rdata[2] of patch_hi for a
-mean of 0.495 ns in hmc8's layout). The accumulator's read-add-write loop
-runs from the pin register through the adder to A_DIN of the same macro,
-whose clock arrives a lead earlier, so every ns of lead is taken from it.
-The evaluator's product paths run from register to register through one
-multiplier and adder of a unit (section 5.6), and no lead reaches them.
+all, so the 2P read needs about 0.6 - 0.227 = 0.37 ns of lead at its
+register and the 1P 512x32 read about 0.16 ns. These leads are after OCV.
+The setup check takes the register's clock early (x 0.95) and the macro's
+late (x 1.05), so a macro clock arrival M and a lead L, both measured
+without derates, leave 0.95 (M + L) - 1.05 M = 0.95 L - 0.10 M. With M
+about 1.15 ns at the slow corner, the 2P read needs
+(0.37 + 0.115) / 0.95 = 0.51 ns of measured lead at its register (0.52 ns
+on run 014b's worst read below), and the 1P 512x32 read about 0.29 ns.
+The local lead differs from the mean by the register's place on
+the tree (0.339 ns at b_rdata[2] of patch_hi for a mean of 0.495 ns in
+hmc8's layout).
+
+The accumulator's read-add-write loop runs from the pin register through
+the adder to A_DIN of the same macro, whose clock arrives a lead earlier,
+so the lead is taken from the loop. After OCV it costs
+1.05 (M + L) - 0.95 M = 1.05 L + 0.10 M, which is 0.90 ns at the lead of
+0.75 ns. The macros' write data has a negative setup of about -0.7 ns at
+the slow corner, which gives that time back. The loop therefore has
+7.407 - 0.25 - 0.90 + 0.70 = 6.96 ns for the register's clock-to-output,
+the adder and the wire, all late-derated. The evaluator's product paths
+run from register to register through one multiplier and adder of a unit
+(section 5.6), and no lead reaches them.
+
+The worst 2P read and accumulator write of run 014b's final layout at the
+slow corner, timed with the views' extracted wires (``make
+hmc8f-macro-pins``, run 015), are broken down in the following table. The read is B_DOUT[3] of u_patch_hi
+into b_rdata[3], and the write runs from u_ingest.write_bypass to A_DIN[21]
+of u_acc1.
+
+===============================================  ===========  =================
+Term (ns)                                        2P read      Accumulator write
+===============================================  ===========  =================
+Period less setup uncertainty                    +7.157       +7.157
+Lead after OCV, capture early less launch late   +0.542       -0.843
+Macro access or register clock-to-output, late   -6.949       -0.409
+Logic and wire, late                             -0.273       -5.835
+Setup at the capture pin                         -0.317       +0.726
+Slack                                            +0.160       +0.795
+===============================================  ===========  =================
+
+The read has 0.542 ns of lead after OCV against the 0.382 ns it needs.
+Measured without derates its lead is 0.691 ns (macro 1.142 ns, register
+1.833 ns), and it needs (0.382 + 0.114) / 0.95 = 0.522 ns.
 
 15.4 Macro Clock Lead
 ---------------------
@@ -1165,32 +1206,93 @@ The lead of the macro branch (section 8.1) is raised from 0.50 to 0.75 ns
 at the slow corner. At 0.25 ns more the reads of hmc8's layout would lie at
 about +0.12 ns (2P) and +0.18 ns (1P 512x32), and the accumulator's A_DIN
 at about -0.05 ns, which synthesis at 7.407 ns recovers with a faster
-adder. The lead is paid by every SRAM input, of which only the accumulator
-write data and enables lie within 1.5 ns. At the fast corner the branch
-leads by about 0.27 ns, which raises hold slack into the macros and lowers
-that from the macros' outputs, whose access time of 2.30 to 2.51 ns at
-the fast corner leaves over 1.4 ns. The lead cannot close the evaluator's
-product paths or the refresher's register paths. Those are closed by
-synthesis and repair at 7.407 ns, and no RTL change is needed.
+adder. The lead is paid by every SRAM input. In hmc8's layout at 7.407 ns
+those within 1.5 ns of setup slack are the accumulator write data and
+enables and the address and write enable of height banks 0 and 2, and the
+0.25 ns more lead takes the height banks' to about +1.07 to +1.23 ns. In
+run 014b's final layout only the accumulator write data and the enable of
+acc0 lie within 1.5 ns, and the height banks' address and write enable lie
+at +1.71 ns or more. The worst setup slack of these inputs at the slow
+corner, timed with the views' extracted wires (``make hmc8f-macro-pins``,
+with ``FROM=build/hmc8`` for hmc8's layout, run 015), is listed in the
+following table.
+
+==================================  ==============================  ==============================
+SRAM input (ns)                     hmc8 layout, lead 0.495 ns      hmc8f run 014b, lead 0.688 ns
+==================================  ==============================  ==============================
+Accumulator A_DIN, acc0 and acc1    +0.203, +0.262                  +0.915, +0.795
+Accumulator A_MEN, acc0 and acc1    +0.493, +0.350                  +1.276, +1.554
+Height A_ADDR, banks 0 to 3         +1.323, +1.891, +1.431, +1.977  +1.801, +1.913, +2.073, +2.268
+Height A_WEN, banks 0 to 3          +1.479, +2.309, +1.379, +1.695  +1.710, +1.973, +1.889, +2.225
+==================================  ==============================  ==============================
+
+At the fast corner the branch leads by about 0.27 ns, which raises hold
+slack into the macros and lowers that from the macros' outputs, whose
+access time of 2.30 to 2.51 ns at the fast corner leaves over 1.4 ns. The
+lead cannot close the evaluator's product paths or the refresher's register
+paths. Those are closed by synthesis and repair at 7.407 ns, and no RTL
+change is needed.
 
 The macro places are kept. The 2P reads are registered in the channel
 next to the pins, and the lead, not a shorter wire, is what they lack.
 
-15.5 Hold, Crossings, Power and IR
-----------------------------------
+15.5 Hold, Crossings, Resets, Power and IR
+------------------------------------------
 
 Hold is repaired as in hmc8, with 0.15 ns of hold uncertainty at the SRAM
 clock pins in the flow's repairs (section 14.6). The shot inputs stay the
 thinnest hold paths, because their budget of section 9 does not depend on
 the period. In shift mode the thinnest is sens_rst_n into
-u_flush_sync.stage1 (+0.049 ns in run 014b). Every crossing and asynchronous input is bounded at 7.0 ns,
-and the longest crossing data path of hmc8f's layout is 2.1 ns.
+u_flush_sync.stage1 (+0.049 ns in run 014b). Every crossing and
+asynchronous input is bounded at 7.0 ns, and the longest crossing data path
+of hmc8f's layout is 2.1 ns.
 
-Dynamic power grows with the clock. Scaled from hmc8's 37.15 mW at
-120 MHz (run 012) by 135 / 120, the block takes about 41.8 mW, and the
-static drop of 0.219% grows to about 0.25%, against the limit of 3%. The
-grid of section 14.5 is kept. These are estimates, and the sign-off
-measures both on its own workload at 7.407 ns.
+The 7.0 ns bound on rst_n and sens_rst_n covers only their way to the
+reset pins of the synchronizers. Assertion goes on from there without a
+clock. The fall of rst_n clears a synchronizer, runs through the reset tree
+and clears the flip-flop behind each output. ``make hmc8f-reset-arrival``
+(flow/reset_arrival.tcl) times it on the final layout, one corner a session
+with the corner's extracted wires, from the fall of each reset at its pin
+through the reset and set pins of the flip-flops to every output port. The
+shortest (early-derated) and longest (late-derated) delay to each handshake
+output is listed in the following table for hmc8f and hmc8 (run 015, make
+hmc8f-reset-arrival and make hmc8-reset-arrival).
+
+===============  ================  ================  ================  ================
+Output (ns)      hmc8f, slow       hmc8f, fast       hmc8, slow        hmc8, fast
+===============  ================  ================  ================  ================
+shot_ready       4.126 to 4.562    1.604 to 1.774    4.660 to 5.152    1.829 to 2.022
+corr_valid       3.239 to 3.584    1.294 to 1.432    4.618 to 5.109    1.837 to 2.033
+sens_cap_ready   1.621 to 1.796    0.655 to 0.726    2.213 to 2.449    0.877 to 0.971
+sens_opt_ready   1.596 to 1.769    0.648 to 0.717    2.235 to 2.473    0.885 to 0.979
+===============  ================  ================  ================  ================
+
+Until the longest of these delays has passed, an output can still show
+its value from before the reset. The chip must therefore not take shot_ready, corr_valid,
+sens_cap_ready or sens_opt_ready as valid until 4.6 ns after rst_n falls at
+the block's pin (5.2 ns for hmc8), which is 0.62 of a clk cycle at
+7.407 ns. corr_tag and corr_data are cleared within 4.34 ns. sens_rst_n
+drops both sensor ready outputs 1.36 to 1.53 ns after its fall at the slow
+corner. The longest assertion path to any output of hmc8f is 4.79 ns at the
+slow corner (to scan_out[1], through a spare flip-flop), and the report
+fails where one exceeds the 7.0 ns bound or a handshake output has no
+assertion path.
+
+The power of run 014's sign-off is 41.27 mW, of which the macros take
+11.78 mW and the clock 7.25 mW. It is an estimate on the sign-off's own
+workload, hmc8's vector set with clk at 7.407 ns at the typical corner over
+164 us of simulation, and is no bound on the block's power, which follows
+the traffic. It lies 11% above hmc8's 37.15 mW (run 012), against the 12.5%
+of the clock. The grid of section 14.5 is kept. The static IR drop of each
+rail, with the supplies held at the 48 supply points of the grid, is listed
+in the following table (run 014).
+
+=====  ==============  ============  =====  ========================
+Rail   Worst drop      Average drop  Limit  Worst at
+=====  ==============  ============  =====  ========================
+VDD    3.01 mV, 0.25%  1.84 mV       3%     clkbuf_leaf_4_clk_macro
+VSS    2.80 mV, 0.23%  1.77 mV       3%     clkbuf_7_7_0_clk
+=====  ==============  ============  =====  ========================
 
 15.6 Testbench at 7.407 ns
 --------------------------
