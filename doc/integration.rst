@@ -64,6 +64,16 @@ release itself. No transfer on a port is accepted while its logic is in
 reset, and after rst_n the block clears its memories and fills its first
 patch row before shot_ready rises, at the 663rd clk edge.
 
+The sign-off times the resets up to the reset pins of the synchronizers.
+From there the fall of rst_n reaches the handshake outputs through the
+reset tree after several ns. At the slow corner shot_ready falls at most
+6.67 ns after rst_n on revision A, 5.15 ns on hmc8 and 4.56 ns on hmc8f
+(``make reset-arrival``, ``make hmc8-reset-arrival`` and
+``make hmc8f-reset-arrival``, run 015; HMC Datasheet, section 15.5 lists
+every handshake output). Revision B's layout was not timed for this. The
+chip must not take shot_ready, corr_valid or the sensor ready outputs as
+valid until that time after rst_n falls at the block's pin.
+
 4. Timing at the Boundary
 =========================
 
