@@ -382,9 +382,9 @@ signoff-b: final
 	signoff run signoff/hmc_b.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory revb-checks views-b
 
-# hmc, hmc_b and hmc8 keep the layouts of release 1.1, DEF and GDS
-RELEASE_LAYOUTS := runs/release_1.1_layouts.txt
-RELEASE_LEVELS  := hmc hmc_b hmc8
+# Every configuration keeps the layouts of release 1.2, DEF and GDS
+RELEASE_LAYOUTS := runs/release_1.2_layouts.txt
+RELEASE_LEVELS  := hmc hmc_b hmc8 hmc8f
 
 .PHONY: check-release-layouts
 check-release-layouts:

@@ -208,9 +208,9 @@ G2     hmc8's routed-netlist proof takes 41 to      S    The tree stage's repair
 G3     A clone holds no tags, so the README's       M    Releases named by commit in a table;        make check-release-layouts  passes
        tags name nothing                                 runs/release_1.1_layouts.txt holds hmc,     (6 of 6 equal)
                                                          hmc_b and hmc8
-G4     CI never runs revision B's bench on its      M    make revb-bench in CI; CI in five lanes     .ci/run from a clean clone  passes
-       patched RTL                                       side by side (scripts/ci_lanes.py)          (15 of 15, 47 min; see
-                                                                                                     the README)
+G4     CI never runs revision B's bench on its      M    make revb-bench in CI; CI in six lanes      .ci/run from a clean clone  fixed
+       patched RTL                                       side by side (scripts/ci_lanes.py), hmc8's  on its own at 8 threads
+                                                         bench without coverage and mutants          (16/16 in 19 min, run 015)
 G5     A review row names the equivalence           L    Row D4 speaks of the equivalence checker    grep of the four tool       fixed
        checker by its command                                                                        names outside tools/
 G6     The race run reaches three fifths of the     M    Listed as a bench weakness (tb/README.rst   hmc8f bench at 7.407 ns     listed
@@ -236,8 +236,8 @@ J1     The 7.0 ns reset bound reaches only the      M    flow/reset_arrival.tcl 
                                                          corner, one a session. Sections 15.5 and    corners); seen failing on
                                                          3.2 give the delay to each handshake port   a wrong port name
                                                          and what the chip must allow for
-J2     CI runs hmc8f's early sign-off but not its   M    An hmc8f bench lane in CI                   hmc8f's sign-off bench      open
-       bench at 7.407 ns                                                                             (16 of 16, run 014)
+J2     CI runs hmc8f's early sign-off but not its   M    An hmc8f bench lane in CI                   .ci/run, hmc8f-bench-only   fixed
+       bench at 7.407 ns                                 (make hmc8f-bench-only)                     passed in 902 s (run 015)
 J3     Shift mode's thinnest hold is sens_rst_n     L    Stated in section 15.5                      run 014b timing             fixed
        into u_flush_sync (+0.049 ns), not the
        shot inputs

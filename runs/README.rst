@@ -22,7 +22,9 @@ as sign-off extracts them. Run 013 is release 1.1 of all three. Its row
 gives revision A, and hmc8 had +0.812 ns, +0.057 ns of hold and 667,795 um2
 there. Run 014 is the speed grade hmc8f at 7.407 ns: 014a the first
 final layout, 014b the one with the repair settings of hmc8f, and 014c
-its sign-off, whose hold over both modes is +0.050 ns (shift mode).
+its sign-off, whose hold over both modes is +0.050 ns (shift mode). Run
+015 is release 1.2 of all four configurations. Its row gives hmc8f, and
+the figures of hmc, hmc_b and hmc8 equal those of run 013.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
@@ -51,4 +53,5 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC 
 014a   final       8 (8f)     +0.046    0.000     +0.057        0           0            not kept
 014b   final       8 (8f)     +0.090    0.000     +0.057        0           0            668,824
 014c   sign-off    8 (8f)     +0.161    0.000     +0.057        n/a         0            668,824
+015    release     8 (8f)     +0.161    0.000     +0.057        n/a         0            668,824
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============

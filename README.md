@@ -17,18 +17,19 @@ The picture is the routed layout of the derivative hmc8 (run 012), drawn by
 
 ## Targets and results
 
-Three configurations are **signed off**: revision A (`hmc`), revision B
-(`hmc_b`, two metal-only ECOs on revision A's layout) and the derivative
-hmc8 (eight units, a shot every four cycles, its own outline). **Release
-1.1** is commit 6b8ca8f. From clean clones of it with empty build folders,
-`make signoff SIGNOFF_FLAGS=--release` (hmc8's part as `make signoff-hmc8`
-in a second clone, beside revision B's last proof) built all three
-configurations, and each sign-off, run as a release run, ended with
-`SIGNOFF PASS hmc: 30 passed`, `SIGNOFF PASS hmc_b: 31 passed` and
-`SIGNOFF PASS hmc8: 30 passed`, with the recorded figures (run 013).
-Revisions A and B keep the layouts of release 1.0 (commit cf04d9f):
-`make check-release-layouts` finds their DEF and GDS equal to those of
-that release, dates aside. Only their views changed.
+Four configurations are **signed off**: revision A (`hmc`), revision B
+(`hmc_b`, two metal-only ECOs on revision A's layout), the derivative hmc8
+(eight units, a shot every four cycles, its own outline) and its speed
+grade hmc8f (hmc8 at 7.407 ns). **Release 1.2** is commit 17ddb28. From a
+clean clone of it with an empty build folder, one
+`make signoff SIGNOFF_FLAGS=--release` built all four configurations in
+162 minutes, and each sign-off, run as a release run, ended with
+`SIGNOFF PASS hmc: 30 passed`, `SIGNOFF PASS hmc_b: 31 passed`,
+`SIGNOFF PASS hmc8: 30 passed` and `SIGNOFF PASS hmc8f: 30 passed`, with
+the recorded figures (run 015). hmc, hmc_b and hmc8 keep the layouts of
+release 1.1: `make check-release-layouts` found their DEF and GDS equal to
+those of that release, dates aside, and now holds all four layouts of
+release 1.2 (`runs/release_1.2_layouts.txt`).
 
 The releases are listed in the following table. A clone carries no tags,
 so each release is named by its commit. Runs 008 and 013 name the same
@@ -38,30 +39,32 @@ commits by the tags `v1.0` and `v1.1`.
 |---|---|---|---|
 | 1.0 | cf04d9f | hmc, hmc_b | `runs/008_release.rst` |
 | 1.1 | 6b8ca8f | hmc, hmc_b, hmc8 | `runs/013_release.rst` |
+| 1.2 | 17ddb28 | hmc, hmc_b, hmc8, hmc8f | `runs/015_release.rst` |
 
 The targets of the specification and the measured results are listed
-below. Each figure names its run (records in `runs/`); run 012 was made at
-commit 6fa6c6d.
+below. Each figure names its run (records in `runs/`). Run 015 was made at
+commit 17ddb28, run 014 at 85c9458 and run 012 at 6fa6c6d. hmc8f's layout
+is the same in runs 014 and 015.
 
 | Target | Specification | hmc (A) | hmc_b (B) | hmc8 | hmc8f | Run |
 |---|---|---|---|---|---|---|
-| Core clock, func, slow corner with OCV | 8.333 ns (hmc8f 7.407 ns), setup slack >= 0 | +0.783 ns | +0.436 ns | +0.812 ns | +0.161 ns at 7.407 ns | 013, 012, 014 |
-| Hold, fast corner, both modes | >= 0 | +0.062 ns | +0.063 ns | +0.057 ns | +0.050 ns (shift; func +0.057 ns) | 013, 012, 014 |
-| Shift and capture at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns | same | setup +5.668 ns, hold +0.057 ns | setup +4.413 ns, hold +0.050 ns | 013, 012, 014 |
-| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | met | 013, 012, 014 |
-| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 28, 4, 8 (29.63 ns a shot) | 013, 012, 014 |
-| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 38,095 with buffers | 013, 012, 014 |
-| Cell area, final |  | 609,810 um2 | 609,810 um2 | 667,795 um2 | 668,824 um2 | 013, 012, 014 |
-| Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | hmc8's | 013, 012, 014 |
-| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | same | 013, 012, 014 |
-| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 0.22% at 37.1 mW | 0.25% at 41.3 mW | 013, 012, 014 |
+| Core clock, func, slow corner with OCV | 8.333 ns (hmc8f 7.407 ns), setup slack >= 0 | +0.783 ns | +0.436 ns | +0.812 ns | +0.161 ns at 7.407 ns | 015 |
+| Hold, fast corner, both modes | >= 0 | +0.062 ns | +0.063 ns | +0.057 ns | +0.050 ns (shift; func +0.057 ns) | 015 |
+| Shift and capture at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns | same | setup +5.668 ns, hold +0.057 ns | setup +4.413 ns, hold +0.050 ns | 015 |
+| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | met | 015 |
+| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 28, 4, 8 (29.63 ns a shot) | 015 |
+| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 38,095 with buffers | 015 |
+| Cell area, final |  | 609,810 um2 | 609,810 um2 | 667,795 um2 | 668,824 um2 | 015 |
+| Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | hmc8's | 015 |
+| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | same | 015 |
+| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 0.22% at 37.1 mW | 0.25% at 41.3 mW | 015 |
 | Spare cells | 3% of the final cell area, within 100 um on the rows | 3.08%, 93.7 um | 30 cells used | 3.08%, 95.2 um | 3.09%, 95.8 um | 005, 012, 014 |
 | Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | n/a | 006 |
-| DRC, LVS, antennas | clean | 0 markers (862 rules), LVS clean | same | 0 markers (862 rules), LVS clean | 0 markers, LVS clean | 013, 012, 014 |
+| DRC, LVS, antennas | clean; density left to the chip | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 015 (590 rules); 011, 012, 014 (862 rules) |
 | Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 0 markers in 31 rules | 005, 006, 012, 014 |
 | Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | +0.090 against +0.161 ns | `doc/integration.rst` 7.5 |
 
-Closed for all three: the sign-offs and the project's own checks on each
+Closed for all four: the sign-offs and the project's own checks on each
 final layout (routed-netlist equivalence, scan shift of all eight chains,
 reset from X, clock skew, insertion and macro lead, spares, views), and the
 stage reports, ECO stage, clock check and views' SPEF timed as sign-off
@@ -71,14 +74,15 @@ the flow's own repair; the shot inputs now hold the margin, +0.057 ns as
 in revision A), the slow fill of the sensor FIFOs (an added bench run with
 clk at 5 ns, `tb/README.rst` section 8), and the crossing search, which the
 sign-off runs in both modes (1,480 crossings in shift mode, all listed).
-
 Closed for hmc8f: the budgets at 7.407 ns with a macro clock lead of
 0.75 ns and synthesis at the new period (specification section 15), with
-no RTL change (run 014). Open for hmc8f: release 1.2, the clean
-`make signoff` of all four configurations as release runs, was not run;
-hmc8f's sign-off is run 014's `--record` run, `SIGNOFF PASS hmc8f: 29 passed`.
+no RTL change (run 014), and release 1.2 (run 015). The reset assertion
+delay to the handshake outputs, which the sign-off does not time, is
+reported for revision A, hmc8 and hmc8f (`make reset-arrival`, up to
+6.67 ns on revision A at the slow corner, specification section 15.5 and
+`doc/integration.rst` section 3).
 
-Open or not run, for all three: metal fill and the density rules (left to
+Open or not run, for all four: metal fill and the density rules (left to
 the chip). The spare reach is measured on the standard-cell rows
 (specification section 8.4): an ECO changes only cells, and no cell can
 stand inside a macro, so points inside a macro lie up to 159 um from a
@@ -131,13 +135,14 @@ step stops at its start (seen once, exit -11).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test command, in five lanes side by side (`scripts/ci_lanes.py`): hmc's testbench with coverage and mutants, hmc8's and revision B's testbenches, generated files, model check, flow through placement with its checks and equivalence for hmc and hmc8, early sign-off of hmc, hmc8 and hmc8f, floorplan checks |
+| `make ci` | The CI test command, in six lanes side by side (`scripts/ci_lanes.py`): hmc's testbench with coverage and mutants, the testbenches of hmc8, hmc8f (at 7.407 ns) and revision B, generated files, model check, flow through placement with its checks and equivalence for hmc and hmc8, early sign-off of hmc, hmc8 and hmc8f, floorplan checks. From a clean clone at 8 threads it passed 16 of 16 steps in 19 minutes (run 015) |
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
 | `make hmc8-bench`, `make hmc8-final`, `make hmc8-early` | The derivative's testbench, layout to GDS, and early sign-off |
 | `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8 and hmc8f likewise; then `check-release-layouts` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same, with each sign-off a release run that allows no open item |
-| `make check-release-layouts` | hmc, hmc_b and hmc8 against the DEF and GDS digests of release 1.1 (`runs/release_1.1_layouts.txt`) |
+| `make check-release-layouts` | hmc, hmc_b, hmc8 and hmc8f against the DEF and GDS digests of release 1.2 (`runs/release_1.2_layouts.txt`) |
+| `make reset-arrival`, `make hmc8f-macro-pins` | Reset assertion delay to every output at the slow and fast corners; setup slack of every SRAM pin class (`FROM=` names another build's layout) |
 | `make hmc8f-TARGET`, `make signoff-hmc8f`, `make hmc8f-retime FROM=build/hmc8` | Any target on the speed grade, its sign-off with its checks and views, and another level's layout timed at its constraints |
 | `make path-groups-final`, `make check-commands` | Worst setup and hold by start and end unit of the final layout; the commands the build calls |
 | `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
