@@ -199,7 +199,9 @@ The chip must provide the following for either revision.
 6.3 Not Run
 -----------
 
-Metal fill and the density rules were not run on either revision. The
+The sign-off leaves the density rules out. Fill and the density deck were
+run apart from it on revision A, hmc8 and hmc8f (section 10), and not on
+revision B. The
 sign-off's crossing search covers both modes. In shift mode it finds the
 crossings of functional mode and the reset paths that test_mode opens,
 which the configuration lists as an unverified scheme with its reason
@@ -449,3 +451,16 @@ clk tree of hmc8f is 0.38 ns shorter at the slow corner than hmc8's, so a
 chip that holds both grades in one slot must balance its tree for each.
 The views are written by ``make hmc8f-views`` under the same names as
 hmc8's, and their timing is compared with the sign-off's in section 7.5.
+
+10. Metal Fill
+==============
+
+The hand-off GDS carries no fill, and the sign-off leaves the kit's
+density rules out. ``make fill`` writes build/LEVEL/fill/hmc_fill.gds, a
+copy with Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 fill on the
+kit's filler datatype, one cell a layer below a cell hmc_fill, and
+``make check-density`` passes the kit's density deck on it for hmc, hmc8
+and hmc8f (run 016). The chip can take this fill or fill the block
+itself. A chip that routes TopMetal2 over the block must remove cell
+hmc_fill_TopMetal2 and fill that layer itself. The timing of sections 4
+and 7.5 holds no fill coupling.

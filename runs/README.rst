@@ -24,7 +24,9 @@ there. Run 014 is the speed grade hmc8f at 7.407 ns: 014a the first
 final layout, 014b the one with the repair settings of hmc8f, and 014c
 its sign-off, whose hold over both modes is +0.050 ns (shift mode). Run
 015 is release 1.2 of all four configurations. Its row gives hmc8f, and
-the figures of hmc, hmc_b and hmc8 equal those of run 013.
+the figures of hmc, hmc_b and hmc8 equal those of run 013. Run 016
+filled the final GDS of hmc, hmc8 and hmc8f and passed the kit's density
+deck on each, and changed no layout, so it has no row.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
