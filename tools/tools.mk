@@ -149,6 +149,12 @@ do-final:
 
 # Worst slack by start and end unit, of one check at one corner
 # $(call path_groups,REPORT,DATABASE,WIRES,CHECK,CORNER,LIBRARIES)
+# A timing script of the flow on a layout, its output to a log
+# $(call layout_script,SCRIPT,LOG,SETTINGS)
+define layout_script
+	$(LAYOUT_ENV) $(3) $(LAYPNR) -threads $(NUM_CORES) -exit $(1) > $(2) 2>&1
+endef
+
 define path_groups
 	$(LAYOUT_ENV) HMC_LIBS="$(6)" HMC_CORNER=$(5) HMC_CHECK=$(4) HMC_WIRES=$(3) HMC_DB=$(2) \
 	  $(LAYPNR) -threads $(NUM_CORES) -exit flow/path_groups.tcl > $(1) 2>&1 || { tail -20 $(1); exit 1; }
