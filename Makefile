@@ -183,9 +183,8 @@ RESET_OUT    = $(BUILD)/reset
 # A corner passes only with exit status 0 and its closing line of no failures
 # $(call reset_arrival,CORNER,LIBRARIES)
 define reset_arrival
-	$(LAYOUT_ENV) HMC_LIBS="$(2)" HMC_CORNER=$(1) HMC_DB=$(BUILD)/final/hmc.odb HMC_SPEF=$(VIEWS)/hmc_$(1).spef \
-	  HMC_RESET_PORTS="$(RESET_PORTS)" $(LAYPNR) -threads $(NUM_CORES) -exit flow/reset_arrival.tcl \
-	  > $(RESET_OUT)/reset_$(1).txt 2>&1; status=$$?; \
+	$(call layout_script,flow/reset_arrival.tcl,$(RESET_OUT)/reset_$(1).txt,HMC_LIBS="$(2)" HMC_CORNER=$(1) \
+	  HMC_DB=$(BUILD)/final/hmc.odb HMC_SPEF=$(VIEWS)/hmc_$(1).spef HMC_RESET_PORTS="$(RESET_PORTS)"); status=$$?; \
 	  grep -E "^(PASS|FAIL|corner)" $(RESET_OUT)/reset_$(1).txt; \
 	  if [ $$status -ne 0 ] || ! grep -q "^corner $(1): 0 of the checks failed" $(RESET_OUT)/reset_$(1).txt; then \
 	    grep -q "^corner $(1): [0-9]* of the checks failed" $(RESET_OUT)/reset_$(1).txt || tail -5 $(RESET_OUT)/reset_$(1).txt; \
@@ -205,15 +204,16 @@ reset-arrival:
 # paths, at the slow corner with the views' wires. FROM names another
 # build's final layout to be timed under this level's constraints
 # (make hmc8f-macro-pins FROM=build/hmc8). It never rebuilds a layout.
+MACRO_PINS = $(BUILD)/reports/macro_pins$(if $(FROM),_$(notdir $(FROM))).txt
+
 .PHONY: macro-pins
 macro-pins:
 	@test -f $(or $(FROM),$(BUILD))/views/hmc_slow.spef || { echo "FAIL no views in $(or $(FROM),$(BUILD))"; exit 1; }
 	@mkdir -p $(BUILD)/reports
-	$(LAYOUT_ENV) HMC_LIBS="$(SLOW_LIBS)" HMC_DB=$(or $(FROM),$(BUILD))/final/hmc.odb \
-	  HMC_SPEF=$(or $(FROM),$(BUILD))/views/hmc_slow.spef $(LAYPNR) -threads $(NUM_CORES) -exit flow/macro_pins.tcl \
-	  > $(BUILD)/reports/macro_pins$(if $(FROM),_$(notdir $(FROM))).txt 2>&1 || \
-	  { tail -5 $(BUILD)/reports/macro_pins$(if $(FROM),_$(notdir $(FROM))).txt; exit 1; }
-	@grep -E "^(lead|worst|pins|macro-pins)" $(BUILD)/reports/macro_pins$(if $(FROM),_$(notdir $(FROM))).txt
+	$(call layout_script,flow/macro_pins.tcl,$(MACRO_PINS),HMC_LIBS="$(SLOW_LIBS)" \
+	  HMC_DB=$(or $(FROM),$(BUILD))/final/hmc.odb HMC_SPEF=$(or $(FROM),$(BUILD))/views/hmc_slow.spef) || \
+	  { tail -5 $(MACRO_PINS); exit 1; }
+	@grep -E "^(lead|worst|pins|macro-pins)" $(MACRO_PINS)
 
 # Another level's final layout timed under this level's constraints, with
 # its setup and hold path groups: the starting picture of a speed grade
