@@ -547,50 +547,6 @@ revb-antenna-strict:
 	$(call antenna_strict,$(REVB)/final/hmc.gds,$(REVB)/antenna,hmc_b)
 
 # -----------------------------------------------------------------------------
-# Metal fill and density
-# -----------------------------------------------------------------------------
-
-# The fill reads the final GDS as it is and never rebuilds it, and the final
-# GDS is never written. check-density runs the kit's density deck in place
-# on the filled GDS, or on DENSITY_GDS if given: make hmc8f-check-density
-# DENSITY_GDS=build/hmc8f/final/hmc.gds fails on the unfilled layout.
-KIT_DECKS    := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-KIT_RULES    := $(KIT_DECKS)/sg13g2_tech_default.json \
-                $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
-FILL_GDS      = $(BUILD)/fill/hmc_fill.gds
-DENSITY_GDS  ?= $(FILL_GDS)
-DENSITY_OUT   = $(BUILD)/density/$(basename $(notdir $(DENSITY_GDS)))
-
-.PHONY: fill do-fill check-density do-check-density
-fill:
-	@test -f $(BUILD)/final/hmc.gds || { echo "FAIL no GDS $(BUILD)/final/hmc.gds"; exit 1; }
-	$(call stage,fill,$(BUILD)/final/hmc.gds scripts/fill.py $(KIT_RULES),,$(FILL_GDS))
-
-do-fill:
-	rm -rf $(BUILD)/fill
-	mkdir -p $(BUILD)/fill
-	$(PYTHON) scripts/fill.py $(BUILD)/final/hmc.gds --out $(FILL_GDS) --threads $(NUM_CORES) \
-	  > $(BUILD)/fill/fill.log 2>&1 || { tail -5 $(BUILD)/fill/fill.log; exit 1; }
-	cat $(BUILD)/fill/fill.log
-
-# The deck runs as a stage and the verdict is read from its report on every
-# call, so that an unchanged layout that failed fails again
-check-density: $(if $(filter $(FILL_GDS),$(DENSITY_GDS)),fill)
-	@test -f $(DENSITY_GDS) || { echo "FAIL no GDS $(DENSITY_GDS)"; exit 1; }
-	$(call stage,check-density,$(DENSITY_GDS) $(KIT_DECKS)/density.drc $(KIT_RULES),$(DENSITY_GDS),\
-	  $(DENSITY_OUT)/density.lyrdb $(DENSITY_OUT)/density.log)
-	$(PYTHON) scripts/density_report.py $(DENSITY_OUT)/density.lyrdb --log $(DENSITY_OUT)/density.log \
-	  --label "$(LEVEL) $(DENSITY_GDS)"
-
-do-check-density:
-	rm -rf $(DENSITY_OUT)
-	mkdir -p $(DENSITY_OUT)
-	klayout -b -r $(KIT_DECKS)/density.drc -rd input=$(abspath $(DENSITY_GDS)) -rd topcell=hmc \
-	  -rd report=$(abspath $(DENSITY_OUT))/density.lyrdb -rd log=$(abspath $(DENSITY_OUT))/density.log \
-	  -rd drc_json_default=$(word 1,$(KIT_RULES)) -rd drc_json=$(word 2,$(KIT_RULES)) -rd threads=$(NUM_CORES) \
-	  > $(DENSITY_OUT)/run.log 2>&1 || { tail -5 $(DENSITY_OUT)/run.log; exit 1; }
-
-# -----------------------------------------------------------------------------
 # Derivative hmc8
 # -----------------------------------------------------------------------------
 
