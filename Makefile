@@ -324,15 +324,17 @@ check-commands:
 # Lanes run side by side, the steps of each in turn. The testbench steps are
 # long compiles, so each has a lane of its own. Coverage and mutants run on
 # hmc's testbench here; hmc8's and hmc8f's are run by their whole sign-offs.
-# hmc8f's bench runs hmc8's sources at the 7.407 ns clock.
+# hmc8f's bench runs hmc8's sources at the 7.407 ns clock, and hmc8c's is
+# hmc8's, on the same sources.
 CI_LANES = "bench" "hmc8-bench-only" "hmc8f-bench-only" "revb-bench" \
-           "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck" \
+           "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck \
+            hmc8c-early hmc8c-check-floorplan" \
            "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early"
 
 # The patched sources are made once ahead of the lanes, which then find them
 # unchanged
 ci:
-	@$(MAKE) --no-print-directory revb-sources hmc8-sources hmc8f-sources
+	@$(MAKE) --no-print-directory revb-sources hmc8-sources hmc8f-sources hmc8c-sources
 	$(PYTHON) scripts/ci_lanes.py --cores $(NUM_CORES) --logs build/ci $(CI_LANES)
 
 # -----------------------------------------------------------------------------
@@ -369,8 +371,8 @@ check-views:
 # open item
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-a signoff-b signoff-hmc8 signoff-hmc8f views-b
-signoff: signoff-a signoff-b signoff-hmc8 signoff-hmc8f
+.PHONY: signoff signoff-a signoff-b signoff-hmc8 signoff-hmc8f signoff-hmc8c views-b
+signoff: signoff-a signoff-b signoff-hmc8 signoff-hmc8f signoff-hmc8c
 	@$(MAKE) --no-print-directory check-release-layouts
 
 signoff-a: final
@@ -625,3 +627,47 @@ signoff-hmc8f:
 	wait $$antenna; clean=$$?; grep -E "^(PASS|FAIL)" $(HMC8F)/antenna-strict.log; \
 	[ $$status -eq 0 ] && [ $$proved -eq 0 ] && [ $$clean -eq 0 ]
 	@$(MAKE) --no-print-directory $(addprefix hmc8f-,$(filter-out $(HMC8F_BESIDE),$(HMC8F_CHECKS)))
+
+# -----------------------------------------------------------------------------
+# Compact outline hmc8c
+# -----------------------------------------------------------------------------
+
+# hmc8 in a die of at most 90% of hmc8's (specification section 16), with
+# its own outline, halos, macro places and pin segments in flow/plan_hmc8c.tcl.
+# Its sources are hmc8's with the patches of hmc8c/, if any, and its bench
+# runs are hmc8's.
+HMC8C         ?= build/hmc8c
+HMC8C_SRC     := $(HMC8C)/src
+HMC8C_PATCHES := $(HMC8_PATCHES) $(sort $(wildcard hmc8c/*.patch))
+HMC8C_RTL      = $(wildcard $(HMC8C_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(HMC8C_SRC)/rtl/*.sv))
+
+# Settings of the compact outline's flow, which apply to it alone
+HMC8C_FLOW    ?= MACRO_HOLD_UNCERTAINTY=0.15
+
+.PHONY: hmc8c-sources
+hmc8c-sources:
+	$(call patched_sources,$(HMC8C_SRC),$(HMC8C_PATCHES))
+	$(call design_description,$(HMC8C),--sources $(HMC8C_SRC) --cases $(HMC8_CASES) --runs $(HMC8_RUNS))
+
+# Any target of revision A's flow and checks, on the compact outline
+hmc8c-%: hmc8c-sources
+	@$(MAKE) --no-print-directory LEVEL=hmc8c PLAN=flow/plan_hmc8c.tcl BUILD=$(HMC8C) ECO_POINTS=0 \
+	  $(HMC8C_FLOW) RTL_FILES="$(HMC8C_RTL)" $*
+
+# The compact outline's checks read its final layout as it is; the
+# routed-netlist proof and the stricter antenna deck run beside the
+# sign-off. The reset arrival and the SRAM pin report read the views' wires.
+HMC8C_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views \
+               reset-arrival macro-pins
+HMC8C_BESIDE = equiv-final antenna-strict
+
+signoff-hmc8c:
+	@$(MAKE) --no-print-directory hmc8c-final
+	@mkdir -p $(HMC8C)
+	$(MAKE) --no-print-directory hmc8c-equiv-final > $(HMC8C)/equiv-final.log 2>&1 & proof=$$!; \
+	$(MAKE) --no-print-directory hmc8c-antenna-strict > $(HMC8C)/antenna-strict.log 2>&1 & antenna=$$!; \
+	signoff run signoff/hmc8c.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES); status=$$?; \
+	wait $$proof; proved=$$?; grep -E "Verdict|FAIL" $(HMC8C)/equiv-final.log; \
+	wait $$antenna; clean=$$?; grep -E "^(PASS|FAIL)" $(HMC8C)/antenna-strict.log; \
+	[ $$status -eq 0 ] && [ $$proved -eq 0 ] && [ $$clean -eq 0 ]
+	@$(MAKE) --no-print-directory $(addprefix hmc8c-,$(filter-out $(HMC8C_BESIDE),$(HMC8C_CHECKS)))

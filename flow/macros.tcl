@@ -13,6 +13,22 @@ set core_ux [expr {double([$core xMax]) / $dbu}]
 set core_uy [expr {double([$core yMax]) / $dbu}]
 set halo $::floorplan(halo)
 
+# A plan may give its macros a narrower halo on the three edges without
+# signal pins (::floorplan(halo_side)); the pin edge keeps ::floorplan(halo).
+# The SRAMs' signal pins lie on the bottom edge of their LEF, so on the south
+# edge in R0 and on the north edge in MX.
+proc macro_halos {orient} {
+  set pin $::floorplan(halo)
+  if {![info exists ::floorplan(halo_side)]} {
+    return [list $pin $pin $pin $pin]
+  }
+  set side $::floorplan(halo_side)
+  if {$orient in {R0 MY}} {
+    return [list $side $pin $side $side]
+  }
+  return [list $side $side $side $pin]
+}
+
 # Macros by instance name; each pattern must find exactly one block
 set blocked 0.0
 foreach entry $::floorplan(macros) {
@@ -35,10 +51,12 @@ foreach entry $::floorplan(macros) {
 
   # Halo as a hard placement blockage, clipped to the core
   set box [$inst getBBox]
-  set x1 [expr {max($core_x, double([$box xMin]) / $dbu - $halo)}]
-  set y1 [expr {max($core_y, double([$box yMin]) / $dbu - $halo)}]
-  set x2 [expr {min($core_ux, double([$box xMax]) / $dbu + $halo)}]
-  set y2 [expr {min($core_uy, double([$box yMax]) / $dbu + $halo)}]
+  # Each halo edge: west, south, east, north
+  lassign [macro_halos $orient] west south east north
+  set x1 [expr {max($core_x, double([$box xMin]) / $dbu - $west)}]
+  set y1 [expr {max($core_y, double([$box yMin]) / $dbu - $south)}]
+  set x2 [expr {min($core_ux, double([$box xMax]) / $dbu + $east)}]
+  set y2 [expr {min($core_uy, double([$box yMax]) / $dbu + $north)}]
   create_blockage -region [list $x1 $y1 $x2 $y2] -inst $name
   set blocked [expr {$blocked + ($x2 - $x1) * ($y2 - $y1)}]
 

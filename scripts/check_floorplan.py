@@ -26,7 +26,6 @@ import math
 import re
 import sys
 
-TARGET_UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 3.0
 CHAIN_BALANCE = 0.10
 SPARE_REACH = 100.0
@@ -119,9 +118,12 @@ def read_floorplan(path):
     values = {}
     for name, value in re.findall(r"^set ::floorplan\((\w+)\)\s+([0-9.]+)\s*$", text, re.M):
         values[name] = float(value)
-    for name in ["core_width", "core_height", "margin_x", "margin_y", "halo", "min_row", "site_width", "grid"]:
+    for name in ["core_width", "core_height", "margin_x", "margin_y", "halo", "min_row", "site_width", "grid",
+                 "target"]:
         if name not in values:
             raise Unreadable(f"{path}: no ::floorplan({name})")
+    # The edges without signal pins may have a narrower halo
+    values.setdefault("halo_side", values["halo"])
     macros = re.findall(r"\[list\s+(\S+)\s+(R0|MX|MY|R180)\s+([0-9.]+)\s+([0-9.]+)\]", text)
     pins = re.findall(r"\[list\s+(\w+)\s+(left|right|top|bottom)\s+([0-9.]+)\s+([0-9.]+)\]", text)
     if not macros or not pins:
@@ -165,6 +167,16 @@ def box_of(component, sizes):
     if orient in ("E", "W", "FE", "FW"):
         width, height = height, width
     return (x, y, x + width, y + height)
+
+
+def halo_box(macro, sizes, plan):
+    """The macro's box grown by its halos: the plan's halo on the pin edge
+    (south in R0, north in MX, the LEF's bottom edge), halo_side on the
+    others."""
+    x1, y1, x2, y2 = box_of(macro, sizes)
+    pin, side = plan["halo"], plan["halo_side"]
+    south, north = (pin, side) if macro[4] in ("N", "FN") else (side, pin)
+    return (x1 - side, y1 - south, x2 + side, y2 + north)
 
 
 def union_area(boxes):
@@ -277,7 +289,8 @@ def main():
     core = (plan["margin_x"], plan["margin_y"],
             plan["margin_x"] + plan["core_width"], plan["margin_y"] + plan["core_height"])
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    halo = plan["halo"]
+    halo, halo_side = plan["halo"], plan["halo_side"]
+    target = 100.0 * plan["target"]
 
     def split(layout):
         macros = {c[0]: c for c in layout["components"] if sizes[c[1]][2]}
@@ -289,16 +302,16 @@ def main():
 
     # Starting utilization
     macro_boxes = [box_of(m, sizes) for m in early_macros.values()]
-    halo_boxes = [(max(core[0], b[0] - halo), max(core[1], b[1] - halo),
-                   min(core[2], b[2] + halo), min(core[3], b[3] + halo)) for b in macro_boxes]
+    halo_boxes = [(max(core[0], b[0]), max(core[1], b[1]), min(core[2], b[2]), min(core[3], b[3]))
+                  for b in (halo_box(m, sizes, plan) for m in early_macros.values())]
     macro_area = sum((b[2] - b[0]) * (b[3] - b[1]) for b in macro_boxes)
     blocked = union_area(halo_boxes)
     cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in early_cells)
     free = core_area - blocked
     utilization = 100.0 * cell_area / free
-    verdict("utilization", abs(utilization - TARGET_UTILIZATION) <= UTILIZATION_TOLERANCE,
+    verdict("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
             f"{utilization:.1f}% = {cell_area:.0f} um2 of cells over {core_area:.0f} core - {macro_area:.0f} macros"
-            f" - {blocked - macro_area:.0f} halos = {free:.0f} um2 (target {TARGET_UTILIZATION:.0f}"
+            f" - {blocked - macro_area:.0f} halos = {free:.0f} um2 (target {target:.0f}"
             f" +/- {UTILIZATION_TOLERANCE:.0f})")
 
     # Macros as planned: place, orientation, grids and flush edges
@@ -338,11 +351,11 @@ def main():
     for cell in cells:
         cx1, cy1, cx2, cy2 = box_of(cell, sizes)
         for name, macro in macros.items():
-            mx1, my1, mx2, my2 = box_of(macro, sizes)
-            if cx2 > mx1 - halo + 1e-3 and cx1 < mx2 + halo - 1e-3 and cy2 > my1 - halo + 1e-3 and \
-               cy1 < my2 + halo - 1e-3:
+            hx1, hy1, hx2, hy2 = halo_box(macro, sizes, plan)
+            if cx2 > hx1 + 1e-3 and cx1 < hx2 - 1e-3 and cy2 > hy1 + 1e-3 and cy1 < hy2 - 1e-3:
                 near.append(f"{cell[0]} by {name}")
-    verdict("halos", not near, f"{len(near)} cells within {halo:.0f} um of a macro {near[:3] if near else ''}")
+    reach = f"{halo:.0f} um" if halo == halo_side else f"{halo:.0f} um (pin edge) or {halo_side:.0f} um (other edges)"
+    verdict("halos", not near, f"{len(near)} cells within {reach} of a macro {near[:3] if near else ''}")
 
     # Rows beside the macros
     short = [(x, y, length) for x, y, length in placed["rows"] if length < plan["min_row"] - 1e-6]
