@@ -377,12 +377,13 @@ signoff: signoff-a signoff-b signoff-hmc8 signoff-hmc8f signoff-hmc8c
 
 signoff-a: final
 	signoff run signoff/hmc.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
-	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-spares check-clocks model-check views
+	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-spares check-clocks model-check views \
+	  reset-arrival
 
 signoff-b: final
 	@$(MAKE) --no-print-directory eco revb-synth
 	signoff run signoff/hmc_b.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
-	@$(MAKE) --no-print-directory revb-checks views-b
+	@$(MAKE) --no-print-directory revb-checks views-b revb-reset-arrival
 
 # Every configuration keeps the layouts of release 1.2, DEF and GDS
 RELEASE_LAYOUTS := runs/release_1.2_layouts.txt
@@ -394,7 +395,7 @@ check-release-layouts:
 	  $(foreach level,$(RELEASE_LEVELS),$(foreach kind,def gds,$(level)/final/hmc.$(kind)=build/$(level)/final/hmc.$(kind)))
 
 # The derivative's checks read its final layout as it is
-HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views
+HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views reset-arrival
 
 # The equivalence proof of hmc8's routed netlist runs beside the sign-off,
 # which reads the same layout and writes nothing into it
@@ -406,6 +407,11 @@ signoff-hmc8:
 	wait $$proof; proved=$$?; grep -E "Verdict|FAIL" $(HMC8)/equiv-final.log; \
 	[ $$status -eq 0 ] && [ $$proved -eq 0 ]
 	@$(MAKE) --no-print-directory $(addprefix hmc8-,$(filter-out equiv-final,$(HMC8_CHECKS)))
+
+# Revision B's reset arrival, on its final layout and views
+.PHONY: revb-reset-arrival
+revb-reset-arrival:
+	@$(MAKE) --no-print-directory LEVEL=hmc_b PLAN=flow/plan_hmc.tcl BUILD=$(REVB) reset-arrival
 
 # Revision B's views come from its final layout alone
 views-b:
@@ -614,7 +620,8 @@ hmc8f-%: hmc8f-sources
 # The speed grade's checks read its final layout as it is. The routed-netlist
 # proof and the stricter antenna deck run beside the sign-off, which reads
 # the same layout and writes nothing into it.
-HMC8F_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views
+HMC8F_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views \
+               reset-arrival macro-pins
 HMC8F_BESIDE = equiv-final antenna-strict
 
 signoff-hmc8f:
