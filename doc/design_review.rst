@@ -261,3 +261,38 @@ J9     15.5 drops the caveat that the power         L    Section 15.5 gives the 
                                                          bound, and the static drop of VDD (0.25%)   VSS 2.80 mV)
                                                          and VSS (0.23%) against the limit of 3%
 =====  ===========================================  ===  ==========================================  ==========================  ==========
+
+6. Area Recovery
+================
+
+A reading of the area-recovery work (the compact outline hmc8c, its plan,
+limits and floorplan check) and of the hand-off of every configuration
+gave the findings of the following table, with the severities of
+section 1.
+
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+ID     Failing case                                 Sev  Fix                                         Covered by                  Status
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+L1     The metal fill drew on TopMetal2 (28% after  S    Fill view and the project's density call    Makefile (no fill target),  fixed
+       fill), which belongs to the chip because          withdrawn. Every configuration is handed    HMC Integration Notes,
+       the block's grid ends on TopMetal1, so the        off unfilled, and the chip fills every      section 10
+       filled GDS put shapes on the chip's layer         layer over the block
+L2     The reset assertion delay to the handshake   M    make revb-reset-arrival times it on         make revb-reset-arrival:    passes
+       outputs was timed on revision A, hmc8 and         revision B's final layout with its views'   shot_ready at 6.676 ns
+       hmc8f but not on revision B                       SPEF, and make signoff runs the report for  slow and 2.658 ns fast,
+                                                         every configuration                         against 6.670 and 2.657 ns
+                                                                                                     on revision A
+M1     The area goal of hmc8c (a die of at most     M    hmc8c is sized by its die, and its          make hmc8c-check-floorplan  passes
+       1,886,800 um2) contradicts the rule of 53%        starting utilization follows from the die   (58.9% against 59 +/- 3),
+       starting utilization                              and its halos. The floorplan check reads    seen failing with a side
+                                                         each plan's own target and halos            halo of 20 um (250 cells
+                                                                                                     within the halos);
+                                                                                                     floorplan DEFs of hmc and
+                                                                                                     hmc8 rebuilt unchanged
+M2     The filled view's density could never pass.  M    As L1. Density, TopMetal2's above all, is   HMC Integration Notes,      fixed
+       With TopMetal2 empty the kit's density deck       the chip's check after its own fill over    section 10
+       fails TM2.c (25%) on any block, and the kit       the whole die
+       allows no waiver
+M3     The limits file of hmc8c was absent at       L    None needed: the locked limits are copied   signoff/hmc8c.toml, which   no fault
+       first                                             unchanged as signoff/hmc8c.limits.toml      includes it
+=====  ===========================================  ===  ==========================================  ==========================  ==========

@@ -70,9 +70,29 @@ reset tree after several ns. At the slow corner shot_ready falls at most
 6.67 ns after rst_n on revision A, 5.15 ns on hmc8 and 4.56 ns on hmc8f
 (``make reset-arrival``, ``make hmc8-reset-arrival`` and
 ``make hmc8f-reset-arrival``, run 015; HMC Datasheet, section 15.5 lists
-every handshake output). Revision B's layout was not timed for this. The
-chip must not take shot_ready, corr_valid or the sensor ready outputs as
-valid until that time after rst_n falls at the block's pin.
+every handshake output of hmc8 and hmc8f). On revision B it falls at most
+6.68 ns after rst_n (``make revb-reset-arrival``, on release 1.2's layout
+of revision B with its views' SPEF). ``make signoff`` runs the report for
+every configuration. The delays of both revisions, from the shortest
+(early-derated) to the longest (late-derated), are listed in the following
+table.
+
+===============  ================  ================  ================  ================
+Output (ns)      A, slow           B, slow           A, fast           B, fast
+===============  ================  ================  ================  ================
+shot_ready       6.034 to 6.670    6.039 to 6.676    2.403 to 2.657    2.404 to 2.658
+corr_valid       4.616 to 5.105    4.616 to 5.105    1.857 to 2.054    1.857 to 2.054
+sens_cap_ready   1.762 to 1.951    1.762 to 1.951    0.721 to 0.798    0.721 to 0.798
+sens_opt_ready   1.753 to 1.941    1.753 to 1.941    0.718 to 0.795    0.718 to 0.795
+===============  ================  ================  ================  ================
+
+Revision B's metal changes add 6 ps to shot_ready at the slow corner and
+1 ps at the fast one, and nothing to the other handshake outputs. Its
+longest assertion path to any output is 7.114 ns at the slow corner (to
+scan_out[0], through a spare flip-flop), against 7.108 ns on revision A and
+the bound of 8.0 ns. The chip must not take shot_ready, corr_valid or the
+sensor ready outputs as valid until the longest delay of its configuration
+has passed after rst_n falls at the block's pin.
 
 4. Timing at the Boundary
 =========================
@@ -187,8 +207,8 @@ The chip must provide the following for either revision.
 
 - TopMetal2 over the whole block, for the chip's supply grid, which joins
   the block's TopMetal1 straps along their length.
-- Metal fill and the density rules of every layer. The block has no metal
-  fill and its density was not checked.
+- Metal fill of every layer over the block, and the kit's density rules
+  over the whole die after that fill (section 10).
 - The test rules of section 5: test_mode and scan_en at 0 in functional
   mode, and in test mode scan_en, rst_n and sens_rst_n changing within the
   scan budget after a clk edge.
@@ -199,11 +219,10 @@ The chip must provide the following for either revision.
 6.3 Not Run
 -----------
 
-The sign-off leaves the density rules out. Fill and the density deck were
-run apart from it on revision A, hmc8 and hmc8f (section 10), and not on
-revision B. The
-sign-off's crossing search covers both modes. In shift mode it finds the
-crossings of functional mode and the reset paths that test_mode opens,
+The sign-off leaves the kit's density rules out, since density is the
+chip's check after its own fill (section 10). The sign-off's crossing
+search covers both modes. In shift mode it finds the crossings of
+functional mode and the reset paths that test_mode opens,
 which the configuration lists as an unverified scheme with its reason
 (recovery and removal are timed at every flip-flop in shift mode). The
 search does not follow scan paths, and every chain stays in one clock
@@ -452,15 +471,47 @@ chip that holds both grades in one slot must balance its tree for each.
 The views are written by ``make hmc8f-views`` under the same names as
 hmc8's, and their timing is compared with the sign-off's in section 7.5.
 
-10. Metal Fill
-==============
+10. Metal Fill and Density
+==========================
 
-The hand-off GDS carries no fill, and the sign-off leaves the kit's
-density rules out. ``make fill`` writes build/LEVEL/fill/hmc_fill.gds, a
-copy with Activ, Metal1 to Metal5, TopMetal1 and TopMetal2 fill on the
-kit's filler datatype, one cell a layer below a cell hmc_fill, and
-``make check-density`` passes the kit's density deck on it for hmc, hmc8
-and hmc8f (run 016). The chip can take this fill or fill the block
-itself. A chip that routes TopMetal2 over the block must remove cell
-hmc_fill_TopMetal2 and fill that layer itself. The timing of sections 4
-and 7.5 holds no fill coupling.
+Every configuration is handed off unfilled. The chip fills every layer
+over the block, TopMetal2 included, as part of its own fill of the whole
+die. TopMetal2 belongs to the chip (section 1), so the block draws nothing
+on it. The abstract obstructs Metal1 to TopMetal1 over the whole block
+(section 7.1), so the fill must be drawn with the block's GDS merged in and
+not from the abstract. The block defines no fill keep-out of its own.
+
+Density is the chip's check. The chip runs the kit's density rules after
+its fill over the whole die, the block included. TopMetal2 matters most,
+because with it left empty the kit's density deck fails its minimum of 25%
+(rule TM2.c) on any block and the kit allows no waiver, so these rules
+can't pass at block level. The sign-off can run the same rules and leaves
+them off for the block for this reason. No filled GDS is handed off,
+because it would need the sign-off's own DRC and LVS on that file, and
+revision B would have to keep revision A's Activ fill exactly for the XOR
+of the base layers to hold.
+
+Run 016 filled copies of the final GDS of hmc, hmc8 and hmc8f and ran the
+density deck on them, before this hand-off was settled. Unfilled, hmc8f
+failed with 41 markers, with Metal1 to Metal5 at 12.7 to 26.6% against 35%
+and Activ at 31.4%. Filled, every layer of the block reached the kit's
+minimum density, as listed in the following table (global, in percent,
+the lowest of the three configurations).
+
+==========  ======  ========
+Layer       Filled  Minimum
+==========  ======  ========
+Activ       40.32   35
+Metal1      48.08   35
+Metal2      39.53   35
+Metal3      41.53   35
+Metal4      49.26   35
+Metal5      44.51   35
+TopMetal1   33.10   25
+==========  ======  ========
+
+The deck measured density over the block's extent, so the chip's windows
+differ. Run 016 also filled TopMetal2, which the chip owns, and that view
+has been withdrawn. Revision B was not filled. The timing of sections 4
+and 7.5 holds no fill coupling, so the chip's timing after fill must come
+from its own extraction of the filled die.

@@ -5,6 +5,19 @@
 Run 016: Fill and Density
 =========================
 
+The fill view and the density call of this run were withdrawn later, and
+``make fill``, ``make check-density`` and their scripts have been removed.
+The fill drew on TopMetal2 (28% after fill), which belongs to the chip
+because the block's grid ends on TopMetal1. With TopMetal2 left empty the
+kit's density deck fails rule TM2.c (25%) on any block, and the kit allows
+no waiver, so density is checked by the chip after its own fill over the
+whole die. The sign-off can run the same density rules, which the
+project's own call duplicated. Every configuration is now handed off
+unfilled (HMC Integration Notes, section 10). The record below is kept as
+measured. It shows that the block's layers, Activ to TopMetal1, can be
+filled to the kit's minimum densities. Its TopMetal2 figures are of no use
+to the chip, which owns that layer.
+
 The sign-off's DRC leaves the kit's density rules out, so the final GDS of
 each configuration had never been filled or checked for density. The
 kit's density deck, run on hmc8f's final GDS of release 1.2, fails with 41

@@ -26,7 +26,10 @@ its sign-off, whose hold over both modes is +0.050 ns (shift mode). Run
 015 is release 1.2 of all four configurations. Its row gives hmc8f, and
 the figures of hmc, hmc_b and hmc8 equal those of run 013. Run 016
 filled the final GDS of hmc, hmc8 and hmc8f and passed the kit's density
-deck on each, and changed no layout, so it has no row.
+deck on each, and changed no layout, so it has no row. Its fill view and
+density call are withdrawn, because the fill drew on TopMetal2, which is
+the chip's layer, and with TopMetal2 empty the density deck fails on any
+block. Density is the chip's check after its own fill.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2

@@ -60,7 +60,7 @@ is the same in runs 014 and 015.
 | Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 0.22% at 37.1 mW | 0.25% at 41.3 mW | 015 |
 | Spare cells | 3% of the final cell area, within 100 um on the rows | 3.08%, 93.7 um | 30 cells used | 3.08%, 95.2 um | 3.09%, 95.8 um | 005, 012, 014 |
 | Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | n/a | 006 |
-| DRC, LVS, antennas | clean (density: run 016, on a filled copy) | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 015 (590 rules); 011, 012, 014 (862 rules) |
+| DRC, LVS, antennas | clean (density is the chip's check) | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 015 (590 rules); 011, 012, 014 (862 rules) |
 | Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 0 markers in 31 rules | 005, 006, 012, 014 |
 | Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | +0.090 against +0.161 ns | `doc/integration.rst` 7.5 |
 
@@ -78,16 +78,19 @@ Closed for hmc8f: the budgets at 7.407 ns with a macro clock lead of
 0.75 ns and synthesis at the new period (specification section 15), with
 no RTL change (run 014), and release 1.2 (run 015). The reset assertion
 delay to the handshake outputs, which the sign-off does not time, is
-reported for revision A, hmc8 and hmc8f (`make reset-arrival`, up to
-6.67 ns on revision A at the slow corner, specification section 15.5 and
-`doc/integration.rst` section 3).
+reported for every configuration by `make signoff`. At the slow corner
+shot_ready falls up to 6.67 ns after rst_n on revision A (run 015) and
+6.68 ns on revision B (`make revb-reset-arrival` on its release 1.2
+layout), as `doc/integration.rst` section 3 lists by port.
 
-Metal fill and density (run 016): `make fill` writes a filled copy of the
-final GDS and `make check-density` runs the kit's density deck on it. hmc,
-hmc8 and hmc8f pass with 0 markers, and the unfilled GDS fails with 41.
-Open or not run, for all four: timing with the fill in place, the kit's
-extra-rules deck on the filled GDS, and revision B's fill. The spare reach is measured on the standard-cell rows
-(specification section 8.4): an ECO changes only cells, and no cell can
+Not run, for all four: metal fill and the kit's density rules. Every
+configuration is handed off unfilled, and the chip fills every layer over
+the block and checks density over the whole die (`doc/integration.rst`
+section 10). TopMetal2 belongs to the chip, and with it empty the kit's
+density deck fails rule TM2.c on any block, so density can't pass at block
+level. The fill and density figures of run 016 stay as a withdrawn record.
+The spare reach is measured on the standard-cell rows (specification
+section 8.4): an ECO changes only cells, and no cell can
 stand inside a macro, so points inside a macro lie up to 159 um from a
 cluster. The sign-off's `rtl` check rests on random cycles for the
 multiplier points (232 of 14,353 on hmc, 322 of 15,433 on hmc8); the
@@ -145,8 +148,7 @@ step stops at its start (seen once, exit -11).
 | `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8 and hmc8f likewise; then `check-release-layouts` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same, with each sign-off a release run that allows no open item |
 | `make check-release-layouts` | hmc, hmc_b, hmc8 and hmc8f against the DEF and GDS digests of release 1.2 (`runs/release_1.2_layouts.txt`) |
-| `make fill`, `make check-density` | A filled copy of the final GDS (`scripts/fill.py`), and the kit's density deck on it |
-| `make reset-arrival`, `make hmc8f-macro-pins` | Reset assertion delay to every output at the slow and fast corners; setup slack of every SRAM pin class (`FROM=` names another build's layout) |
+| `make reset-arrival`, `make revb-reset-arrival`, `make hmc8f-macro-pins` | Reset assertion delay to every output at the slow and fast corners, on revision A's or revision B's final layout; setup slack of every SRAM pin class (`FROM=` names another build's layout) |
 | `make hmc8f-TARGET`, `make signoff-hmc8f`, `make hmc8f-retime FROM=build/hmc8` | Any target on the speed grade, its sign-off with its checks and views, and another level's layout timed at its constraints |
 | `make path-groups-final`, `make check-commands` | Worst setup and hold by start and end unit of the final layout; the commands the build calls |
 | `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
