@@ -15,11 +15,11 @@
 #     281 rows   core 1,062.18 um, die 1,084.86 um tall
 #     3581 sites core 1,718.88 um, die 1,739.04 um wide (1.603 : 1)
 #     die area 1,886,615 um2
-#   core                                 1,825,777 um2
+#   core                                 1,825,760 um2
 #   macros                                 573,248 um2
 #   halos, 40 um on the pin edges and
-#   10 um on the others, inside the core   154,934 um2
-#   rows                                 1,097,595 um2
+#   10 um on the others, inside the core   154,933 um2
+#   rows                                 1,097,578 um2
 #   cells after scan, spares and ties      646,447 um2   hmc8, run 010
 #   starting utilization                     58.9%
 set ::floorplan(cell_area)      646447.0
@@ -47,7 +47,10 @@ set ::floorplan(margin_y)       11.34
 # 10 um keeps the cell rows, their Metal1 rails and the core grid's Metal5
 # straps clear of the SRAM's Metal1 to Metal4 obstruction and its Metal4
 # supply pins, and leaves 20 Metal2 and Metal4 tracks beside the macro for
-# the wires that pass it.
+# the wires that pass it. At global placement the flow's macro step keeps
+# cells 40 um off every macro edge, as in hmc and hmc8, since with 10 um
+# the first routes overflowed 2,604 tracks against 924 (run 017). The
+# legalizer and the repair and clock buffers may use the band beyond 10 um.
 set ::floorplan(halo)           40.0
 set ::floorplan(halo_side)      10.0
 set ::floorplan(min_row)        14.0
@@ -81,8 +84,8 @@ set ::floorplan(macros) [list \
 
 # hmc8's edges and order: shot_ on the west edge in the shot channel, corr_
 # on the east edge across the evaluator channel, sens_ on the north edge
-# between acc0 and patch_hi, clk at the middle of the south edge between
-# height1 and patch_lo, with reset, scan and test beside it.
+# between acc0 and patch_hi, clk at the middle of the south edge, with
+# reset, scan and test beside it.
 #
 # Each entry: port prefix, edge, from, to. An entry whose ends agree is one
 # pin.
@@ -90,8 +93,8 @@ set ::floorplan(pins) [list \
   [list shot_ left   375.82  536.76] \
   [list corr_ right  219.77  842.41] \
   [list sens_ top    416.64  1032.96] \
-  [list clk   bottom 763.20  763.20] \
-  [list rst_n bottom 663.20  863.20] \
-  [list scan_ bottom 663.20  863.20] \
-  [list test_ bottom 663.20  863.20] \
+  [list clk   bottom 859.44  859.44] \
+  [list rst_n bottom 759.44  959.44] \
+  [list scan_ bottom 759.44  959.44] \
+  [list test_ bottom 759.44  959.44] \
 ]

@@ -110,6 +110,16 @@ def read_def(path):
         x, y, count, _, step = (int(v) for v in match.groups())
         rows.append((x / scale, y / scale, count * step / scale))
     layout["rows"] = rows
+
+    # Soft placement blockages, which the flow's macro step adds
+    soft = []
+    blockages = re.search(r"^BLOCKAGES\b.*?;(.*?)^END BLOCKAGES", text, re.S | re.M)
+    for entry in (blockages.group(1).split(";") if blockages else []):
+        match = re.search(r"PLACEMENT\s.*?\+\s+SOFT\b.*?RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          entry, re.S)
+        if match:
+            soft.append(tuple(int(v) / scale for v in match.groups()))
+    layout["soft"] = soft
     return layout
 
 
@@ -309,6 +319,16 @@ def main():
     cell_area = sum(sizes[c[1]][0] * sizes[c[1]][1] for c in early_cells)
     free = core_area - blocked
     utilization = 100.0 * cell_area / free
+    # Soft keep-outs of the flow's macro step beyond the halos, as a share of
+    # the rows, and the utilization of the rows that they leave (a note)
+    clip = [(max(core[0], b[0]), max(core[1], b[1]), min(core[2], b[2]), min(core[3], b[3])) for b in early["soft"]]
+    clip = [b for b in clip if b[2] > b[0] and b[3] > b[1]]
+    beyond = union_area(halo_boxes + clip) - blocked if clip else 0.0
+    share = 100.0 * beyond / free
+    keepouts = (f"{beyond:.0f} um2 of soft keep-outs beyond the halos, {share:.1f}% of the rows;"
+                f" {100.0 * cell_area / (free - beyond):.1f}% utilization on the rest")
+    print(f"NOTE {'keepouts':<20} {keepouts}")
+
     verdict("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
             f"{utilization:.1f}% = {cell_area:.0f} um2 of cells over {core_area:.0f} core - {macro_area:.0f} macros"
             f" - {blocked - macro_area:.0f} halos = {free:.0f} um2 (target {target:.0f}"
