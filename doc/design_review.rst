@@ -296,3 +296,75 @@ M2     The filled view's density could never pass.  M    As L1. Density, TopMeta
 M3     The limits file of hmc8c was absent at       L    None needed: the locked limits are copied   signoff/hmc8c.toml, which   no fault
        first                                             unchanged as signoff/hmc8c.limits.toml      includes it
 =====  ===========================================  ===  ==========================================  ==========================  ==========
+
+7. Review of Section 16
+=======================
+
+A reader who had no part in specification section 16 (the compact outline
+hmc8c) read the requirements and the plan and worked cases through the
+section with numbers, on the layout of run 017a. Each finding, its fix and
+the run or check that covers it are listed in the following table, with
+the severities of section 1. Runs 017b and 017c were made after the
+reading, and run 017c is the layout in sign-off. Cases that held were the
+outline arithmetic and the areas of the plan, the macro places and the
+rows, the SRAM pins and the pin segments, the grid's straps and supply
+points, the track counts, the clock figures, the scan chains and spare
+counts, and the routing and path group figures against the logs.
+
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+ID     Failing case                                 Sev  Fix                                         Covered by                  Status
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+N1     The flow's macro step keeps cells 40 um off  S    The soft keep-out of 40 um is kept for      runs 017a, 017b and 017c;   stated
+       every macro edge at global placement, so          hmc8c, as for hmc and hmc8, since with 10   make hmc8c-check-floorplan
+       the 10 um side halos give global placement        um the first routes overflowed 2,604        (NOTE keepouts, 12.4% of
+       no room, and 58.9% is not the utilization         tracks and 1 was left at the end. Section   the rows, 67.3% on the
+       it sees (67.3% on the rows it may fill)           16.3 states the hard halos, the keep-outs   rest)
+                                                         and the band that legalization, the tree
+                                                         and the repair may use, and 16.2 gives
+                                                         both utilizations. The floorplan check
+                                                         prints the keep-outs as a note
+N2     The keep-outs cover the west ends of the     M    Sections 16.4 and 16.6 give the keep-outs   run 017c (u_ingest ->       stated
+       ingest, shot and fitter channels, so the          as the cause of the accumulator read        u_ingest +0.717 ns,
+       accumulators' read registers stand about          group's slack, with the distances (median   rdata[8] 419 um from its
+       300 um from their pins and the read nets          322 and 325 um). hmc8 has the same          pin)
+       are buffered. Sections 16.4 and 16.6 gave         keep-outs, and its released layout is
+       other causes                                      unchanged
+N3     The buses across the evaluator channel are   M    Section 16.4 lists the measured crossings   runs 017a and 017c (530     fixed
+       counted as about 140 horizontal and 168           of hmc8, 017a and 017c, tie-offs included,  nets at the mouth, fullest
+       vertical wires, and said to be those of           against the tracks, and ties the fullest    gcell 95%)
+       hmc8. The routed layout has 548 nets at the       gcell to them. The claim that the buses
+       mouth (445 in hmc8) and 248 tie-offs across       are those of hmc8 is dropped
+       each pin halo
+N4     The 53% of section 7.1 and the requirements  M    Section 16.1 names both departures and      run 017c; make              fixed
+       and the halos of at least 40 um of section        their reason, the die goal of               hmc8c-check-floorplan
+       7.2 and the plan are replaced without being       signoff/hmc8c.limits.toml, and points to    (58.9% against 59 +/- 3)
+       named, and the 10 um halos are argued from        this review. The argument from the check's
+       the check's own range                             range is dropped
+N5     clk stood at 763.20 um, 96 um west of the    M    clk at 859.44 um and the reset, scan and    run 017c; make              fixed
+       middle of the south edge where section 8.1        test pins at 759.44 to 959.44 um            hmc8c-check-floorplan (209
+       places it                                         (flow/plan_hmc8c.tcl), clear of patch_lo's  of 209 pins)
+                                                         halo at 1,022.96 um
+N6     The timing account misstates hmc8's worst    M    Section 16.6 breaks the worst 2P and 1P     runs 017a and 017c (macro   fixed
+       read (two inverters, not one buffer),             reads of hmc8, 017a and 017c down term by   pin and path group timing
+       leaves out the local lead and two groups          term, lists every group of the three final  of the final layouts,
+       that lost slack, and puts a swing that            layouts, and gives the causes the reports   hmc8's of run 012)
+       comes at the detailed route down to the           show: the lead on patch_hi's read, the
+       repair's buffers                                  keep-outs on the accumulator read, and the
+                                                         data path on the refresher and the
+                                                         evaluator
+N7     The spare reach is sampled every 10 um on    L    Section 16.5 says how the check samples     make hmc8c-check-floorplan  stated
+       the bottom edge of each row. Sampled finer,       and gives the finer figures, 98.0 um        (93.6 um, run 017c)
+       the farthest row point of 017a is 98.0 um         (017a) and 98.4 um (017c). The check is
+       from a cluster, not 94.1 um                       unchanged
+N8     The IR estimate holds as a mean, but the     L    The grid keeps hmc8's pitches and offsets   sign-off of run 017c        stated
+       last VDD strap ends 84.66 um short of the         (22 VDD and 23 VSS straps). Section 16.5    (section 16.7)
+       east edge of the die, over the correction         states the east gap and leaves the figure
+       registers                                         to the sign-off's IR check and its worst
+                                                         location
+N9     Smaller errors: the areas of the plan        L    Corrected in section 16 and the plan        runs 017a and 017c          fixed
+       comment, the global route's wire length           (1,825,760 and 1,097,578 um2, 1,716,442 um
+       given as the route's, the SRAM supply pins        routed, VDD! over the lowest 38.8 or 47.0
+       and obstruction, antenna diodes inside a          um, no diodes, about 2,081,000 um2). Every
+       hard halo, the die with 40 um halos, and          figure names run 017a, 017b or 017c
+       figures of an unnamed run
+=====  ===========================================  ===  ==========================================  ==========================  ==========

@@ -1320,3 +1320,501 @@ since the logic that pin swapping rebuilds slows the routed-netlist proof
 group the refresher's coefficient path, and +0.057 ns of hold at the fast
 corner at the shot inputs. The macro lead measured 0.688 ns at the slow
 corner and 0.263 ns at the fast one. No RTL change was needed.
+
+16. Compact Outline hmc8c
+=========================
+
+16.1 Scope
+----------
+
+hmc8c is hmc8, at the same 120 MHz, in a die of at most 90% of the area of
+hmc8, about 1.6 : 1 and wide along the shot flow. Its RTL, function and
+schedule are those of hmc8 (sections 14.1 and 14.2). No RTL change was
+needed, so there is no hmc8c/rtl.patch. Its sources are made by
+``make hmc8c-sources`` from rtl/ and tb/ with the patches of eco/ and
+hmc8/, and its bench runs are the twelve of hmc8 on those sources. The
+sign-off configuration is signoff/hmc8c.toml, with the limits of hmc8 and
+the die area goal in signoff/hmc8c.limits.toml and the supply points in
+signoff/hmc8c_supplies.toml. The plan is flow/plan_hmc8c.tcl, and the flow
+runs as ``make hmc8c-TARGET`` into build/hmc8c. As for hmc8, no connection
+points for a later metal change are kept, and the repairs use the SRAM hold
+uncertainty of section 14.6.
+
+hmc8c departs from two rules of the block. Its starting utilization is not
+the 53% of section 7.1 and the requirements, and its macro edges without
+pins take halos of 10 um, not the halos of at least 40 um of section 7.2
+and the plan. Both give way to the die goal of signoff/hmc8c.limits.toml
+(at most 1,886,800 um2). The starting utilization follows from that die
+(section 16.2), and the halos are derived in section 16.3. The section was
+reviewed as a change of the architecture, and the findings and their fixes
+are listed in the HMC Design Review, section 7.
+
+Three layouts were made from the plan. Run 017a is the first floorplan.
+Run 017b is a trial with the flow's soft keep-out at 10 um (section 16.3),
+which was not kept. Run 017c has the outline, halos and macro places of
+017a with clk moved to the middle of the south edge (section 16.4). It is
+the layout in sign-off, and a figure without a run named is its own.
+
+The differences from hmc8 are listed in the following table, with the
+figures of runs 010 and 012 for hmc8 and of run 017c for hmc8c.
+
+==================================  ======================  ===========================
+Item                                hmc8                    hmc8c
+==================================  ======================  ===========================
+Sizing rule                         53% start (7.1)         die of at most 1,886,800 um2
+Core (um)                           1,804.32 x 1,126.44     1,718.88 x 1,062.18
+Die (um)                            1,824.48 x 1,149.12     1,739.04 x 1,084.86
+Die area                            2,096,546 um2           1,886,615 um2 (90.0%)
+Starting utilization (7.1)          53.3%                   58.9%
+Utilization outside the keep-outs   57.4%                   67.3%
+Hard halos                          40 um on all edges      40 um pin edge, 10 um others
+Soft keep-out at global placement   40 um on all edges      40 um on all edges
+Evaluator channel                   686.90 um               622.64 um
+TopMetal1 straps, VDD and VSS       24 and 24               22 and 23
+Spare clusters                      88                      81
+Macro clock lead, final, slow       0.495 ns                0.380 ns
+==================================  ======================  ===========================
+
+Unchanged are the ports, packet formats, register map, clocks, modes and
+resets, the memories and their users, the pipeline of section 5.6, the
+constraints of section 9, the pin edges and their order, clk at the middle
+of the south edge, the grid's pitches and offsets, the scan plan and the
+spare rule.
+
+16.2 Outline
+------------
+
+hmc8c is sized by its die area, and its starting utilization follows from
+the die. The rule of section 7.1 (53%) stays that of hmc and hmc8. The
+limit is 90% of 2,096,546 um2, rounded down to 1,886,800 um2. The margins of
+section 7.1 (21 sites and 3 rows, 10.08 um in x and 11.34 um in y) are kept.
+For each row count the widest die under the limit is taken. 281 rows and
+3,581 sites give 1,739.04 x 1,084.86 um (1,886,615 um2, 1.603 : 1), which is
+nearer 1.6 : 1 than 280 rows (1.614) or 282 rows (1.592). One more site
+would give 1,887,136 um2, over the limit. The core is 1,718.88 x 1,062.18 um
+(1.62 : 1). The areas of the outline are listed in the following table,
+for hmc8 from its placement (run 010) and for hmc8c from run 017c.
+
+=========================================  =============  =============
+Item (um2)                                 hmc8           hmc8c
+=========================================  =============  =============
+Die                                        2,096,546      1,886,615
+Core                                       2,032,458      1,825,760
+Macros                                     573,248        573,248
+Halos inside the core                      245,687        154,933
+Rows (core less macros and halos)          1,213,522      1,097,578
+Soft keep-outs beyond the halos            86,327         136,481
+Cells after scan, spares and ties          646,447        646,427
+Starting utilization                       53.3%          58.9%
+Utilization outside the keep-outs          57.4%          67.3%
+=========================================  =============  =============
+
+The plan was set from the cell area of hmc8 (646,447 um2, run 010). Both
+placements of hmc8c (runs 017a and 017c) measured 646,427 um2, also 58.9%,
+and ``make hmc8c-check-floorplan`` holds it to the plan's 59% within 3
+points. At global placement the flow also keeps cells out of 136,481 um2 of
+rows beyond the halos (section 16.3), 12.4% of the rows, so global
+placement fills the rest to 67.3%. The check prints these two figures as a
+note and does not judge them.
+
+The rule of 53% cannot be met in this die. At 53% the cells need
+1,219,674 um2 of rows. With the halos of section 16.3 that is a core of
+1,947,855 um2, and at 1.6 : 1 with the margins a die of about
+2,010,600 um2, 96% of that of hmc8. With halos of 40 um on every edge of
+this outline (224,234 um2) the die would be about 2,081,000 um2, 99.3% of
+that of hmc8.
+
+16.3 Halos
+----------
+
+In the LEF of each of the three SRAMs (1P 512x32, 1P 256x16 and 2P 512x32)
+the signal pins lie within 0.26 um of the bottom edge, on Metal2, spread
+over the whole width (2.19 to 683.30 um on the 2P macro). The macro
+obstructs Metal1 and Metal3 over its whole area, and Metal2 and Metal4 in
+part. Its supply pins are upright Metal4 stripes. VSS! runs over the whole
+height, most VDD! stripes cover only the lowest 38.8 um (1P) or 47.0 um
+(2P), and VDDARRAY! covers the rest (flow/pdn.tcl). The pin edge is the
+south edge in R0 and the north edge in MX. The halo of each edge is
+listed in the following table.
+
+==================  ======  ===============================================
+Edge                Halo    Reason
+==================  ======  ===============================================
+Pin edge            40 um   Access to the Metal2 pins, whose nets, tie-offs
+                            included, leave the macro on Metal2 and Metal4
+                            (section 16.4)
+Other three edges   10 um   Keeps the rows and their Metal1 rails and the
+                            core grid's Metal5 straps clear of the macro's
+                            obstruction and its Metal4 supply pins
+==================  ======  ===============================================
+
+A halo of 10 um leaves 20 Metal2 and Metal4 tracks (0.48 um pitch) and 23
+Metal3 and Metal5 tracks (0.42 um pitch) beside a macro for the wires that
+pass it. The halos are hard placement blockages (flow/macros.tcl). The rows
+are cut at the 10 um halo, and each row that enters the 40 um band along a
+pin edge then loses the part across the macro and its side halos
+(flow/rows.tcl). No piece of row under 14 um is left, as in section 7.2.
+
+At global placement the flow's macro step adds soft keep-outs that reach
+40 um from every macro edge (MACRO_PLACE_HALO in flow/config.mk, the same
+for every level). They cover the band from 10 to 40 um beside each edge
+without pins, and between facing macros they also cover the west ends of
+the ingest, shot and fitter channels (section 16.4). Global placement keeps
+cells out of them. The legalizer, the clock tree builder and the repair
+buffers may use the band between 10 and 40 um, and spares are placed there
+too. Against hard halos of 40 um on every edge, the 10 um side halos add
+69,301 um2 of rows. Global placement does not fill them, but legalization,
+the tree, the spares and the repair can use them. In run 017c the soft
+keep-outs beyond the halos hold 4,108 um2 of cells after global placement
+and 12,336 um2 in the final layout, of which spares take 3,975 um2, tie
+cells 3,607 um2 and buffers 3,596 um2.
+
+Run 017b set the soft keep-out to the side halo of 10 um. The three runs
+are compared in the following table.
+
+===========================================  ===============  ===============  ===============
+Figure                                       017a             017b             017c
+===========================================  ===============  ===============  ===============
+Soft keep-out at global placement            40 um            10 um            40 um
+clk on the south edge                        763.20 um        859.44 um        859.44 um
+First global routes, overflowed tracks       924              2,604            943
+Gcell edges over                             717              2,004            723
+Overflow at the end of global routing        0                1 (Metal2)       0
+Setup, slow corner, after detailed route     +0.720 ns        +0.659 ns        +0.649 ns
+===========================================  ===============  ===============  ===============
+
+With 10 um the first routes overflowed about 2.8 times as many tracks,
+and the global route did not clear its last track, although setup was met
+and the detailed route ended clean. The keep-out of 40 um is therefore kept for
+hmc8c, as for hmc and hmc8.
+
+16.4 Floorplan
+--------------
+
+The regions of section 7.2 serve hmc8c unchanged, in a core that is 85.44 um
+narrower and 64.26 um lower than that of hmc8. The two patch macros face
+each other across the evaluator channel, so both halves of the coefficient
+bus leave their pins into the channel and no bus crosses a macro. The two
+accumulators face each other across the ingest channel, and the height
+banks face each other across the fitter channel, each with its pins into
+the channel. The shot channel between acc1 and height2/3 has no pin edge
+on either side, so its halos are 10 um, and the shot pins enter there. The
+height banks side by side meet in their 20 um gap, which their two side
+halos fill. The macros are listed in the following table, in core
+coordinates of their lower left corners.
+
+================  =============  =================  ==================
+Instance          Orientation    x (um)             y (um)
+================  =============  =================  ==================
+acc0              R0             0.00               870.84 (flush)
+acc1              MX             0.00               536.76
+height0, 1        MX             0.00, 256.80       0.00 (flush)
+height2, 3        R0             0.00, 256.80       257.04
+patch_hi          R0             1,032.96 (east)    842.41 (flush)
+patch_lo          MX             1,032.96 (east)    0.00 (flush)
+================  =============  =================  ==================
+
+The patch macros end 0.43 um short of the east edge, on the site grid, as in
+hmc8, and acc1 and height2/3 start on a row boundary. Each channel is
+measured between the macro edges that bound it, with its rows inside their
+halos, as listed in the following table.
+
+==========  =====================================  ===========  ===========  ===========  ===========
+Channel     Between                                hmc8 (um)    hmc8c (um)   hmc8 rows    hmc8c rows
+==========  =====================================  ===========  ===========  ===========  ===========
+Ingest      acc0 pins and acc1 pins                150.30       142.74       70.30        62.74
+Shot        acc1 and height2/3, no pins            206.30       160.94       126.30       140.94
+Fitter      height2/3 pins and height0/1 pins      149.60       138.26       69.60        58.26
+Evaluator   patch_hi pins and patch_lo pins        686.90       622.64       606.90       542.64
+==========  =====================================  ===========  ===========  ===========  ===========
+
+The soft keep-outs of section 16.3 cover the ingest channel west of
+x = 456.64 um over its whole height between the pin halos, and the shot
+and fitter channels west of x = 276.80 um. After placement these parts are
+12.7%, 3.6% and 13.7% filled, against about 70% just east of the ingest and
+fitter keep-outs (run 017c). hmc8 has the same keep-outs. The ingest's
+logic, the accumulators' read registers among it, is therefore placed east
+of x = 456.64 um, a median of 322 um (acc0) and 325 um (acc1) from the
+A_DOUT pins, against 308 and 296 um in hmc8. Each read is still registered
+with no logic in between (section 6), but over a long net, whose cost is
+given in section 16.6. hmc8's layout is released and is not changed.
+
+The tracks of the evaluator channel are recounted as in section 14.4, the
+horizontal ones inside the halos and the vertical ones over the 685.49 um
+width of the macros. They are listed in the following table.
+
+==================  ===========  ===========  ===========
+Layer               Direction    hmc8         hmc8c
+==================  ===========  ===========  ===========
+Metal3, Metal5      horizontal   1,445 each   1,292 each
+Metal2, Metal4      vertical     1,428 each   1,428 each
+==================  ===========  ===========  ===========
+
+The nets that cross the boundaries of the evaluator channel in the routed
+final layouts are listed in the following table. The mouth is the line of
+the patch macros' west edges between the two macros, and a pin halo line
+runs 40 um from a macro's pin edge.
+
+===========================================  ===============  ===============  ===============
+Nets across                                  hmc8 (run 012)   017a             017c
+===========================================  ===============  ===============  ===============
+The mouth                                    445              548              530
+of these on Metal3, Metal5 and Metal2        289, 151, 10     370, 176, 8      339, 186, 6
+of these in u_evaluator and u_refresher      186, 97          183, 144         172, 140
+Per horizontal track inside the halos        15.4%            21.2%            20.5%
+The east edge of the core                    67               67               67
+patch_lo's pin halo line (tie-offs)          356 (257)        351 (248)        349 (248)
+patch_hi's pin halo line (tie-offs)          389 (254)        383 (248)        382 (248)
+===========================================  ===============  ===============  ===============
+
+The refresher's write bus (64 data bits, 9 address bits and an enable)
+enters the channel from the west, and corr_valid, corr_tag and corr_data
+(67 bits) leave it at the east edge. Most of the nets at the mouth, however,
+belong to the evaluator's and the refresher's own logic, which the placer
+spreads on both sides of it. hmc8c has 19% more nets at the mouth than hmc8
+on 10.6% fewer horizontal tracks. The fullest gcell of the global route,
+(1267.2, 576.0) to (1296.0, 604.8) um, lies in this channel 224 um east of
+the mouth and is at 95% (017a 97%, hmc8 96%). Each patch macro uses 84
+signal pins and its clocks and ties 290 more (masks, BIST and delay
+inputs), so 349 to 382 nets cross each pin halo, 248 of them from tie
+cells, against 2,856 vertical tracks of Metal2 and Metal4 (13%).
+
+The pins keep the edges and the order of section 7.3 and are fitted to the
+new edges, as listed in the following table in core coordinates along each
+edge.
+
+=======  ==========================  =====================  =====================
+Edge     Pins                        hmc8 (um)              hmc8c (um)
+=======  ==========================  =====================  =====================
+west     shot_*                      387.16 to 593.46       375.82 to 536.76
+east     corr_*                      219.77 to 906.67       219.77 to 842.41
+north    sens_*                      416.64 to 1,118.40     416.64 to 1,032.96
+south    clk                         902.16                 859.44
+south    rst_n, scan_*, test_*       802.16 to 1,002.16     759.44 to 959.44
+=======  ==========================  =====================  =====================
+
+The shot pins span the shot channel, the correction pins the evaluator
+channel, and the sensor pins the north edge between acc0 and patch_hi. clk
+lies at the middle of the south edge, as section 8.1 places it, with the
+reset, scan and test pins within 100 um of it, clear of patch_lo's halo,
+which starts at 1,022.96 um. In run 017a clk stood at 763.20 um, midway
+between height1 and patch_lo, with the other pins at 663.20 to 863.20 um.
+All 209 pins lie on their segments.
+
+16.5 Power, Scan, Spares and Clock
+----------------------------------
+
+The grid keeps the pitches and offsets of section 8.2 (TopMetal1 every
+75.60 um), which gives 22 VDD and 23 VSS straps over the narrower die, fed
+at their north and south ends. That makes 44 and 46 supply points
+(signoff/hmc8c_supplies.toml, generated from the floorplan), against 48 of
+each for hmc8. The last VDD strap stands at x = 1,654.38 um of the die,
+84.66 um from its east edge (hmc8 18.9 um), because a 23rd would fall
+1.02 um outside the core. The Metal1 rails of the evaluator channel
+therefore run 74.58 um past their last VDD via stack, under 19,904 um2 of
+cells (49% of that strip, the correction output registers among them),
+where hmc8 has 677 um2.
+
+The power is taken as that of hmc8, 37.15 mW (run 012), because the RTL, the
+clock and the workload are the same. A VDD strap of hmc8c carries on average
+24/22 of the current of one of hmc8 over a 5.6% shorter length, so the
+static drop scales by about 1.03, from 0.219% (run 012) to about 0.23% on
+VDD. On VSS, with 23 straps, it scales by about 0.99, from 0.207% to about
+0.20%. The limit is 3%. These are means over the straps and leave out the
+east strip, so the sign-off's IR figure and the place of its worst drop
+decide (section 16.7).
+
+The scan plan is that of section 8.3. There are eight chains, seven on clk
+of 603 to 604 flip-flops and one on sens_clk of 544. Spares are placed by
+the rule of section 8.4, 3% of the final cell area with every point of the
+rows within 100 um of a cluster. The smaller core takes 81 clusters,
+20,532 um2 or 3.18% of the cell area at placement and 3.07% of the
+667,737 um2 of the final layout. The floorplan check samples the bottom
+edge of each row every 10 um and measures to the centre of each cluster,
+and finds every row point within 93.6 um. Sampled every micron on the
+bottom, middle and top of each row, the farthest point lies 98.0 um from a
+cluster in run 017a and 98.4 um in run 017c, at the north edge of the core
+(x = 810.72 um). The cells of a cluster lie within 27.6 um of its centre.
+
+The clock is built as in section 8.1. With clk at the middle of the south
+edge the tree builder put the registers at 1.439 ns at the slow corner,
+against 1.867 ns in run 017a and 2.255 ns in hmc8. The macro branch of
+flow/macro_clock.tcl adds delay buffers behind its root while the lead
+exceeds 0.55 ns (0.50 ns and a tolerance of 0.05 ns). In 017c the first
+buffer took the lead from above 0.55 ns to 0.320 ns (macros at 1.119 ns),
+and the branch stopped there, where 017a took four buffers to 0.524 ns
+(macros at 1.343 ns) and hmc8 seven to 0.472 ns. On the final layout as
+extracted the lead is 0.380 ns at the slow corner (macros 1.033 ns,
+registers 1.412 ns) and 0.162 ns at the fast one. This lies inside the
+clock check's limits of 0.30 to 0.70 ns but below the 0.5 ns of section
+8.1, against 0.501 ns in 017a and 0.495 ns in hmc8. The smaller lead costs
+patch_hi's read about 0.09 ns (section 16.6).
+
+16.6 Timing and Routing
+-----------------------
+
+The stages of runs 017a and 017c are compared with those of hmc8 (run 012)
+in the following table. Timing is in func mode, setup at the slow corner
+and hold at the fast one. Placement is timed with ideal clocks before any
+hold repair, and its hold at the slow corner. The clock tree is timed on
+placement wires, the global route on its estimates, and the routed stages
+as sign-off extracts them.
+
+==========================  ==============  ==================  ==================  ==================
+Stage (setup / hold, ns)    Wires           hmc8                017a                017c
+==========================  ==============  ==================  ==================  ==================
+Placement                   placement       +0.15 / -0.51       +0.17 / -0.51       +0.18 / -0.51
+Clock tree                  placement       +0.689 / +0.100     +0.711 / +0.100     +0.521 / +0.089
+Global route                global route    +0.754 / +0.101     +0.757 / +0.083     +0.678 / +0.098
+Detailed route and final    extracted       +0.798 / +0.059     +0.720 / +0.053     +0.649 / +0.073
+==========================  ==============  ==================  ==================  ==================
+
+The first global routes of 017c overflowed 943 tracks on 723 gcell edges
+(017a 924 on 717, hmc8 1,845 tracks), and four extra iterations removed the
+last of them. The global route estimates 2,413,852 um of wire (hmc8
+2,493,766 um). The detailed route ended with 0 violations after four
+iterations (231, 11, 2 and 0), with 1,716,442 um of wire and 316,164 vias,
+against 1,789,682 um and 315,627 vias for hmc8. The global route is
+compared with that of hmc8 by layer in the following table.
+
+=======  ===============  ==========  ===============  ==========  ==========
+Layer    hmc8 resource    hmc8 usage  hmc8c resource   017a usage  017c usage
+=======  ===============  ==========  ===============  ==========  ==========
+Metal2   135,556          33.2%       116,974          34.0%       34.3%
+Metal3   234,502          28.5%       201,541          33.0%       32.8%
+Metal4   326,837          21.6%       281,605          22.9%       22.7%
+Metal5   474,588          12.6%       423,311          14.6%       14.6%
+Total    1,171,483        20.7%       1,023,431        22.7%       22.7%
+=======  ===============  ==========  ===============  ==========  ==========
+
+The worst setup slack at the slow corner by start and end unit of each
+final layout, as extracted, is listed in the following table with the
+count of endpoints within 4 ns in parentheses. The groups are those of
+``make hmc8c-path-groups-final`` (flow/path_groups.tcl), with every group
+listed, on the final layouts of runs 012, 017a and 017c.
+
+==============================  ===============  ===============  ===============
+Start -> end                    hmc8 (ns)        017a (ns)        017c (ns)
+==============================  ===============  ===============  ===============
+u_refresher -> u_refresher      +1.011 (208)     +0.758 (200)     +0.649 (239)
+u_patch_hi -> u_patch_hi        +0.798 (32)      +0.762 (32)      +0.677 (32)
+u_evaluator -> u_evaluator      +0.892 (282)     +0.852 (294)     +0.680 (332)
+u_ingest -> u_ingest            +0.853 (247)     +0.720 (300)     +0.717 (297)
+u_patch_lo -> u_patch_lo        +0.838 (32)      +0.776 (32)      +0.791 (32)
+u_patch_hi -> u_evaluator       +0.963 (44)      +0.959 (48)      +0.947 (43)
+u_fitter -> u_fitter            +1.214 (240)     +1.315 (208)     +1.268 (636)
+u_evaluator -> u_refresher      +1.812 (72)      +1.629 (131)     +1.712 (140)
+u_ingest -> u_fifo_opt          +1.884 (7)       +2.534 (8)       +1.777 (8)
+u_rst_core -> u_evaluator       +3.836 (13)      +2.440 (51)      +1.903 (69)
+u_refresher -> u_fitter         +1.277 (482)     +1.194 (479)     +2.168 (56)
+==============================  ===============  ===============  ===============
+
+The refresher's coefficient path is the worst of 017c, and the evaluator's
+product paths come third. The refresher's path, k_load[0] to
+patch_wdata[15], has 6.983 ns of data path, against 6.892 ns in 017a
+(k_load[1] to patch_wdata[62]) and 6.658 ns in hmc8 (k_load[0] to
+patch_wdata[60]). Its clock terms, the capture clock less the launch clock
+with the reconvergence pessimism given back, are -0.111, -0.107 and
+-0.086 ns, and its cells differ between the layouts (35, 39 and 31 cells).
+The evaluator's worst product path, in 017c from an issue register of
+g_unit[5] to product[30], has 6.978 ns of data path, against 6.850 ns
+(017a) and 6.791 ns (hmc8), with clock terms of -0.060, -0.035 and
+-0.057 ns. Both groups therefore lose their slack mostly in the logic and
+wire of the path, not in the clock. At the global route of 017c the five worst
+endpoints were reads (acc1 rdata[13] at +0.678 ns and patch_hi b_rdata at
++0.700 to +0.706 ns), so extraction after the detailed route takes at
+least 0.05 ns more from the refresher's paths and 0.02 ns more from the
+evaluator's than the global route's estimates did. In hmc8 the same step
+gave the worst path 0.044 ns back.
+
+The worst read of patch_hi and of the accumulator pair in each final
+layout is broken down in the following table, with the terms of section
+15.3. The 2P reads are B_DOUT[2] (hmc8), B_DOUT[4] (017a) and B_DOUT[0]
+(017c) of patch_hi into b_rdata, and the 1P reads are A_DOUT[12] of acc0
+(hmc8), A_DOUT[10] of acc1 (017a) and A_DOUT[8] of acc1 (017c) into rdata.
+They are timed by flow/macro_pins.tcl on each final layout with its
+slow-corner extraction. The last two rows are measured without derates.
+
+=====================================  ========  ========  ========  ========  ========  ========
+Term (ns)                              hmc8 2P   017a 2P   017c 2P   hmc8 1P   017a 1P   017c 1P
+=====================================  ========  ========  ========  ========  ========  ========
+Period less setup uncertainty          +8.083    +8.083    +8.083    +8.083    +8.083    +8.083
+Lead after OCV, capture less launch    +0.339    +0.342    +0.249    +0.275    +0.344    +0.251
+Macro access, late                     -6.946    -6.967    -6.942    -6.760    -6.779    -6.795
+Logic and wire, late                   -0.352    -0.375    -0.388    -0.427    -0.611    -0.501
+Setup at the register                  -0.326    -0.321    -0.325    -0.318    -0.317    -0.321
+Slack                                  +0.798    +0.762    +0.677    +0.853    +0.720    +0.717
+Macro clock pin                        1.708     1.281     1.039     1.737     1.290     1.043
+Lead at the register                   0.537     0.495     0.371     0.472     0.498     0.375
+=====================================  ========  ========  ========  ========  ========  ========
+
+The local lead of each read lies within 0.05 ns of the mean lead of its
+layout (0.495, 0.501 and 0.380 ns). Against 017a, patch_hi's read loses
+0.085 ns. Its lead fell by 0.124 ns, which costs 0.118 ns after OCV, and
+the earlier macro clock gives back 0.024 ns of the OCV term 0.10 M of
+section 15.3. The access is 0.025 ns faster, and the wire and the setup
+take 0.017 ns more. Against hmc8 the shorter tree gives back 0.067 ns of
+that term, but the lead is 0.166 ns smaller. patch_lo's read (+0.791 ns)
+is 0.015 ns better than in 017a.
+
+The accumulator read keeps the slack of 017a although its lead after OCV
+fell by 0.093 ns, because its net now has one buffer for its load (max_cap,
+0.262 ns) where 017a had two (0.178 and 0.212 ns). Its register,
+u_ingest.u_acc1.rdata[8], stands 419 um (Manhattan) from A_DOUT[8], east of
+the keep-out of the ingest channel (section 16.4). This distance sets the
+group's slack. The read takes 0.501 ns of logic and wire, the buffer
+included, against 0.388 ns on patch_hi's read. Against hmc8 the read has
+0.136 ns less, of which 0.074 ns is logic and wire.
+
+The other groups keep at least +0.9 ns. The refresher's paths into the
+fitter, +1.194 ns in 017a, lie at +2.168 ns, so most fitter endpoints (636)
+now have their worst path inside the fitter, at +1.268 ns. The reset's
+recovery paths into the evaluator, from the core reset synchronizer
+through 16 repair buffers, have +1.903 ns (017a +2.440 ns).
+
+The accumulator loop into A_DIN, timed by flow/macro_pins.tcl as above,
+has +1.278 ns on acc0 and +1.198 ns on acc1, against +1.195 and +1.017 ns
+in 017a and +1.129 and +1.188 ns in hmc8 (run 012). The loop gains from
+the smaller lead, which is taken from it. Hold on the shot inputs is set by
+the repair margin of 0.1 ns on estimated wires and keeps +0.073 ns as
+extracted (56 endpoints), against +0.053 ns in 017a and +0.059 ns in hmc8.
+The spare flip-flops' scan paths come next, from +0.083 ns.
+
+Run 017c closed on the outline, halos and macro places of the first
+floorplan, with clk and the reset, scan and test pins moved. Its floorplan
+check passed 12 of 12, global routing ended with no overflow and detailed
+routing with no violation, and setup and hold were met at each stage. The
+outline, halos, macro places and pin segments of flow/plan_hmc8c.tcl are
+fixed from here on.
+
+16.7 Closure
+------------
+
+The whole sign-off of run 017c's layout, run with ``--record``, ended with
+SIGNOFF PASS hmc8c (29 passed). Its figures are listed in the following
+table against those of hmc8 (run 012).
+
+==============================  =========================  =========================
+Figure                          hmc8 (run 012)             hmc8c (run 017c)
+==============================  =========================  =========================
+Die                             2,096,546 um2              1,886,615 um2 (90.0%)
+Setup, func, slow               +0.812 ns                  +0.683 ns
+Hold, fast, both modes          +0.057 ns                  +0.069 ns
+Synthesis cells                 37,764                     37,764
+Cell area, final                667,795 um2                667,737 um2
+Utilization of the core         61%                        68%
+Wire length                     1,789,682 um               1,716,442 um
+Power                           37.15 mW                   38.33 mW
+Static drop, VDD and VSS        0.219%, 0.207%             0.237%, 0.229%
+clk skew, slow                  0.103 ns                   0.074 ns
+Macro lead, slow                0.495 ns                   0.380 ns
+==============================  =========================  =========================
+
+The worst drop on VDD, 2.85 mV, lies at x = 1,717.87 um in the east strip
+without a VDD strap (section 16.5), so that strip sets the figure, still
+less than a tenth of the limit of 3%. The sign-off's first whole run, on
+run 017a's layout, failed its parasitics check on one net (a spare
+cluster's tie-low, whose route the sign-off's extraction read as two
+pieces although its LVS passed). That layout was replaced by run 017c
+for the clk pin, and the check passed on 017c. The project's own checks
+on the final layout all pass, as listed in run 017's record.

@@ -29,7 +29,11 @@ filled the final GDS of hmc, hmc8 and hmc8f and passed the kit's density
 deck on each, and changed no layout, so it has no row. Its fill view and
 density call are withdrawn, because the fill drew on TopMetal2, which is
 the chip's layer, and with TopMetal2 empty the density deck fails on any
-block. Density is the chip's check after its own fill.
+block. Density is the chip's check after its own fill. Run 017 is the
+compact outline hmc8c: 017a the first floorplan, whose sign-off failed its
+parasitics check on one net, 017b a trial of the flow's soft keep-outs at
+10 um that left a global-route overflow and was not kept, 017c the layout
+with clk at the middle of the south edge, and 017d its sign-off.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
@@ -59,4 +63,8 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC 
 014b   final       8 (8f)     +0.090    0.000     +0.057        0           0            668,824
 014c   sign-off    8 (8f)     +0.161    0.000     +0.057        n/a         0            668,824
 015    release     8 (8f)     +0.161    0.000     +0.057        n/a         0            668,824
+017a   final       8 (8c)     +0.720    0.000     +0.053        0           0            not kept
+017b   route       8 (8c)     +0.659    0.000     +0.058        1           0            not kept
+017c   final       8 (8c)     +0.649    0.000     +0.073        0           0            667,737
+017d   sign-off    8 (8c)     +0.683    0.000     +0.069        n/a         0            667,737
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============

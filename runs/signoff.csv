@@ -33,6 +33,23 @@ hmc8,setup_slack_ns,0.811888
 hmc8,synth_cells,37764
 hmc8,timed_endpoints,26046
 hmc8,wire_length_um,1.78968e+06
+hmc8c,bench_latency_cycles,28
+hmc8c,bench_mac_units,8
+hmc8c,bench_shot_cycles,4
+hmc8c,cell_area_um2,667737
+hmc8c,core_area_um2,1.82576e+06
+hmc8c,die_area_um2,1.88661e+06
+hmc8c,excepted_endpoints,216
+hmc8c,exceptions,12
+hmc8c,hold_slack_ns,0.068532
+hmc8c,mac_slots_per_shot,32
+hmc8c,max_delays_ns,8
+hmc8c,period_ns,8.333
+hmc8c,power_mw,38.333
+hmc8c,setup_slack_ns,0.682874
+hmc8c,synth_cells,37764
+hmc8c,timed_endpoints,26011
+hmc8c,wire_length_um,1.71644e+06
 hmc8f,bench_latency_cycles,28
 hmc8f,bench_mac_units,8
 hmc8f,bench_shot_cycles,4
