@@ -360,9 +360,10 @@ hmc_shift.sdc        As for hmc_func.sdc                                setup +5
 The chip times the block from these views, so their slack is compared with
 the sign-off's in the following table, in ns, for functional mode. The
 views' figures come from the check of hmc_func.sdc above (``make views``,
-``make views-b``, ``make hmc8-views`` and ``make hmc8f-views``), and the
-sign-off's from its timing of the same layouts (run 013 for hmc and hmc_b,
-run 012 for hmc8, run 014 for hmc8f, whose clk period is 7.407 ns).
+``make views-b``, ``make hmc8-views``, ``make hmc8f-views`` and
+``make hmc8c-views``), and the sign-off's from its timing of the same
+layouts (run 013 for hmc and hmc_b, run 012 for hmc8, run 014 for hmc8f,
+whose clk period is 7.407 ns, and run 017c for hmc8c).
 
 ==========  ======  ===========  ==============  ==========  =============
 Layout      Corner  Views setup  Sign-off setup  Views hold  Sign-off hold
@@ -379,12 +380,19 @@ hmc8        fast    +3.451       +3.512          +0.059      +0.059
 hmc8f       slow    +0.090       +0.161          +0.218      +0.218
 hmc8f       typ     +2.308       +2.386          +0.121      +0.121
 hmc8f       fast    +2.554       +2.607          +0.056      +0.057
+hmc8c       slow    +0.649       +0.683          +0.255      +0.241
+hmc8c       typ     +3.214       +3.236          +0.143      +0.135
+hmc8c       fast    +3.468       +3.483          +0.072      +0.069
 ==========  ======  ===========  ==============  ==========  =============
 
 Every setup figure of the views lies on the safe side of the sign-off's,
 and so does every hold figure but those of hmc8 at the slow and typical
-corners, which read 3 and 2 ps more than the sign-off's, far from any
-limit. The
+corners, which read 3 and 2 ps more than the sign-off's, and those of
+hmc8c, which read 14, 8 and 3 ps more at the slow, typical and fast
+corners. The fast corner sets the block's hold, and there the views of
+hmc8c read +0.072 ns against +0.069 ns, so a chip that keeps 5 ps of its
+own hold margin at the block's inputs covers the difference. The cause of
+hmc8c's difference was not traced. The
 SPEF files now come from the extraction that the sign-off's timing matches
 (the via resistance of the LEF and the extraction setup of
 ``tools/README.rst``). Before, they kept the flow's via resistance of
@@ -515,3 +523,45 @@ differ. Run 016 also filled TopMetal2, which the chip owns, and that view
 has been withdrawn. Revision B was not filled. The timing of sections 4
 and 7.5 holds no fill coupling, so the chip's timing after fill must come
 from its own extraction of the filled die.
+
+
+11. Compact Outline hmc8c
+=========================
+
+hmc8c is hmc8 in a die of 90% of hmc8's area (HMC Datasheet, section 16).
+Its RTL, ports, packets, registers, clocks, resets, test rules, port
+budgets and pin edges are hmc8's, so it takes hmc8's place in a chip with
+a smaller slot. The figures below come from run 017c, whose whole sign-off
+ended with SIGNOFF PASS hmc8c. The differences from hmc8 are listed in the
+following table, with pin segments in core coordinates as in section 1.
+
+==========================  ======================================  ======================================
+Item                        hmc8                                    hmc8c
+==========================  ======================================  ======================================
+Outline                     1,824.48 x 1,149.12 um (2.097 mm2)      1,739.04 x 1,084.86 um (1.887 mm2)
+West pins (shot_*)          y 387.16 to 593.46                      y 375.82 to 536.76
+East pins (corr_*)          y 219.77 to 906.67                      y 219.77 to 842.41
+North pins (sens_*)         x 416.64 to 1,118.40                    x 416.64 to 1,032.96
+South pins                  clk at x 902.16, others 802.16 to       clk at x 859.44, others 759.44 to
+                            1,002.16                                959.44
+TopMetal1 straps            24 of each net                          22 VDD and 23 VSS
+Power, static drop          37.1 mW, 0.22% (VDD), 0.21% (VSS)       38.3 mW, 0.24% (VDD), 0.23% (VSS)
+clk mean insertion          2.22 ns slow, 0.89 ns fast              1.41 ns slow, 0.60 ns fast
+sens_clk mean insertion     0.59 ns slow, 0.25 ns fast              0.56 ns slow, 0.24 ns fast
+SRAM clock lead             0.495 ns slow, 0.152 ns fast            0.380 ns slow, 0.162 ns fast
+Setup, hold (sign-off)      +0.812 ns, +0.057 ns                    +0.683 ns, +0.069 ns
+==========================  ======================================  ======================================
+
+The insertion and lead figures come from ``make hmc8c-check-clocks``. The
+clk tree of hmc8c is 0.81 ns shorter at the slow corner than hmc8's, since
+clk enters at the middle of a narrower south edge and the macros lie
+closer to it, so a chip that holds either block in one slot must balance
+its tree for each. The reset assertion delay to shot_ready is 4.10 ns at
+most at the slow corner and 1.60 ns at the fast one
+(``make hmc8c-reset-arrival``), and to corr_valid 5.51 ns at the slow
+corner. The views are written by
+``make hmc8c-views`` under the same names as hmc8's, and their timing is
+compared with the sign-off's in section 7.5. The last VDD strap lies
+84.66 um from the east edge, where the drop on VDD is worst (2.85 mV at
+the slow corner's power, run 017c).
+

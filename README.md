@@ -8,7 +8,8 @@ patches of the rows ahead of the writing sweep, and answers each 48-bit shot
 with a 64-bit correction exactly 28 cycles after accepting it. It is one flat
 block, `hmc`, in IHP SG13G2 at 120 MHz, with about 32,000 cells and eight
 SRAM macros. Its speed grade hmc8f runs the eight-unit derivative at
-135 MHz (7.407 ns) in the same outline.
+135 MHz (7.407 ns) in the same outline, and its compact outline hmc8c runs
+it at 120 MHz in a die of 90% of hmc8's area.
 
 ![Routed layout of hmc8](runs/hmc8_small.png)
 
@@ -43,26 +44,27 @@ commits by the tags `v1.0` and `v1.1`.
 
 The targets of the specification and the measured results are listed
 below. Each figure names its run (records in `runs/`). Run 015 was made at
-commit 17ddb28, run 014 at 85c9458 and run 012 at 6fa6c6d. hmc8f's layout
-is the same in runs 014 and 015.
+commit 17ddb28, run 014 at 85c9458, run 012 at 6fa6c6d and run 017c/d at
+e346785. hmc8f's layout is the same in runs 014 and 015.
 
-| Target | Specification | hmc (A) | hmc_b (B) | hmc8 | hmc8f | Run |
-|---|---|---|---|---|---|---|
-| Core clock, func, slow corner with OCV | 8.333 ns (hmc8f 7.407 ns), setup slack >= 0 | +0.783 ns | +0.436 ns | +0.812 ns | +0.161 ns at 7.407 ns | 015 |
-| Hold, fast corner, both modes | >= 0 | +0.062 ns | +0.063 ns | +0.057 ns | +0.050 ns (shift; func +0.057 ns) | 015 |
-| Shift and capture at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns | same | setup +5.668 ns, hold +0.057 ns | setup +4.413 ns, hold +0.050 ns | 015 |
-| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | met | 015 |
-| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 28, 4, 8 (29.63 ns a shot) | 015 |
-| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 38,095 with buffers | 015 |
-| Cell area, final |  | 609,810 um2 | 609,810 um2 | 667,795 um2 | 668,824 um2 | 015 |
-| Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | hmc8's | 015 |
-| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | same | 015 |
-| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 0.22% at 37.1 mW | 0.25% at 41.3 mW | 015 |
-| Spare cells | 3% of the final cell area, within 100 um on the rows | 3.08%, 93.7 um | 30 cells used | 3.08%, 95.2 um | 3.09%, 95.8 um | 005, 012, 014 |
-| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | n/a | 006 |
-| DRC, LVS, antennas | clean (density is the chip's check) | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 015 (590 rules); 011, 012, 014 (862 rules) |
-| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 0 markers in 31 rules | 005, 006, 012, 014 |
-| Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | +0.090 against +0.161 ns | `doc/integration.rst` 7.5 |
+| Target | Specification | hmc (A) | hmc_b (B) | hmc8 | hmc8f | hmc8c | Run |
+|---|---|---|---|---|---|---|---|
+| Core clock, func, slow corner with OCV | 8.333 ns (hmc8f 7.407 ns), setup slack >= 0 | +0.783 ns | +0.436 ns | +0.812 ns | +0.161 ns at 7.407 ns | +0.683 ns | 015, 017d |
+| Hold, fast corner, both modes | >= 0 | +0.062 ns | +0.063 ns | +0.057 ns | +0.050 ns (shift; func +0.057 ns) | +0.069 ns | 015, 017d |
+| Shift and capture at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns | same | setup +5.668 ns, hold +0.057 ns | setup +4.413 ns, hold +0.050 ns | setup +5.638 ns, hold +0.069 ns | 015, 017d |
+| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | met | met | 015, 017d |
+| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 28, 4, 8 (29.63 ns a shot) | 28, 4, 8 | 015, 017d |
+| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 38,095 with buffers | 37,764 with buffers | 015, 017d |
+| Cell area, final |  | 609,810 um2 | 609,810 um2 | 667,795 um2 | 668,824 um2 | 667,737 um2 | 015, 017d |
+| Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2; hmc8c at most 1,886,800 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | hmc8's | 1,739.04 x 1,084.86 um, 1,886,615 um2 (90.0% of hmc8's) | 015, 017d |
+| Starting utilization (cells after scan over core less macros and halos) | 53% for hmc and hmc8; hmc8c from its die | 53.5% | same | 53.3% | hmc8's | 58.9% (67.3% beyond the flow's soft keep-outs; hmc8 57.4%) | 017c |
+| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | same | same | 015, 017d |
+| Static IR drop | 3% per rail | 0.21% at 31.3 mW | 0.21% at 31.3 mW | 0.22% at 37.1 mW | 0.25% at 41.3 mW | 0.24% at 38.3 mW | 015, 017d |
+| Spare cells | 3% of the final cell area, within 100 um on the rows | 3.08%, 93.7 um | 30 cells used | 3.08%, 95.2 um | 3.09%, 95.8 um | 3.07%, 93.8 um | 005, 012, 014, 017d |
+| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | n/a | n/a | 006 |
+| DRC, LVS, antennas | clean (density is the chip's check) | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 015 (590 rules); 011, 012, 014, 017d (862 rules) |
+| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 005, 006, 012, 014, 017d |
+| Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | +0.090 against +0.161 ns | +0.649 against +0.683 ns | `doc/integration.rst` 7.5 |
 
 Closed for all four: the sign-offs and the project's own checks on each
 final layout (routed-netlist equivalence, scan shift of all eight chains,
@@ -83,7 +85,22 @@ shot_ready falls up to 6.67 ns after rst_n on revision A (run 015) and
 6.68 ns on revision B (`make revb-reset-arrival` on its release 1.2
 layout), as `doc/integration.rst` section 3 lists by port.
 
-Not run, for all four: metal fill and the kit's density rules. Every
+Closed for hmc8c: the compact outline of specification section 16 in a die
+of 1,886,615 um2 (90.0% of hmc8's), sized by its die with 40 um halos on
+the SRAM pin edges and 10 um on the others, its review (design review
+section 7), and SIGNOFF PASS hmc8c with --record (run 017d) with the
+project's own checks passing on its final layout. The first floorplan
+closed at placement and global route, and the outline is fixed. Stated
+for hmc8c: the flow's macro step keeps cells 40 um off every macro at
+global placement, so the side halos of 10 um serve the legalizer and the
+repair and clock buffers, and global placement fills 67.3% of the rows
+that it may use (run 017b tried 10 um and left a global-route overflow);
+the SRAM clock lead is 0.380 ns at the slow corner, inside the clock
+check's 0.30 to 0.70 ns but below the 0.5 ns of section 8.1, because the
+macro branch moves in steps of one delay buffer; the views read hold 3 ps
+above the sign-off at the fast corner (`doc/integration.rst` 7.5).
+
+Not run, for all five: metal fill and the kit's density rules. Every
 configuration is handed off unfilled, and the chip fills every layer over
 the block and checks density over the whole die (`doc/integration.rst`
 section 10). TopMetal2 belongs to the chip, and with it empty the kit's
@@ -145,11 +162,12 @@ step stops at its start (seen once, exit -11).
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
 | `make hmc8-bench`, `make hmc8-final`, `make hmc8-early` | The derivative's testbench, layout to GDS, and early sign-off |
-| `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8 and hmc8f likewise; then `check-release-layouts` |
+| `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8, hmc8f and hmc8c likewise; then `check-release-layouts` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same, with each sign-off a release run that allows no open item |
 | `make check-release-layouts` | hmc, hmc_b, hmc8 and hmc8f against the DEF and GDS digests of release 1.2 (`runs/release_1.2_layouts.txt`) |
 | `make reset-arrival`, `make revb-reset-arrival`, `make hmc8f-macro-pins` | Reset assertion delay to every output at the slow and fast corners, on revision A's or revision B's final layout; setup slack of every SRAM pin class (`FROM=` names another build's layout) |
 | `make hmc8f-TARGET`, `make signoff-hmc8f`, `make hmc8f-retime FROM=build/hmc8` | Any target on the speed grade, its sign-off with its checks and views, and another level's layout timed at its constraints |
+| `make hmc8c-TARGET`, `make signoff-hmc8c` | Any target on the compact outline (plan `flow/plan_hmc8c.tcl`), and its sign-off with its checks, views, reset arrival and SRAM pin report |
 | `make path-groups-final`, `make check-commands` | Worst setup and hold by start and end unit of the final layout; the commands the build calls |
 | `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
 | `make antenna-strict`, `make revb-antenna-strict` | The kit's stricter antenna deck on each revision's GDS |
