@@ -357,8 +357,8 @@ N7     The spare reach is sampled every 10 um on    L    Section 16.5 says how t
        the farthest row point of 017a is 98.0 um         (017a) and 98.4 um (017c). The check is
        from a cluster, not 94.1 um                       unchanged
 N8     The IR estimate holds as a mean, but the     L    The grid keeps hmc8's pitches and offsets   sign-off of run 017c        stated
-       last VDD strap ends 84.66 um short of the         (22 VDD and 23 VSS straps). Section 16.5    (section 16.7)
-       east edge of the die, over the correction         states the east gap and leaves the figure
+       last VDD strap ends 84.66 um short of the         (22 VDD and 23 VSS straps). Section 16.5    (VDD 0.237%, worst in the
+       east edge of the die, over the correction         states the east gap and leaves the figure   east strip, section 16.7)
        registers                                         to the sign-off's IR check and its worst
                                                          location
 N9     Smaller errors: the areas of the plan        L    Corrected in section 16 and the plan        runs 017a and 017c          fixed

@@ -33,7 +33,9 @@ block. Density is the chip's check after its own fill. Run 017 is the
 compact outline hmc8c: 017a the first floorplan, whose sign-off failed its
 parasitics check on one net, 017b a trial of the flow's soft keep-outs at
 10 um that left a global-route overflow and was not kept, 017c the layout
-with clk at the middle of the south edge, and 017d its sign-off.
+with clk at the middle of the south edge, and 017d its sign-off. Run 018
+is release 1.3 of all five configurations. Its row gives hmc8c, and the
+figures of the other four equal those of run 015.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
@@ -67,4 +69,5 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC 
 017b   route       8 (8c)     +0.659    0.000     +0.058        1           0            not kept
 017c   final       8 (8c)     +0.649    0.000     +0.073        0           0            667,737
 017d   sign-off    8 (8c)     +0.683    0.000     +0.069        n/a         0            667,737
+018    release     8 (8c)     +0.683    0.000     +0.069        n/a         0            667,737
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============

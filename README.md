@@ -18,19 +18,21 @@ The picture is the routed layout of the derivative hmc8 (run 012), drawn by
 
 ## Targets and results
 
-Four configurations are **signed off**: revision A (`hmc`), revision B
+Five configurations are **signed off**: revision A (`hmc`), revision B
 (`hmc_b`, two metal-only ECOs on revision A's layout), the derivative hmc8
-(eight units, a shot every four cycles, its own outline) and its speed
-grade hmc8f (hmc8 at 7.407 ns). **Release 1.2** is commit 17ddb28. From a
-clean clone of it with an empty build folder, one
-`make signoff SIGNOFF_FLAGS=--release` built all four configurations in
-162 minutes, and each sign-off, run as a release run, ended with
+(eight units, a shot every four cycles, its own outline), its speed grade
+hmc8f (hmc8 at 7.407 ns) and its compact outline hmc8c (hmc8 at 120 MHz in
+a die of 1,886,615 um2, 90.0% of hmc8's). **Release 1.3** is commit
+1ef94f0. From a clean clone of it with an empty build folder, one
+`make signoff SIGNOFF_FLAGS=--release` built all five configurations in
+185 minutes, and each sign-off, run as a release run, ended with
 `SIGNOFF PASS hmc: 30 passed`, `SIGNOFF PASS hmc_b: 31 passed`,
-`SIGNOFF PASS hmc8: 30 passed` and `SIGNOFF PASS hmc8f: 30 passed`, with
-the recorded figures (run 015). hmc, hmc_b and hmc8 keep the layouts of
-release 1.1: `make check-release-layouts` found their DEF and GDS equal to
-those of that release, dates aside, and now holds all four layouts of
-release 1.2 (`runs/release_1.2_layouts.txt`).
+`SIGNOFF PASS hmc8: 30 passed`, `SIGNOFF PASS hmc8f: 30 passed` and
+`SIGNOFF PASS hmc8c: 30 passed`, with the recorded figures (run 018).
+hmc, hmc_b, hmc8 and hmc8f keep the layouts of release 1.2: `make
+check-release-layouts` found their DEF and GDS equal to those of that
+release, dates aside, and now holds all five layouts of release 1.3
+(`runs/release_1.3_layouts.txt`). hmc8c's layout is that of run 017c.
 
 The releases are listed in the following table. A clone carries no tags,
 so each release is named by its commit. Runs 008 and 013 name the same
@@ -41,11 +43,14 @@ commits by the tags `v1.0` and `v1.1`.
 | 1.0 | cf04d9f | hmc, hmc_b | `runs/008_release.rst` |
 | 1.1 | 6b8ca8f | hmc, hmc_b, hmc8 | `runs/013_release.rst` |
 | 1.2 | 17ddb28 | hmc, hmc_b, hmc8, hmc8f | `runs/015_release.rst` |
+| 1.3 | 1ef94f0 | hmc, hmc_b, hmc8, hmc8f, hmc8c | `runs/018_release.rst` |
 
 The targets of the specification and the measured results are listed
 below. Each figure names its run (records in `runs/`). Run 015 was made at
 commit 17ddb28, run 014 at 85c9458, run 012 at 6fa6c6d and run 017c/d at
-e346785. hmc8f's layout is the same in runs 014 and 015.
+e346785. hmc8f's layout is the same in runs 014 and 015, and hmc8c's in
+runs 017c and 018. Run 018, release 1.3 at commit 1ef94f0, gave the same
+figures for all five configurations.
 
 | Target | Specification | hmc (A) | hmc_b (B) | hmc8 | hmc8f | hmc8c | Run |
 |---|---|---|---|---|---|---|---|
@@ -66,7 +71,7 @@ e346785. hmc8f's layout is the same in runs 014 and 015.
 | Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 005, 006, 012, 014, 017d |
 | Views against sign-off, slow setup | on the safe side | +0.770 against +0.783 ns | +0.412 against +0.436 ns | +0.798 against +0.812 ns | +0.090 against +0.161 ns | +0.649 against +0.683 ns | `doc/integration.rst` 7.5 |
 
-Closed for all four: the sign-offs and the project's own checks on each
+Closed for all five: the sign-offs and the project's own checks on each
 final layout (routed-netlist equivalence, scan shift of all eight chains,
 reset from X, clock skew, insertion and macro lead, spares, views), and the
 stage reports, ECO stage, clock check and views' SPEF timed as sign-off
@@ -85,7 +90,7 @@ shot_ready falls up to 6.67 ns after rst_n on revision A (run 015) and
 6.68 ns on revision B (`make revb-reset-arrival` on its release 1.2
 layout), as `doc/integration.rst` section 3 lists by port.
 
-Closed for hmc8c: the compact outline of specification section 16 in a die
+Closed for hmc8c: release 1.3 (run 018), the compact outline of specification section 16 in a die
 of 1,886,615 um2 (90.0% of hmc8's), sized by its die with 40 um halos on
 the SRAM pin edges and 10 um on the others, its review (design review
 section 7), and SIGNOFF PASS hmc8c with --record (run 017d) with the
@@ -164,7 +169,7 @@ step stops at its start (seen once, exit -11).
 | `make hmc8-bench`, `make hmc8-final`, `make hmc8-early` | The derivative's testbench, layout to GDS, and early sign-off |
 | `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8, hmc8f and hmc8c likewise; then `check-release-layouts` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same, with each sign-off a release run that allows no open item |
-| `make check-release-layouts` | hmc, hmc_b, hmc8 and hmc8f against the DEF and GDS digests of release 1.2 (`runs/release_1.2_layouts.txt`) |
+| `make check-release-layouts` | hmc, hmc_b, hmc8, hmc8f and hmc8c against the DEF and GDS digests of release 1.3 (`runs/release_1.3_layouts.txt`) |
 | `make reset-arrival`, `make revb-reset-arrival`, `make hmc8f-macro-pins` | Reset assertion delay to every output at the slow and fast corners, on revision A's or revision B's final layout; setup slack of every SRAM pin class (`FROM=` names another build's layout) |
 | `make hmc8f-TARGET`, `make signoff-hmc8f`, `make hmc8f-retime FROM=build/hmc8` | Any target on the speed grade, its sign-off with its checks and views, and another level's layout timed at its constraints |
 | `make hmc8c-TARGET`, `make signoff-hmc8c` | Any target on the compact outline (plan `flow/plan_hmc8c.tcl`), and its sign-off with its checks, views, reset arrival and SRAM pin report |
