@@ -57,11 +57,12 @@ GDS equal those of run 017c. runs/release_1.3_layouts.txt holds the
 digests of all five layouts of this run, and ``check-release-layouts``
 now checks against it.
 
-The CI command was not run from a clean clone after this change at its
-own thread count. Its only change is a second step in one lane
-(``hmc8c-early``, 76 s at 2 threads, and ``hmc8c-check-floorplan``, 3 s),
-which stays shorter than the testbench lanes (the longest 1,049 s, run
-015's CI on e6307e8).
+The CI command (``.ci/run``) was run from a clean clone of commit 1ef94f0
+with an empty HOME at its default 8 threads, alone, after the release run
+had ended. It ran 18 steps in six lanes of 2 threads, hmc8c's early
+sign-off (142 s) and floorplan check (4 s) among them, and passed all 18
+in 16 minutes (931 s, the longest lane being hmc's testbench with coverage
+and mutants).
 
 Release 1.3 is commit 1ef94f0, on which these release runs were made.
 This record and the README's release figures land in the commits after

@@ -50,7 +50,8 @@ below. Each figure names its run (records in `runs/`). Run 015 was made at
 commit 17ddb28, run 014 at 85c9458, run 012 at 6fa6c6d and run 017c/d at
 e346785. hmc8f's layout is the same in runs 014 and 015, and hmc8c's in
 runs 017c and 018. Run 018, release 1.3 at commit 1ef94f0, gave the same
-figures for all five configurations.
+figures for all five configurations. CI (`.ci/run`) from a clean clone of 1ef94f0,
+alone at its default 8 threads, passed 18 of 18 steps in 931 s (run 018).
 
 | Target | Specification | hmc (A) | hmc_b (B) | hmc8 | hmc8f | hmc8c | Run |
 |---|---|---|---|---|---|---|---|
