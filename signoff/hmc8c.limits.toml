@@ -83,7 +83,9 @@ figure = "bench_latency_cycles" # FIGURE latency_cycles: shot accepted to correc
 min = 28
 max = 28
 
-# Outline, area recovery: at most 90% of hmc8's die of 2,096,546 um2, about 1.6 : 1
+# Outline, area recovery: at most 90% of hmc8's die of 2,096,546 um2, about 1.6 : 1,
+# fixed at die 1,739.04 x 1,084.86 um = 1,886,615 um2
 [[goal]]
 figure = "die_area_um2"
+min = 1885500
 max = 1886800
