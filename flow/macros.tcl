@@ -16,7 +16,7 @@ set halo $::floorplan(halo)
 # A plan may give its macros a narrower halo on the three edges without
 # signal pins (::floorplan(halo_side)); the pin edge keeps ::floorplan(halo).
 # The SRAMs' signal pins lie on the bottom edge of their LEF, so on the south
-# edge in R0 and on the north edge in MX.
+# edge in R0 and MY and on the north edge in MX and R180.
 proc macro_halos {orient} {
   set pin $::floorplan(halo)
   if {![info exists ::floorplan(halo_side)]} {
@@ -33,6 +33,13 @@ proc macro_halos {orient} {
 set blocked 0.0
 foreach entry $::floorplan(macros) {
   lassign $entry pattern orient x y
+
+  # A turned SRAM stops the flow. Its pins would face east or west, and its
+  # Metal4 supply pins would run along the Metal5 straps of the SRAM grid.
+  if {$orient ni {R0 MX MY R180}} {
+    utl::error FLW 903 "Macro $pattern in $orient: only R0, MX, MY and R180 are handled, since the halos, row cuts and SRAM grid take its pin edge as south or north"
+  }
+
   set found {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] && [string match $pattern [$inst getName]]} {

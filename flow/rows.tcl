@@ -14,7 +14,8 @@ if {![info exists ::floorplan(halo_side)]} {
 # A plan with a narrower halo on the edges without signal pins: the rows are
 # cut at that halo, and then each row that enters the band along a macro's
 # pin edge, out to ::floorplan(halo), loses the part across the macro and
-# its side halos.
+# its side halos. The pin edge is the SRAM's LEF bottom edge, south in R0
+# and MY and north in MX and R180.
 set side $::floorplan(halo_side)
 set pin  $::floorplan(halo)
 cut_rows -halo_width_x $side -halo_width_y $side -row_min_width $::floorplan(min_row)
@@ -31,10 +32,16 @@ foreach inst [$block getInsts] {
   set box [$inst getBBox]
   set x1 [expr {[$box xMin] - round($side * $dbu)}]
   set x2 [expr {[$box xMax] + round($side * $dbu)}]
-  if {[$inst getOrient] in {R0 MY}} {
-    lappend bands [list $x1 [expr {[$box yMin] - round($pin * $dbu)}] $x2 [$box yMin]]
-  } else {
-    lappend bands [list $x1 [$box yMax] $x2 [expr {[$box yMax] + round($pin * $dbu)}]]
+  switch -- [$inst getOrient] {
+    R0 - MY {
+      lappend bands [list $x1 [expr {[$box yMin] - round($pin * $dbu)}] $x2 [$box yMin]]
+    }
+    MX - R180 {
+      lappend bands [list $x1 [$box yMax] $x2 [expr {[$box yMax] + round($pin * $dbu)}]]
+    }
+    default {
+      utl::error FLW 906 "Macro [$inst getName] in [$inst getOrient] has its pin edge east or west, and the rows are cut only along a south or north pin edge"
+    }
   }
 }
 

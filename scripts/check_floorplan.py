@@ -19,6 +19,10 @@ To see it fail, give as --def a copy of the placed DEF in which the FIXED
 location of one macro is changed; the macro, flush and halo checks fail.
 With --spares-only, a final layout whose spares were sized at 3% of the
 cells at global placement fails the share.
+
+A macro in R90, R270, MXR90 or MYR90, in the plan or in either layout,
+fails the inputs, because the halo checks take the SRAM's pin edge as south
+or north.
 """
 
 import argparse
@@ -34,7 +38,9 @@ SPARE_CEILING = 3.5
 EMPTY_CLASSES = ("SPACER", "WELLTAP")
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 TOP_ROUTING_LAYER = "Metal5"
-DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S"}
+DEF_ORIENT = {"R0": "N", "MX": "FS", "MY": "FN", "R180": "S",
+              "R90": "W", "R270": "E", "MXR90": "FW", "MYR90": "FE"}
+PIN_EDGE = {"N": "south", "FN": "south", "FS": "north", "S": "north"}
 EDGES = {"left": "west", "right": "east", "top": "north", "bottom": "south"}
 
 
@@ -134,7 +140,7 @@ def read_floorplan(path):
             raise Unreadable(f"{path}: no ::floorplan({name})")
     # The edges without signal pins may have a narrower halo
     values.setdefault("halo_side", values["halo"])
-    macros = re.findall(r"\[list\s+(\S+)\s+(R0|MX|MY|R180)\s+([0-9.]+)\s+([0-9.]+)\]", text)
+    macros = re.findall(r"\[list\s+(\S+)\s+(R0|R90|R180|R270|MXR90|MYR90|MX|MY)\s+([0-9.]+)\s+([0-9.]+)\]", text)
     pins = re.findall(r"\[list\s+(\w+)\s+(left|right|top|bottom)\s+([0-9.]+)\s+([0-9.]+)\]", text)
     if not macros or not pins:
         raise Unreadable(f"{path}: no macro or pin entries")
@@ -181,11 +187,11 @@ def box_of(component, sizes):
 
 def halo_box(macro, sizes, plan):
     """The macro's box grown by its halos: the plan's halo on the pin edge
-    (south in R0, north in MX, the LEF's bottom edge), halo_side on the
-    others."""
+    (the LEF's bottom edge, south in R0 and MY, north in MX and R180),
+    halo_side on the others."""
     x1, y1, x2, y2 = box_of(macro, sizes)
     pin, side = plan["halo"], plan["halo_side"]
-    south, north = (pin, side) if macro[4] in ("N", "FN") else (side, pin)
+    south, north = (pin, side) if PIN_EDGE[macro[4]] == "south" else (side, pin)
     return (x1 - side, y1 - south, x2 + side, y2 + north)
 
 
@@ -294,6 +300,14 @@ def main():
     unknown = sorted({c[1] for c in placed["components"] + early["components"] if c[1] not in sizes})
     if unknown:
         print(f"FAIL {'inputs':<20} no LEF size for {', '.join(unknown[:5])}")
+        return 1
+
+    turned = sorted({f"{c[0]} in {c[4]}" for c in placed["components"] + early["components"]
+                     if sizes[c[1]][2] and c[4] not in PIN_EDGE} |
+                    {f"{p} in {o}" for p, o, _, _ in plan["macros"] if DEF_ORIENT[o] not in PIN_EDGE})
+    if turned:
+        print(f"FAIL {'inputs':<20} pin edge east or west, which the halo checks do not handle:"
+              f" {', '.join(turned[:5])}")
         return 1
 
     core = (plan["margin_x"], plan["margin_y"],
