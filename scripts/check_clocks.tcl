@@ -71,7 +71,11 @@ foreach clock {clk sens_clk} {
     if {[string match RM_IHPSG13_* $master]} {
       continue
     }
-    lappend arrivals [clock_arrival $pin $clock]
+    set arrival [clock_arrival $pin $clock]
+    lappend arrivals $arrival
+    if {$clock eq "clk"} {
+      set clk_arrival([string map {\\ {}} [get_full_name $pin]]) $arrival
+    }
   }
   if {[llength $arrivals] == 0} {
     result 0 "${clock}_registers" "no register clock pin found"
@@ -92,6 +96,92 @@ foreach clock {clk sens_clk} {
     [format "%d pins, insertion %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] $low $high $mean]
   result [expr {$skew <= $limit(skew)}] "${clock}_skew" \
     [format "%.3f ns (limit %.2f)" $skew $limit(skew)]
+}
+
+# -----------------------------------------------------------------------------
+# Gated branches against the free one
+# -----------------------------------------------------------------------------
+
+# Register clock pins that a gate's output reaches through the tree's buffers
+# and inverters. A gate further down starts a branch of its own.
+proc branch_pins {net} {
+  set pins {}
+  foreach load [$net getITerms] {
+    if {![$load isInputSignal]} {
+      continue
+    }
+    set inst   [$load getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      continue
+    }
+    if {[regexp {^sg13g2_(buf|inv)_} $master]} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pins {*}[branch_pins [$output getNet]]
+        }
+      }
+    } elseif {[[$load getMTerm] getName] eq "CLK"} {
+      lappend pins "[string map {\\ {}} [$inst getName]]/CLK"
+    }
+  }
+  return $pins
+}
+
+set gates 0
+set gated 0
+set worst 0.0
+set empty {}
+set means {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr gates
+  set net [[$inst findITerm GCLK] getNet]
+  set sum 0.0
+  set count 0
+  if {$net ne "NULL"} {
+    foreach pin [branch_pins $net] {
+      if {[info exists clk_arrival($pin)]} {
+        set sum [expr {$sum + $clk_arrival($pin)}]
+        incr count
+        set behind($pin) 1
+      }
+    }
+  }
+  if {$count == 0} {
+    lappend empty [$inst getName]
+    continue
+  }
+  incr gated $count
+  lappend means [list [$inst getName] [expr {$sum / $count}]]
+}
+set sum 0.0
+set free 0
+foreach pin [array names clk_arrival] {
+  if {![info exists behind($pin)]} {
+    set sum [expr {$sum + $clk_arrival($pin)}]
+    incr free
+  }
+}
+if {$gates == 0} {
+  puts [format "PASS %-22s %s" gated_branches "no clock gate"]
+} elseif {$free == 0 || [llength $empty] > 0} {
+  result 0 gated_branches "[llength $empty] of $gates gates reach no register ([lrange $empty 0 2]), $free free registers"
+} else {
+  set free_mean [expr {$sum / $free}]
+  set worst_gate ""
+  foreach entry $means {
+    lassign $entry name mean
+    if {abs($mean - $free_mean) >= abs($worst)} {
+      set worst [expr {$mean - $free_mean}]
+      set worst_gate $name
+    }
+  }
+  result [expr {abs($worst) <= $limit(skew)}] gated_branches \
+    [format "%d gates, %d registers behind them, %d free at a mean of %.3f ns, worst branch mean %+.3f ns off (%s, limit %.2f)" \
+      $gates $gated $free $free_mean $worst $worst_gate $limit(skew)]
 }
 
 # -----------------------------------------------------------------------------
