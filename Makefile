@@ -165,6 +165,18 @@ check-spares: final
 layout-checks: place
 	@$(MAKE) --no-print-directory do-layout-checks
 
+# Power by group, unit, macro and register, from the power check of a
+# sign-off run (the level's whole sign-off unless POWER_RUN names another)
+POWER_RUN ?= build/signoff/$(LEVEL)
+POWER_OUT  = $(BUILD)/reports/power_$(notdir $(POWER_RUN)).txt
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(BUILD)/reports
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --netlist $(BUILD)/final/hmc.v > $(POWER_OUT) || \
+	  { tail -3 $(POWER_OUT); exit 1; }
+	@echo "power-breakdown: $(POWER_OUT)"
+
 # Worst setup slack by start and end unit of the placement
 .PHONY: path-groups path-groups-final
 path-groups: place
@@ -678,3 +690,34 @@ signoff-hmc8c:
 	wait $$antenna; clean=$$?; grep -E "^(PASS|FAIL)" $(HMC8C)/antenna-strict.log; \
 	[ $$status -eq 0 ] && [ $$proved -eq 0 ] && [ $$clean -eq 0 ]
 	@$(MAKE) --no-print-directory $(addprefix hmc8c-,$(filter-out $(HMC8C_BESIDE),$(HMC8C_CHECKS)))
+
+# -----------------------------------------------------------------------------
+# Low-power grade hmc8lp
+# -----------------------------------------------------------------------------
+
+# hmc8 at no more than 90% of its power on the workload (specification
+# section 17), in hmc8's outline, pins, macro places, grid and spare plan.
+# Its sources are hmc8's with the patches of hmc8lp/, which change rtl/
+# alone, and its bench runs are hmc8's.
+HMC8LP         ?= build/hmc8lp
+HMC8LP_SRC     := $(HMC8LP)/src
+HMC8LP_PATCHES := $(HMC8_PATCHES) $(sort $(wildcard hmc8lp/*.patch))
+HMC8LP_RTL      = $(wildcard $(HMC8LP_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard $(HMC8LP_SRC)/rtl/*.sv))
+
+# Settings of the low-power grade's flow, which apply to it alone
+HMC8LP_FLOW    ?= MACRO_HOLD_UNCERTAINTY=0.15
+
+.PHONY: hmc8lp-sources hmc8lp-tb-check
+hmc8lp-sources:
+	$(call patched_sources,$(HMC8LP_SRC),$(HMC8LP_PATCHES))
+	$(call design_description,$(HMC8LP),--sources $(HMC8LP_SRC) --cases $(HMC8_CASES) --runs $(HMC8_RUNS))
+
+# The bench of the low-power grade is hmc8's, file for file
+hmc8lp-tb-check: hmc8-sources hmc8lp-sources
+	@diff -r $(HMC8_SRC)/tb $(HMC8LP_SRC)/tb > /dev/null || { echo "FAIL $(HMC8LP_SRC)/tb differs from $(HMC8_SRC)/tb"; exit 1; }
+	@echo "PASS $(HMC8LP_SRC)/tb equals $(HMC8_SRC)/tb"
+
+# Any target of revision A's flow and checks, on the low-power grade
+hmc8lp-%: hmc8lp-sources
+	@$(MAKE) --no-print-directory LEVEL=hmc8lp PLAN=flow/plan_hmc8.tcl BUILD=$(HMC8LP) ECO_POINTS=0 \
+	  $(HMC8LP_FLOW) RTL_FILES="$(HMC8LP_RTL)" $*
