@@ -385,31 +385,85 @@ hmc8c       typ     +3.214       +3.236          +0.143      +0.135
 hmc8c       fast    +3.468       +3.483          +0.072      +0.069
 ==========  ======  ===========  ==============  ==========  =============
 
-Every setup figure of the views lies on the safe side of the sign-off's,
-and so does every hold figure but those of hmc8 at the slow and typical
-corners, which read 3 and 2 ps more than the sign-off's, and those of
-hmc8c, which read 14, 8 and 3 ps more at the slow, typical and fast
-corners. The fast corner sets the block's hold, and there the views of
-hmc8c read +0.072 ns against +0.069 ns, so a chip that keeps 5 ps of its
-own hold margin at the block's inputs covers the difference. The cause of
-hmc8c's difference was not traced. The
-SPEF files now come from the extraction that the sign-off's timing matches
-(the via resistance of the LEF and the extraction setup of
-``tools/README.rst``). Before, they kept the flow's via resistance of
-2 ohm a cut, and revision B's views read +0.345 ns at the slow corner. The
-remaining differences have two causes. The views' constraints refer each
-port budget to one register for all three corners, where the sign-off
-picks one at each corner, and the flow's timer takes that register's early
-arrival for the capture edge of a setup check where the sign-off's takes
-the late one. At the typical and fast corners the worst setup path is an
-output (corr_data), which therefore reads 40 to 55 ps low. At the slow
-corner the worst paths are SRAM reads, and the extraction reads 1% more
-wire capacitance than the sign-off's. On hmc8f the views' worst slow-corner
-path is the refresher's coefficient path (u_refresher.k_load to
-patch_wdata, about 30 cells of logic), whose arrival reads 65 ps later on
-the views' SPEF than on the sign-off's, so the views read 71 ps under the
-sign-off there. The sign-off's worst path is the 2P read of patch_hi at
-+0.161 ns, and it gives the coefficient path +0.164 ns.
+Every setup figure of the views lies on the safe side of the sign-off's.
+The views' constraints refer each port budget to one register for all
+three corners, where the sign-off picks one at each corner, and the flow's
+timer takes that register's early arrival for the capture edge of a setup
+check where the sign-off's takes the late one. At the typical and fast
+corners the worst setup path is an output (corr_data), which therefore
+reads 40 to 55 ps low. At the slow corner the worst paths are SRAM reads.
+On hmc8f the views' worst slow-corner path is the refresher's coefficient
+path (u_refresher.k_load to patch_wdata, about 30 cells of logic), whose
+arrival reads 65 ps later on the views' SPEF than on the sign-off's, so the
+views read 71 ps under the sign-off there. The sign-off's worst path is
+the 2P read of patch_hi at +0.161 ns, and it gives the coefficient path
++0.164 ns.
+
+The hold figures of hmc8 at the slow and typical corners and of hmc8c at
+all three corners read above the sign-off's. Every worst hold path of
+these two layouts is a shot input into its evaluator register
+(shot_data[33] to u_evaluator.in_data[33] on hmc8c, shot_tag[0] and
+shot_data[36] on hmc8). The difference was split in run 019 by timing these paths on
+the release 1.3 layouts with each timer, each set of constraints and each
+extraction in turn. The parts are listed in the following table, in ps,
+where a positive figure puts the views above the sign-off.
+
+======  ======  ==========  =====  =====  ===========
+Layout  Corner  Difference  Timer  Wires  Constraints
+======  ======  ==========  =====  =====  ===========
+hmc8    slow    +2.9        -1.0   +4.6   -0.7
+hmc8    typ     +2.0        -0.8   +2.3   +0.5
+hmc8    fast    +0.1        -0.3   +0.8   -0.4
+hmc8c   slow    +13.1       -0.7   +13.5  +0.3
+hmc8c   typ     +7.7        -0.5   +7.9   +0.3
+hmc8c   fast    +3.9        -0.3   +4.4   -0.2
+======  ======  ==========  =====  =====  ===========
+
+The wires account for the difference. On hmc8c, shot_data[33] runs on
+Metal5 and, for 292 um, on Metal4 across its preferred direction, at
+y = 527.52 um directly above shot_data[32], which runs 465 um on Metal3 on
+the same track. The views' extraction gives each of the two nets 7 to 8 fF
+more capacitance than the sign-off's (44.4 against 37.5 fF and 50.5
+against 42.5 fF, typical), with equal resistance. Three more pairs of shot
+inputs are stacked in the same way (shot_data[31] over shot_data[24],
+shot_data[30] over shot_data[2] and shot_data[23] over shot_data[21]) and
+read 4 to 6 fF more. At the slow corner the port stage of shot_data[33]
+then reads 8.8 ps and its input buffer 4.4 ps slower. Over all nets the
+views' extraction reads 1.8% more capacitance than the sign-off's on hmc8c
+and 1.6% more on hmc8. Because the
+sign-off picks each reference pin from the wires it reads, the constraints
+move the figures by less than 4 ps either way.
+
+The chip times the block's boundary from the timing models, whose hold
+arcs are measured from the clock pin and contain no reference pin. The
+views' wires also make the top of the clk tree faster (hmc8, slow corner,
+by 9.6 ps at u_evaluator.in_data[1]), which the check's slack cancels
+against the reference pin but which counts in full in the arcs. Each model
+was written again in the same way from the sign-off's SPEF (run 019), and the arcs of
+both were compared at every table point with data transitions up to
+0.5 ns. The largest amounts by which the views' models are optimistic for
+hold are listed in the following table, in ps. For an output a later
+clock-to-output counts as optimistic.
+
+==============  ====  ====  ====  =============
+Layout          Slow  Typ   Fast  Worst pin
+==============  ====  ====  ====  =============
+hmc, inputs     15.5  9.1   5.2   shot_data[25]
+hmc_b, inputs   15.9  9.4   5.4   shot_data[25]
+hmc8, inputs    28.6  16.0  9.6   shot_data[1]
+hmc8f, inputs   32.3  20.4  10.6  scan_in[0]
+hmc8c, inputs   14.7  9.0   4.9   shot_data[5]
+hmc8c, outputs  9.1   5.1   2.8   shot_ready
+==============  ====  ====  ====  =============
+
+The outputs of the other four layouts read no more than 1.4 ps optimistic.
+The models carry neither the constraints' clock uncertainty nor a source
+latency, so a margin can't be written into them, and the chip keeps its own.
+On top of its hold uncertainty the chip must keep 33 ps at the slow corner,
+21 ps at the typical corner and 11 ps at the fast corner at every input and
+output of the block. Flat timing with hmc.v and the SPEF files, as for
+shift mode, carries the same wire difference and needs the same margin.
+The shift mode views were not compared with the sign-off.
 
 8. Derivative hmc8
 ==================
