@@ -368,3 +368,35 @@ N9     Smaller errors: the areas of the plan        L    Corrected in section 16
        hard halo, the die with 40 um halos, and          figure names run 017a, 017b or 017c
        figures of an unnamed run
 =====  ===========================================  ===  ==========================================  ==========================  ==========
+
+8. Review of Release 1.3
+========================
+
+A reading of release 1.3 found the cases of the following table. Their
+IDs carry the prefix Q, because section 1 already uses P.
+
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+ID     Failing case                                 Sev  Fix                                         Covered by                  Status
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+Q1     The views of hmc8c read hold 14, 8 and 3 ps  M    Traced by corner into timer, wires and      run 019 (HMC Integration    stated
+       above the sign-off's at the slow, typical         constraints: the views' extraction reads    Notes, section 7.5)
+       and fast corners, and hmc8's 3 and 2 ps at        7 to 8 fF more on stacked shot-input wires
+       slow and typical, on the unsafe side, with        (13.5 of hmc8c's 13.1 ps at slow). The
+       the cause not traced                              models' hold arcs read up to 33, 21 and
+                                                         11 ps optimistic, and the model writer
+                                                         takes no margin from the constraints, so
+                                                         the chip keeps that margin at every port
+Q2     flow/macros.tcl and flow/rows.tcl take the   M    The macro step, the row cuts and the        a copy of plan_hmc8c.tcl    fixed
+       pin edge as south for R0 and MY and north         floorplan check stop on R90, R270, MXR90    with height3 in R90 stops
+       for every other orientation, so an SRAM in        and MYR90 with the macro named (FLW 903,    (FLW 903; FLW 906 and the
+       R90, R270, MXR90 or MYR90 would get its           FLW 906), since the SRAM grid crosses       floorplan check alike);
+       halos and row cuts on the wrong edge              upright Metal4 supply pins. hmc, hmc8 and   floorplans of hmc, hmc8,
+       without a message                                 hmc8c rebuild with the same DEF digests     hmc8c unchanged
+Q3     hmc8c draws 38.33 mW against hmc8's          L    Cause from the breakdown of specification   make power-breakdown on     stated
+       37.15 mW with the same RTL and workload and       section 17.3: equal activity on every       runs 017d and 018
+       4% less wire, 1.2 mW of it in the clock and       register, clock and macro pin; +1.206 mW
+       the macros, with no cause given                   in the clock network, from sg13g2_buf_8
+                                                         leaves (272 of 288) where hmc8 has
+                                                         sg13g2_buf_4 (306 of 360); macros +0.003
+                                                         mW. The layout is released and kept
+=====  ===========================================  ===  ==========================================  ==========================  ==========

@@ -1818,3 +1818,225 @@ cluster's tie-low, whose route the sign-off's extraction read as two
 pieces although its LVS passed). That layout was replaced by run 017c
 for the clk pin, and the check passed on 017c. The project's own checks
 on the final layout all pass, as listed in run 017's record.
+
+17. Low-Power Grade hmc8lp
+==========================
+
+17.1 Scope
+----------
+
+hmc8lp is hmc8 at no more than 90% of its power on the workload, 33.4 mW
+against the 37.15 mW of hmc8, so that a chip can take it in the place of
+hmc8. Its function, clock, ports, outline, pin places and order, macro
+places, grid, scan plan and spare rule are those of hmc8 (section 14), and
+its floorplan is flow/plan_hmc8.tcl. Its sources are made by
+``make hmc8lp-sources`` from rtl/ and tb/ with the patches of eco/, hmc8/
+and hmc8lp/. hmc8lp/rtl.patch changes rtl/ alone, and
+``make hmc8lp-tb-check`` shows that the patched tb/ equals hmc8's, so the
+bench runs of hmc8lp are the twelve of hmc8 on the same vectors
+(tests/cases/hmc8). The sign-off configuration is signoff/hmc8lp.toml, with
+the limits of hmc8, the power goal and its workload in
+signoff/hmc8lp.limits.toml and hmc8's supply points. The flow runs as
+``make hmc8lp-TARGET`` into build/hmc8lp with the SRAM hold uncertainty of
+section 14.6.
+
+Power is measured as it was for hmc8. The sign-off simulates the routed
+netlist on the bench's workload run (``+test=workload
++cases=tests/cases/hmc8``, 22,139 clk cycles or about 184,500 ns at
+8.333 ns), in func mode, and the timer prices every pin with that activity
+at the typical corner (1.20 V, 25 C) over the whole run. No other mode,
+corner, window or workload is used in this section.
+
+17.2 Power of hmc8
+------------------
+
+The power of hmc8 is broken down from the sign-off's per-instance report
+and pin activity of the release 1.3 layout (run 018) by
+``make hmc8-power-breakdown`` (scripts/power_breakdown.py), whose groups
+add up to the sign-off's total. The groups are listed in the following
+table, in mW.
+
+=============  =====  ========  =========  ========  ======  =====
+Group          Cells  Internal  Switching  Leakage   Total   Share
+=============  =====  ========  =========  ========  ======  =====
+Clock network  914    3.268     3.560      0.0004    6.828   18.4%
+Registers      4,777  15.149    0.568      0.0033    15.720  42.3%
+Combinational  36,644 1.297     2.824      0.0043    4.126   11.1%
+Macros         8      10.442    0.027      0.0012    10.470  28.2%
+Total                 30.156    6.980      0.0093    37.145
+=============  =====  ========  =========  ========  ======  =====
+
+Registers draw the most, and nearly all of it is internal power at the
+clock pin, which a flip-flop of the kit spends on every edge whether its
+output changes or not (about 2.9 uW at 120 MHz). Only three clock gates
+existed (the multiply-add array, the fitter datapath and the configuration
+registers), and 41% of the registers sat behind them. The array's gate is
+open in 48.0% of the cycles, the fitter's never in this workload (the
+fitter does not run) and the configuration gate in 0.04%. Of the 4,777
+registers, 2,070 change their output in less than 2% of the cycles while
+their clock runs, and they draw 7.09 mW, with 2.12 mW more in the leaf
+buffers that drive them.
+
+The power by unit is listed in the following table, in mW. The clock tree
+row holds the buffers of the tree, and each clock gate counts in its unit.
+
+==============================  =====  ======
+Unit                            Cells  Total
+==============================  =====  ======
+Evaluator, without the array    14,113 6.595
+Multiply-add array              1,337  3.623
+Refresher                       6,422  3.869
+Patch macros (both)             595    8.908
+Ingest, FIFOs and acc macros    4,298  3.549
+Fitter and height macros        6,619  2.035
+Spares                          1,715  0.466
+Clock tree                      911    6.821
+Others                          61,495 1.279
+==============================  =====  ======
+
+The accesses of the macros are listed in the following table, as the
+share of clk cycles in which MEN is high and the energy that the Liberty
+views give each access. The workload runs 2,766 responses, of which 2,635
+are shots that hit (10,540 patch reads in fours), and 2,000 samples.
+
+==============  ====  ============  ==========  ======  ============================
+Macro           Port  Access share  Energy      mW      Use
+==============  ====  ============  ==========  ======  ============================
+patch_lo, _hi   A     39.3%         42.3 pJ wr  2.00    68 row fills of 128 words
+patch_lo, _hi   B     47.6%         36.0 pJ rd  2.06    4 reads per hit, every one used
+acc0, acc1      A     11.7%         36.0 pJ rd  0.48    1.29 per sample
+height0..3      A     12.7-13.5%    14.2 pJ rd  0.21    about 1 per shot
+==============  ====  ============  ==========  ======  ============================
+
+Each row is one macro. Every patch word written in the workload belongs to
+a fill of an empty row, and no rewrite runs, so no write of an unchanged
+value can be left out. Every patch read belongs to a hit and is used. The
+idle edges of the eight macros draw 0.32 mW in all, because the single-port
+wrappers hold REN high and the patch wrapper holds A_WEN and B_REN high
+while MEN is low, which the views price above the state with every enable
+low.
+
+The toggle rates of the wide buses, in transitions per bit and clk cycle,
+are listed in the following table.
+
+===============================================  ====  ======
+Bus                                              Bits  Rate
+===============================================  ====  ======
+Patch read data and its pin registers            64    0.268
+Refresher patch write data                       64    0.208
+Multiply-add products                            159   0.191
+Multiply-add results                             147   0.214
+Delay registers (coefficients and held terms)    712   0.055
+Height read data                                 64    0.038
+Correction output                                64    0.112
+Evaluator lane registers                         448   0.001
+===============================================  ====  ======
+
+The clock network draws 6.83 mW. The register branches of clk take 5.17 mW
+in 461 cells and twelve levels, 3.40 mW of it in 350 leaf buffers (mostly
+sg13g2_buf_4, mean fanout 6.4), the array's gated branch 1.10 mW, sens_clk
+0.21 mW and the macro branch 0.35 mW.
+
+17.3 hmc8c against hmc8
+-----------------------
+
+hmc8c draws 38.33 mW against the 37.15 mW of hmc8 with the same RTL,
+workload and activity. Every register output, clock pin and macro pin
+toggles the same in both runs (runs 017d and 018), so the macro accesses,
+the clock ratio (4,612 sens_clk cycles) and the FIFO activity are equal.
+Macros differ by 0.003 mW, registers by 0.033 mW and the combinational
+logic by -0.053 mW, and the switching power of the wires rises by only
+0.045 mW in all. The difference is the clock network's, +1.206 mW, and
+almost all of it is internal power of its buffers (+1.136 mW). The tree
+builder chose sg13g2_buf_8 for 272 of hmc8c's 288 clk leaf buffers, where
+hmc8 has sg13g2_buf_4 at 306 of 360. A buf_8 draws 8.79 uW of internal power
+at 120 MHz against 4.39 uW for a buf_4, and its higher fanout (7.9 against
+6.4) saves little switching. The settings of the tree are the same for both
+layouts, and the builder's log gives no reason for the larger leaves, so
+the denser placement of hmc8c (68.3% against 61.2%) is the likely cause.
+The compact outline has fewer levels (9 against 12) and 7.5 mm less tree
+wire, which does not make up for it.
+
+17.4 Savings Plan
+-----------------
+
+The registers that hold their value are the largest source of savings, so
+the plan gates their clocks at the enable that already decides their load.
+Each new gate is an instance of hmc_clock_gate (sg13g2_slgcp_1), whose test
+enable is test_mode, so that every gated register is clocked in scan shift
+and capture. Its enable is the register's load condition from registers of
+the same clock one cycle ahead, so the gated register loads in exactly the
+cycles in which it loaded before, and the load multiplexer goes. The
+planned gates are listed in the following table with the hmc8 power of the
+registers behind them and the expected saving in mW, which is each
+register's power times the share of cycles in which its enable is low.
+
+=========================================  =====  =====  =====  ========
+Registers                                  Gates  Bits   hmc8   Expected
+=========================================  =====  =====  =====  ========
+Evaluator lanes, each at its load          7      448    2.28   2.26
+Evaluator input, decode, memory requests   5      234    1.21   1.03
+and output (transfer, in_valid, dec_acc,
+dec_hgt, a response and the cycle after)
+Delay registers by load cycle, inside      21     712    1.85   1.39
+the array's gate
+Refresher column buffer, column            3      448    2.14   1.82
+transforms and patch write data
+Ingest stages and the packet word          7      273    1.34   1.22
+Read data at the pins of all eight SRAMs   8      192    1.11   0.80
+Total                                      51     2,307  9.93   8.52
+=========================================  =====  =====  =====  ========
+
+The expected saving counts the registers alone. The leaf buffers that
+drive them add up to 30% more where a leaf serves only gated registers,
+and less where the tree builder mixes them with free ones or adds leaves
+for the gated branches. The costs are 51 gates (about 2 uW each while
+their clock runs) and the enable fan-out, against the load multiplexers
+that synthesis no longer builds.
+
+The output register of the evaluator has no load enable. Its tag and data
+are zero in every cycle after one without a response, because they are
+loaded with zero whenever resp_valid[27] is low and a response implies
+resp_valid[27], so its gate opens only for a response and the cycle after
+it (resp_valid[27] or corr_valid) and the register keeps its reset.
+
+The candidates that were set aside are listed in the following table with
+the reason.
+
+============================================  ========  ===================================================
+Candidate                                     hmc8 mW   Reason
+============================================  ========  ===================================================
+Spare flip-flops                              0.47      the spare rule of section 8.4 keeps them on clock leaves
+FIFO entries (sens_clk)                       0.49      each entry would need its own register and a crossing
+                                                        entry of another name; kept for a second attempt
+Pipeline tokens without an enable             0.40      resp_tag, lane_valid, e_read, e_write shift every
+                                                        cycle; a gate needs a proof that each stage is zero
+Gain copies in the array                      0.20      copied every open cycle by the ordering rule of
+                                                        section 5.7
+Products and results of the units             1.29      active in every cycle of a shot; between shots a
+                                                        gate changes results that the schedule does not read,
+                                                        which needs a proof against the schedule
+SRAM idle pin states                          0.32      kept for a second attempt
+Unchanged patch writes                        0         every write of the workload fills an empty row
+Unused patch reads                            0         every read belongs to a hit
+Clock tree buffers                            (1.2)     judged on the first layout (section 17.3)
+Downsizing on paths with margin               < 0.2     leakage is 0.009 mW, and the internal power of the
+                                                        logic 1.3 mW
+============================================  ========  ===================================================
+
+17.5 Clock Gates in Each Mode
+-----------------------------
+
+In func mode every new gate passes exactly the edges on which its
+registers loaded in hmc8, and the outputs are those of hmc8 in every cycle.
+The enables come from registers of their own clock, or from shot_valid
+(through transfer, at the input budget of 3.8 ns) for the input register,
+so each enable settles well within the cycle ahead of the gate's edge.
+During a reset of the core the gated registers keep the behaviour that
+their load enables gave them: the enables derive from registers that the
+reset clears, and the registers with a reset (corr_tag, corr_data and the
+ingest's packet word) keep it on their gated clock. A clear holds the
+units as before, and the registers load only on their enables. In shift
+and capture test_mode holds every gate open, so the scan chains see the
+free clock as in hmc8, and the chains are stitched by place as for hmc8c.
+The sensor FIFOs and the crossings are unchanged.
