@@ -337,16 +337,19 @@ check-commands:
 # long compiles, so each has a lane of its own. Coverage and mutants run on
 # hmc's testbench here; hmc8's and hmc8f's are run by their whole sign-offs.
 # hmc8f's bench runs hmc8's sources at the 7.407 ns clock, and hmc8c's is
-# hmc8's, on the same sources.
-CI_LANES = "bench" "hmc8-bench-only" "hmc8f-bench-only" "revb-bench" \
+# hmc8's, on the same sources. hmc8lp's bench runs on its own sources, and its
+# coverage and mutants run in its whole sign-off, as hmc8's do, because the
+# bench's compile alone takes about 14 minutes of the run.
+CI_LANES = "bench" "hmc8-bench-only" "hmc8f-bench-only" "revb-bench" "hmc8lp-bench-only" \
            "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck \
             hmc8c-early hmc8c-check-floorplan" \
-           "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early"
+           "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early" \
+           "hmc8lp-tb-check hmc8lp-ci-flow hmc8lp-early hmc8lp-check-floorplan"
 
 # The patched sources are made once ahead of the lanes, which then find them
 # unchanged
 ci:
-	@$(MAKE) --no-print-directory revb-sources hmc8-sources hmc8f-sources hmc8c-sources
+	@$(MAKE) --no-print-directory revb-sources hmc8-sources hmc8f-sources hmc8c-sources hmc8lp-sources
 	$(PYTHON) scripts/ci_lanes.py --cores $(NUM_CORES) --logs build/ci $(CI_LANES)
 
 # -----------------------------------------------------------------------------
@@ -384,7 +387,7 @@ check-views:
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-a signoff-b signoff-hmc8 signoff-hmc8f signoff-hmc8c views-b
-signoff: signoff-a signoff-b signoff-hmc8 signoff-hmc8f signoff-hmc8c
+signoff: signoff-a signoff-b signoff-hmc8 signoff-hmc8f signoff-hmc8c signoff-hmc8lp
 	@$(MAKE) --no-print-directory check-release-layouts
 
 signoff-a: final
@@ -721,3 +724,22 @@ hmc8lp-tb-check: hmc8-sources hmc8lp-sources
 hmc8lp-%: hmc8lp-sources
 	@$(MAKE) --no-print-directory LEVEL=hmc8lp PLAN=flow/plan_hmc8.tcl BUILD=$(HMC8LP) ECO_POINTS=0 \
 	  $(HMC8LP_FLOW) RTL_FILES="$(HMC8LP_RTL)" $*
+
+# The low-power grade's checks read its final layout as it is; the
+# routed-netlist proof and the stricter antenna deck run beside the
+# sign-off. The reset arrival and the SRAM pin report read the views' wires.
+HMC8LP_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views \
+                reset-arrival macro-pins
+HMC8LP_BESIDE = equiv-final antenna-strict
+
+.PHONY: signoff-hmc8lp
+signoff-hmc8lp:
+	@$(MAKE) --no-print-directory hmc8lp-final
+	@mkdir -p $(HMC8LP)
+	$(MAKE) --no-print-directory hmc8lp-equiv-final > $(HMC8LP)/equiv-final.log 2>&1 & proof=$$!; \
+	$(MAKE) --no-print-directory hmc8lp-antenna-strict > $(HMC8LP)/antenna-strict.log 2>&1 & antenna=$$!; \
+	signoff run signoff/hmc8lp.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES); status=$$?; \
+	wait $$proof; proved=$$?; grep -E "Verdict|FAIL" $(HMC8LP)/equiv-final.log; \
+	wait $$antenna; clean=$$?; grep -E "^(PASS|FAIL)" $(HMC8LP)/antenna-strict.log; \
+	[ $$status -eq 0 ] && [ $$proved -eq 0 ] && [ $$clean -eq 0 ]
+	@$(MAKE) --no-print-directory hmc8lp-tb-check $(addprefix hmc8lp-,$(filter-out $(HMC8LP_BESIDE),$(HMC8LP_CHECKS)))
