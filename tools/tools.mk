@@ -433,3 +433,29 @@ do-eco-save:
 do-equiv-eco:
 	$(call eq_rtl,$(REVB)/equiv/synth,$(REVB)/synth/hmc.v,$(REVB)/synth/stages,$(REVB_RTL))
 	$(call eq_link,$(REVB)/equiv/final,$(REVB)/synth/hmc.v,$(REVB)/final/hmc.v)
+
+# -----------------------------------------------------------------------------
+# Workload activity
+# -----------------------------------------------------------------------------
+
+# The testbench runs on the RTL without cell delays, with the kit's models
+# for the instantiated clock gates, and dumps every signal, arrays included
+POPPY_POWER = $(POPPY) sim --threads $(NUM_CORES) --build-threads $(NUM_CORES) -nospecify --seed $(SIM_SEED) \
+              -DFUNCTIONAL -DUNIT_DELAY=
+
+# The run passes only with exit status 0 and the bench's pass line. The
+# dump of a failed run is removed, so that no activity is written from it.
+.PHONY: do-power-activity
+do-power-activity:
+	@test -n "$(RTL_FILES)" || { echo "FAIL no RTL files for $(LEVEL)"; exit 1; }
+	@test -f $(POWER_TB)/hmc_tb.sv || { echo "FAIL no testbench in $(POWER_TB)"; exit 1; }
+	rm -rf $(POWER_OUT)/workload.vcd $(POWER_WRITTEN)
+	mkdir -p $(POWER_OUT)
+	@echo "power-activity: $(LEVEL), $(POWER_PLUSARGS)"
+	@$(POPPY_POWER) --top hmc_tb -I $(POWER_TB) $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) \
+	  $(POWER_TB)/hmc_tb_pkg.sv $(POWER_TB)/hmc_tb.sv $(POWER_PLUSARGS) -vcd $(POWER_OUT)/workload.vcd +vcd_arrays \
+	  > $(POWER_OUT)/sim.log 2>&1; status=$$?; \
+	  grep -E "^(RUN|CHECK|BENCH)" $(POWER_OUT)/sim.log; \
+	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS$$" $(POWER_OUT)/sim.log; then \
+	    tail -5 $(POWER_OUT)/sim.log; rm -f $(POWER_OUT)/workload.vcd; echo "FAIL workload run of $(LEVEL)"; exit 1; fi
+	$(PYTHON) scripts/vcd_activity.py $(POWER_OUT)/workload.vcd --scope hmc_tb.dut --out $(POWER_WRITTEN)
