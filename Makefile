@@ -165,17 +165,61 @@ check-spares: final
 layout-checks: place
 	@$(MAKE) --no-print-directory do-layout-checks
 
+# -----------------------------------------------------------------------------
+# Power estimate
+# -----------------------------------------------------------------------------
+
+# Activity of the workload run on the level's RTL, and the power of a
+# placed or routed layout with it, at the typical corner in functional mode.
+# STAGE=place (default) reads the placement with its wire estimates,
+# STAGE=route the global route, STAGE=final the final layout with its
+# typical extraction, and DB=PATH any database (WIRES=placement, global or
+# extracted, SPEF=PATH for the last). ACTIVITY=PATH takes another activity
+# file in place of the level's own. Neither target rebuilds a layout.
+POWER_OUT      = $(BUILD)/power
+POWER_WRITTEN  = $(POWER_OUT)/activity.tcl
+POWER_ACTIVITY = $(or $(ACTIVITY),$(POWER_WRITTEN))
+POWER_TB       = $(if $(wildcard $(BUILD)/src/tb/hmc_tb.sv),$(BUILD)/src/tb,tb)
+POWER_CASES    = $(if $(filter hmc hmc_b,$(LEVEL)),tests/cases,tests/cases/hmc8)
+POWER_PLUSARGS = +test=workload +cases=$(POWER_CASES) +period_ns=$(or $(CLK_PERIOD),8.333)
+POWER_INPUTS   = $(RTL_FILES) $(POWER_TB)/hmc_tb_pkg.sv $(POWER_TB)/hmc_tb.sv $(MACRO_MODELS) \
+                 $(wildcard $(POWER_CASES)/*.hex) tools/tools.mk scripts/vcd_activity.py
+
+STAGE         ?= place
+DB            ?=
+WIRES         ?=
+SPEF          ?=
+POWER_DB       = $(or $(DB),$(if $(filter route,$(STAGE)),$(ORFS_RESULTS)/5_1_grt.odb,$(BUILD)/$(STAGE)/hmc.odb))
+POWER_WIRES    = $(or $(WIRES),$(if $(DB),placement,$(if $(filter place,$(STAGE)),placement,$(if $(filter route,$(STAGE)),global,extracted))))
+POWER_SPEF     = $(or $(SPEF),$(BUILD)/final/hmc.spef)
+POWER_REPORT   = $(POWER_OUT)/estimate_$(if $(DB),$(subst /,_,$(basename $(DB))),$(STAGE))_$(POWER_WIRES).txt
+
+.PHONY: power-activity power-estimate
+
+power-activity: STAMPS = $(POWER_OUT)/stamps
+power-activity:
+	$(call stage,power-activity,$(POWER_INPUTS),$(POWER_PLUSARGS),$(POWER_WRITTEN))
+
+power-estimate: $(if $(ACTIVITY),,power-activity)
+	@test -f "$(POWER_DB)" || { echo "FAIL no database $(POWER_DB)"; exit 1; }
+	@mkdir -p $(POWER_OUT)
+	@$(call layout_script,flow/power_estimate.tcl,$(POWER_REPORT),HMC_LIBS="$(TYP_LIBS)" HMC_DB=$(POWER_DB) \
+	  HMC_WIRES=$(POWER_WIRES) HMC_SPEF=$(POWER_SPEF) HMC_ACTIVITY=$(POWER_ACTIVITY)); status=$$?; \
+	  grep -E "^(estimate|activity|annotated|capped|flip-flop|  not|clock port|group|clock network|registers|combinational|macros|total)" \
+	    $(POWER_REPORT); \
+	  [ $$status -eq 0 ] || { grep -E "ERROR|Error" $(POWER_REPORT) || tail -5 $(POWER_REPORT); echo "FAIL power estimate of $(POWER_DB)"; exit 1; }
+
 # Power by group, unit, macro and register, from the power check of a
 # sign-off run (the level's whole sign-off unless POWER_RUN names another)
 POWER_RUN ?= build/signoff/$(LEVEL)
-POWER_OUT  = $(BUILD)/reports/power_$(notdir $(POWER_RUN)).txt
+BREAKDOWN_OUT = $(BUILD)/reports/power_$(notdir $(POWER_RUN)).txt
 
 .PHONY: power-breakdown
 power-breakdown:
 	@mkdir -p $(BUILD)/reports
-	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --netlist $(BUILD)/final/hmc.v > $(POWER_OUT) || \
-	  { tail -3 $(POWER_OUT); exit 1; }
-	@echo "power-breakdown: $(POWER_OUT)"
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_RUN) --netlist $(BUILD)/final/hmc.v > $(BREAKDOWN_OUT) || \
+	  { tail -3 $(BREAKDOWN_OUT); exit 1; }
+	@echo "power-breakdown: $(BREAKDOWN_OUT)"
 
 # Worst setup slack by start and end unit of the placement
 .PHONY: path-groups path-groups-final
