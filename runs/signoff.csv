@@ -68,6 +68,23 @@ hmc8f,shot_interval_ns,29.628
 hmc8f,synth_cells,38095
 hmc8f,timed_endpoints,26046
 hmc8f,wire_length_um,1.79554e+06
+hmc8lp,bench_latency_cycles,28
+hmc8lp,bench_mac_units,8
+hmc8lp,bench_shot_cycles,4
+hmc8lp,cell_area_um2,635272
+hmc8lp,core_area_um2,2.03246e+06
+hmc8lp,die_area_um2,2.09655e+06
+hmc8lp,excepted_endpoints,216
+hmc8lp,exceptions,12
+hmc8lp,hold_slack_ns,0.062163
+hmc8lp,mac_slots_per_shot,32
+hmc8lp,max_delays_ns,8
+hmc8lp,period_ns,8.333
+hmc8lp,power_mw,27.6961
+hmc8lp,setup_slack_ns,0.836217
+hmc8lp,synth_cells,33158
+hmc8lp,timed_endpoints,26136
+hmc8lp,wire_length_um,1.73335e+06
 hmc_b,bench_latency_cycles,28
 hmc_b,bench_mac_units,6
 hmc_b,bench_shot_cycles,6
