@@ -209,6 +209,23 @@ power-estimate: $(if $(ACTIVITY),,power-activity)
 	    $(POWER_REPORT); \
 	  [ $$status -eq 0 ] || { grep -E "ERROR|Error" $(POWER_REPORT) || tail -5 $(POWER_REPORT); echo "FAIL power estimate of $(POWER_DB)"; exit 1; }
 
+# The invariants that make the evaluator's output clock gate exact, proved
+# by k-induction on the level's RTL from reset (tests/formal). Only a proof
+# passes: a failed or undecided one fails.
+PROOF_OUT  = $(BUILD)/formal
+PROOF_RTL  = $(dir $(firstword $(filter %/hmc_evaluator.sv,$(RTL_FILES))))
+
+.PHONY: output-proof
+output-proof:
+	@test -n "$(PROOF_RTL)" || { echo "FAIL no hmc_evaluator.sv among the RTL files"; exit 1; }
+	@rm -rf $(PROOF_OUT) && mkdir -p $(PROOF_OUT)
+	@sed -e 's|@RTL@|$(abspath $(PROOF_RTL))|' -e 's|@FORMAL@|$(abspath tests/formal)|' \
+	  tests/formal/output_gate.sby > $(PROOF_OUT)/output_gate.sby
+	@(cd $(PROOF_OUT) && timeout 600 sby -f output_gate.sby > output_gate.log 2>&1); \
+	  grep -E "summary: (engine|successful|failed)|DONE" $(PROOF_OUT)/output_gate.log | sed 's/^SBY *[0-9:]* //'; \
+	  grep -q "DONE (PASS" $(PROOF_OUT)/output_gate.log || { echo "FAIL output-proof of $(LEVEL)"; exit 1; }
+	@echo "PASS output-proof of $(LEVEL)"
+
 # Power by group, unit, macro and register, from the power check of a
 # sign-off run (the level's whole sign-off unless POWER_RUN names another)
 POWER_RUN ?= build/signoff/$(LEVEL)
@@ -367,7 +384,7 @@ early: place
 # -----------------------------------------------------------------------------
 
 # Commands that the build calls, the sign-off's bench simulator included
-COMMANDS = signoff verilator openroad klayout patch $(PYTHON) $(TOOL_COMMANDS)
+COMMANDS = signoff verilator openroad klayout patch sby yosys yosys-smtbmc yices-smt2 $(PYTHON) $(TOOL_COMMANDS)
 
 .PHONY: check-commands
 check-commands:
@@ -388,7 +405,7 @@ CI_LANES = "bench" "hmc8-bench-only" "hmc8f-bench-only" "revb-bench" "hmc8lp-ben
            "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck \
             hmc8c-early hmc8c-check-floorplan" \
            "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early" \
-           "hmc8lp-tb-check hmc8lp-ci-flow hmc8lp-early hmc8lp-check-floorplan"
+           "hmc8lp-tb-check hmc8lp-output-proof hmc8lp-ci-flow hmc8lp-early hmc8lp-check-floorplan"
 
 # The patched sources are made once ahead of the lanes, which then find them
 # unchanged
@@ -772,8 +789,8 @@ hmc8lp-%: hmc8lp-sources
 # The low-power grade's checks read its final layout as it is; the
 # routed-netlist proof and the stricter antenna deck run beside the
 # sign-off. The reset arrival and the SRAM pin report read the views' wires.
-HMC8LP_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views \
-                reset-arrival macro-pins
+HMC8LP_CHECKS = equiv-final antenna-strict output-proof scan-sim xcheck check-floorplan check-spares \
+                check-clocks views reset-arrival macro-pins
 HMC8LP_BESIDE = equiv-final antenna-strict
 
 .PHONY: signoff-hmc8lp
