@@ -736,7 +736,8 @@ inputs that are not tied.
 
 Clock gates (sg13g2_slgcp_1 behind hmc_clock_gate) gate the multiply-add
 pipeline when no shot is in flight, the fitter's datapath when it is stopped,
-and the configuration registers.
+and the configuration registers. The low-power grade hmc8lp adds 51 more
+on registers that hold (section 17.4).
 
 8.2 Power grid
 --------------
@@ -1868,7 +1869,8 @@ Total                 30.156    6.980      0.0093    37.145
 
 Registers draw the most, and nearly all of it is internal power at the
 clock pin, which a flip-flop of the kit spends on every edge whether its
-output changes or not (about 2.9 uW at 120 MHz). Only three clock gates
+output changes or not (about 5.1 uW for a quiet sg13g2_sdfrbpq_1 on the
+free clock at 120 MHz). Only three clock gates
 existed (the multiply-add array, the fitter datapath and the configuration
 registers), and 41% of the registers sat behind them. The array's gate is
 open in 48.0% of the cycles, the fitter's never in this workload (the
@@ -1971,26 +1973,32 @@ planned gates are listed in the following table with the hmc8 power of the
 registers behind them and the expected saving in mW, which is each
 register's power times the share of cycles in which its enable is low.
 
-=========================================  =====  =====  =====  ========
-Registers                                  Gates  Bits   hmc8   Expected
-=========================================  =====  =====  =====  ========
-Evaluator lanes, each at its load          7      448    2.28   2.26
-Evaluator input, decode, memory requests   5      234    1.21   1.03
+=========================================  =====  =====  =====  ========  ========
+Registers                                  Gates  Bits   hmc8   Expected  Measured
+=========================================  =====  =====  =====  ========  ========
+Evaluator lanes, each at its load          7      448    2.28   2.26      2.26
+Evaluator input, decode, memory requests   5      234    1.21   1.03      0.87
 and output (transfer, in_valid, dec_acc,
 dec_hgt, a response and the cycle after)
-Delay registers by load cycle, inside      21     712    1.85   1.39
+Delay registers by load cycle, inside      21     712    1.85   1.39      0.67
 the array's gate
-Refresher column buffer, column            3      448    2.14   1.82
+Refresher column buffer, column            3      448    2.14   1.82      1.53
 transforms and patch write data
-Ingest stages and the packet word          7      273    1.34   1.22
-Read data at the pins of all eight SRAMs   8      192    1.11   0.80
-Total                                      51     2,307  9.93   8.52
-=========================================  =====  =====  =====  ========
+Ingest stages and the packet word          7      273    1.34   1.22      1.16
+Read data at the pins of all eight SRAMs   8      192    1.11   0.80      0.64
+Total                                      51     2,307  9.93   8.52      7.11
+=========================================  =====  =====  =====  ========  ========
 
-The expected saving counts the registers alone. The leaf buffers that
-drive them add up to 30% more where a leaf serves only gated registers,
-and less where the tree builder mixes them with free ones or adds leaves
-for the gated branches. The costs are 51 gates (about 2 uW each while
+The measured column is the same registers' power in hmc8lp's sign-off
+(run 020) against hmc8's. The expected saving scales each register's whole power by the share of
+cycles in which its clock is stopped, which overstates it, because the
+part of a register's power that follows its output toggles stays. It
+overstates the delay registers most (0.67 against 1.39 mW): without the
+load multiplexer their data inputs follow the source bus, 0.177 toggles a
+bit and cycle against 0.055 in hmc8, and the timer puts about 0.40 mW of
+their remaining 1.18 mW on those inputs. The leaf buffers that drive
+gated registers saved 1.97 mW more in the clock tree, which the column
+leaves out. The costs are 51 gates (about 2 uW each while
 their clock runs) and the enable fan-out, against the load multiplexers
 that synthesis no longer builds.
 
@@ -2033,10 +2041,124 @@ The enables come from registers of their own clock, or from shot_valid
 (through transfer, at the input budget of 3.8 ns) for the input register,
 so each enable settles well within the cycle ahead of the gate's edge.
 During a reset of the core the gated registers keep the behaviour that
-their load enables gave them: the enables derive from registers that the
-reset clears, and the registers with a reset (corr_tag, corr_data and the
-ingest's packet word) keep it on their gated clock. A clear holds the
+their load enables gave them. Most enables derive from registers that the
+reset clears. read_pending in the SRAM wrappers has no reset, as in hmc8,
+and is defined from the first clk edge, because the request it follows is
+reset. The registers with a reset (corr_tag, corr_data and the ingest's
+packet word) keep it on their gated clock. The input register holds an
+unknown value from reset until the first transfer, and every use of it is
+qualified by in_valid, acc_notice included.
+
+The output register's gate rests on two invariants: an idle stage of the
+evaluator carries tag zero and no result, and corr_tag and corr_data are
+zero whenever corr_valid is low. ``make output-proof`` proves both by
+k-induction from reset on the level's RTL, with every clock and the latch
+of each gate modelled, rst_n, test_mode and every input free, and the
+multiply-add array cut out (tests/formal). The proof passes on hmc8lp and
+hmc8 and stays undecided on a copy whose gate leaves out the cycle after a
+response. No proof of hmc8lp's RTL against hmc8's came to an end in the
+equivalence checker, so the equality at the ports rests on the gates'
+enables, this proof and the twelve bench runs, which compare every output
+in every cycle. A clear holds the
 units as before, and the registers load only on their enables. In shift
 and capture test_mode holds every gate open, so the scan chains see the
 free clock as in hmc8, and the chains are stitched by place as for hmc8c.
+In capture every gated register therefore loads, so the logic that feeds
+only a gate's enable is not observed by a capture, and the SRAM read-data
+registers capture the idle macros' outputs. The block has no test coverage
+target, and the existing gates behave in the same way.
 The sensor FIFOs and the crossings are unchanged.
+
+17.6 Closure
+------------
+
+One layout was made (run 020). The plan's first RTL change met the goal,
+so no second attempt was needed. Synthesis gave 32,083 cells (hmc8
+36,138) and 494,591 um2 (hmc8 532,395), the load multiplexers of the gated
+registers gone, and kept all 54 clock gates. The flow, its settings and the
+floorplan are hmc8's. The stages are listed in the following table, as
+sign-off extracts them from the detailed route on.
+
+==============  ==========  ========  =========  =========  =============
+Stage           Wires       WNS (ns)  Hold (ns)  Overflow   Cell area um2
+==============  ==========  ========  =========  =========  =============
+Placement       placement   -0.70     -0.60 (s)  n/a        610,579
+Clock tree      placement   +0.740    +0.100     n/a        629,204
+Global route    global      +0.731    +0.099     0          635,262
+Final           extracted   +0.800    +0.061     0 DRC      635,273
+Sign-off        sign-off    +0.836    +0.062     0 DRC      635,272
+==============  ==========  ========  =========  =========  =============
+
+Placement is timed with ideal clocks and before hold repair, at the slow
+corner (s). Its worst path ends at u_refresher.patch_wdata, whose data
+input now comes straight from the coefficient logic over a long wire, and
+the tree stage's repair met it. The first global routes overflowed 2,077
+tracks (hmc8 1,845), and none was left.
+
+The power of each change was first estimated with ``make power-estimate``
+on the placement and the global route and then measured by the sign-off's
+power check. The estimates against hmc8's at the same stage are listed in
+the following table, in mW. The flow's timer prices registers at about
+60% of the sign-off's (tools/README.rst section 10), so its register
+saving is scaled by 1.64 to compare.
+
+===========================  =====  ======  ==========  ========
+Figure                       hmc8   hmc8lp  Saving      Measured
+===========================  =====  ======  ==========  ========
+Estimate, placement          30.42  24.72   5.70
+Estimate, global route       36.68  29.19   7.49
+Registers, global route      9.57   5.35    4.22 (6.9)  7.10
+Clock network, global route  7.07   5.14    1.93        1.85
+Sign-off                     37.15  27.70   9.45        9.45
+===========================  =====  ======  ==========  ========
+
+The sign-off's power of hmc8lp by group is listed in the following table
+against hmc8's, in mW, for the workload, mode, corner and window of
+section 17.1.
+
+=============  =====  ======  ======
+Group          hmc8   hmc8lp  Change
+=============  =====  ======  ======
+Clock network  6.828  4.982   -1.846
+Registers      15.720 8.623   -7.097
+Combinational  4.126  3.623   -0.503
+Macros         10.470 10.468  -0.002
+Total          37.145 27.696  -9.449
+=============  =====  ======  ======
+
+By unit the evaluator without its array fell from 6.60 to 3.46 mW, the
+array from 3.62 to 3.01 mW, the refresher from 3.87 to 2.39 mW, the ingest
+from 2.88 to 1.46 mW, the fitter and height banks from 2.04 to 1.81 mW and
+the clock tree's buffers from 6.82 to 4.85 mW. The macros and spares are
+unchanged. Behind a clock gate are 3,560 of the 4,777 registers (74.5%,
+hmc8 41%). Among the new gates the lanes are open in 0.6% of the cycles,
+the ingest stages in 9.0%, the column transforms in 10.8%, the input and
+decode registers in 17.2%, the output register in 25.0%, the patch write
+data in 39.3% and the patch read data in 47.6%. The delay registers' gates
+are open in 11.9% of the cycles (24.8% of the array clock's). The clock
+tree has 1,072 buffers (hmc8 911), because each gated branch has leaves of
+its own, but most of them stop with their gate.
+
+The whole sign-off of run 020, run with ``--record``, ended with
+SIGNOFF PASS hmc8lp (29 passed). Its figures are listed in the following
+table against those of hmc8 (run 018).
+
+==============================  ================  ================
+Figure                          hmc8 (run 018)    hmc8lp (run 020)
+==============================  ================  ================
+Power, workload                 37.15 mW          27.70 mW (74.6%)
+Setup, func, slow               +0.812 ns         +0.836 ns
+Hold, fast, both modes          +0.057 ns         +0.062 ns
+Synthesis cells                 36,138            32,083
+Cell area, final                667,795 um2       635,272 um2
+Wire length                     1,789,682 um      1,733,351 um
+Static drop, worst rail         0.219%            0.170%
+clk skew, slow                  0.103 ns          0.139 ns
+Macro lead, slow                0.495 ns          0.535 ns
+Gated branches, worst offset    +0.034 ns         +0.071 ns
+==============================  ================  ================
+
+The setup slack of +0.836 ns is left as it is. Downsizing on paths with
+margin was not tried, because the logic's internal power is 1.2 mW and
+its leakage 0.004 mW. The project's own checks on the final layout all
+pass, as listed in run 020's record.
