@@ -400,3 +400,64 @@ Q3     hmc8c draws 38.33 mW against hmc8's          L    Cause from the breakdow
                                                          sg13g2_buf_4 (306 of 360); macros +0.003
                                                          mW. The layout is released and kept
 =====  ===========================================  ===  ==========================================  ==========================  ==========
+
+9. Review of Section 17
+=======================
+
+A reader who had no part in specification section 17 (the low-power grade
+hmc8lp) read the requirements and the plan and worked cases through it on
+the layout and power check of run 020. The findings, their fixes and the
+checks that cover them are listed in the following table, with the
+severities of section 1 and L for low. Cases that held were every gating
+condition in each mode at the RTL (reset of each domain alone and
+together, scan shift and capture, back-to-back accesses to one address, a
+configuration packet between shots, backpressure and the clear), the
+output register's invariant through reset and traffic, the qualified uses
+of the input register, the nested delay-register gates, the ingest's
+bypass, the enables' timing (worst setup +1.709 ns at the refresher's
+write-data gate, slow corner; worst hold +0.240 ns at a height bank's
+read gate, fast corner; the input gate from shot_valid at +2.392 ns), hold
+between gated and free branches (+0.077 ns register to register), the
+crossing table (equal to hmc8's), the scan chains, the spares and the
+clock gates kept by synthesis.
+
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+ID     Failing case                                 Sev  Fix                                         Covered by                  Status
+=====  ===========================================  ===  ==========================================  ==========================  ==========
+T1     The plan expects 8.52 mW from the gated      M    Section 17.4 gives the measured saving of   run 020 (power check and    fixed
+       registers, and they saved 7.11 mW. The            each group beside the expected and states   make power-breakdown)
+       delay registers saved 0.67 against 1.39:          the error. The goal is met with 5.7 mW to
+       the method scales a register's whole power        spare, so no change was made for it
+       by its closed share, and without the load
+       multiplexer their inputs follow the busy
+       source bus (0.177 toggles against 0.055)
+T2     No proof ties hmc8lp's RTL to hmc8's at the  M    make output-proof proves by k-induction     make hmc8lp-output-proof    passes
+       ports. Three runs of the equivalence              from reset that idle stages carry tag zero  (also in CI and in
+       checker of hmc8's RTL against hmc8lp's            and no result and that corr_tag and         hmc8lp's checks); seen
+       netlist ended undecided, pointing at              corr_data are zero while corr_valid is      undecided on a gate without
+       corr_tag and corr_data, whose equality            low, which makes the output gate exact.     the cycle after a response
+       rests on the output register's invariant          Section 17.5 states what the equality at
+                                                         the ports rests on
+T3     The slow clock check on record was the run   M    The check was run again on the final        make signoff-hmc8lp (run    fixed
+       on the copy with one gate cut, written            layout by make signoff-hmc8lp (gated        020)
+       into the level's build folder                     branches +0.071 ns, skew 0.139 ns, lead
+                                                         0.535 ns)
+T4     test_mode holds every new gate open in       L    Stated in section 17.5. The block has no    section 17.5                stated
+       capture as well as in shift, so logic that        test coverage target, and the existing
+       feeds only a gate's enable is not observed        gates behave in the same way
+       and the SRAM read-data registers capture
+       the idle macros' outputs
+T5     Section 17.5 says every enable derives from  L    Corrected: read_pending has no reset, as    section 17.5                fixed
+       registers that the reset clears, but              in hmc8, and follows a reset request
+       read_pending has no reset
+T6     in_data is unknown from reset to the first   L    Section 17.5 states it. Every use of        bench (12 runs);            stated
+       shot, and the check from X sends no shot          in_data is qualified by in_valid, which     make hmc8lp-xcheck
+                                                         is reset, acc_notice included
+T7     17.2 gives about 2.9 uW for a quiet          L    Corrected to 5.1 uW on the free clock,      section 17.2 and 17.4       fixed
+       flip-flop (5.1 to 5.3 uW on the free clock),      and the method stated
+       and 17.4's text names clock-pin power and
+       leaf share where the table uses whole
+       register power
+T8     Section 8.1 lists three clock gates, and     L    Section 8.1 names the 51 more of hmc8lp,    this section                fixed
+       this review has no rows                           and this section lists the review
+=====  ===========================================  ===  ==========================================  ==========================  ==========
