@@ -35,7 +35,10 @@ parasitics check on one net, 017b a trial of the flow's soft keep-outs at
 10 um that left a global-route overflow and was not kept, 017c the layout
 with clk at the middle of the south edge, and 017d its sign-off. Run 018
 is release 1.3 of all five configurations. Its row gives hmc8c, and the
-figures of the other four equal those of run 015.
+figures of the other four equal those of run 015. Run 019 traced the
+views' hold against the sign-off's on the release 1.3 layouts and changed
+no layout, so it has no row. Run 020 is the low-power grade hmc8lp: 020a
+its only final layout and 020b its sign-off at 27.70 mW.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
@@ -70,4 +73,6 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC 
 017c   final       8 (8c)     +0.649    0.000     +0.073        0           0            667,737
 017d   sign-off    8 (8c)     +0.683    0.000     +0.069        n/a         0            667,737
 018    release     8 (8c)     +0.683    0.000     +0.069        n/a         0            667,737
+020a   final       8 (8lp)    +0.800    0.000     +0.061        0           0            635,273
+020b   sign-off    8 (8lp)    +0.836    0.000     +0.062        n/a         0            635,272
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
