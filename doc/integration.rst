@@ -360,10 +360,11 @@ hmc_shift.sdc        As for hmc_func.sdc                                setup +5
 The chip times the block from these views, so their slack is compared with
 the sign-off's in the following table, in ns, for functional mode. The
 views' figures come from the check of hmc_func.sdc above (``make views``,
-``make views-b``, ``make hmc8-views``, ``make hmc8f-views`` and
-``make hmc8c-views``), and the sign-off's from its timing of the same
-layouts (run 013 for hmc and hmc_b, run 012 for hmc8, run 014 for hmc8f,
-whose clk period is 7.407 ns, and run 017c for hmc8c).
+``make views-b``, ``make hmc8-views``, ``make hmc8f-views``,
+``make hmc8c-views`` and ``make hmc8lp-views``), and the sign-off's from its
+timing of the same layouts (run 013 for hmc and hmc_b, run 012 for hmc8,
+run 014 for hmc8f, whose clk period is 7.407 ns, run 017c for hmc8c and
+run 020 for hmc8lp).
 
 ==========  ======  ===========  ==============  ==========  =============
 Layout      Corner  Views setup  Sign-off setup  Views hold  Sign-off hold
@@ -383,6 +384,9 @@ hmc8f       fast    +2.554       +2.607          +0.056      +0.057
 hmc8c       slow    +0.649       +0.683          +0.255      +0.241
 hmc8c       typ     +3.214       +3.236          +0.143      +0.135
 hmc8c       fast    +3.468       +3.483          +0.072      +0.069
+hmc8lp      slow    +0.800       +0.836          +0.232      +0.234
+hmc8lp      typ     +3.154       +3.160          +0.127      +0.129
+hmc8lp      fast    +3.428       +3.498          +0.061      +0.062
 ==========  ======  ===========  ==============  ==========  =============
 
 Every setup figure of the views lies on the safe side of the sign-off's.
@@ -619,3 +623,55 @@ compared with the sign-off's in section 7.5. The last VDD strap lies
 84.66 um from the east edge, where the drop on VDD is worst (2.85 mV at
 the slow corner's power, run 017c).
 
+12. Low-Power Grade hmc8lp
+==========================
+
+hmc8lp is hmc8 at 74.6% of its power (HMC Datasheet, section 17). Its
+function at the ports, clocks, resets, test rules, port budgets, outline,
+pins and their places, macro places and grid are hmc8's, so a chip takes
+it in hmc8's slot with hmc8's LEF footprint and pin list. The views are
+written by ``make hmc8lp-views`` under the same names as hmc8's. The
+figures below come from run 020, whose whole sign-off ended with
+SIGNOFF PASS hmc8lp. The differences from hmc8 are listed in the following
+table.
+
+==========================  ======================================  ======================================
+Item                        hmc8                                    hmc8lp
+==========================  ======================================  ======================================
+Power, workload             37.15 mW                                27.70 mW
+Static drop                 0.22% (VDD), 0.21% (VSS)                0.17% (VDD), 0.17% (VSS)
+Clock gates                 3                                       54
+clk mean insertion          2.22 ns slow, 0.89 ns fast              2.45 ns slow, 0.99 ns fast
+sens_clk mean insertion     0.59 ns slow, 0.25 ns fast              0.61 ns slow, 0.25 ns fast
+SRAM clock lead             0.495 ns slow, 0.152 ns fast            0.535 ns slow, 0.174 ns fast
+Setup, hold (sign-off)      +0.812 ns, +0.057 ns                    +0.836 ns, +0.062 ns
+Reset to shot_ready, slow   5.15 ns                                 5.89 ns
+==========================  ======================================  ======================================
+
+The power was measured by the sign-off as hmc8's was: the bench's workload
+run (``+test=workload +cases=tests/cases/hmc8``, 22,139 clk cycles at
+8.333 ns), func mode, the typical corner (1.20 V, 25 C) and the whole run
+from 0 ns. Its groups are listed in the following table, in mW.
+
+=============  ======  ======
+Group          hmc8    hmc8lp
+=============  ======  ======
+Clock network  6.828   4.982
+Registers      15.720  8.623
+Combinational  4.126   3.623
+Macros         10.470  10.468
+Total          37.145  27.696
+=============  ======  ======
+
+The saving depends on the traffic. The gated registers are clocked only
+when they load, so a chip that sends shots and packets more often than
+the workload draws more. The macros' accesses are those of hmc8 in every
+case, and the spares keep their free clock. The chip's supply must still
+be sized for hmc8's power, since hmc8lp's registers are clocked as hmc8's
+whenever their loads come every cycle, and in test mode, which holds
+every gate open. The clk tree of hmc8lp is 0.23 ns longer than hmc8's at
+the slow corner, because the gated branches add a level, so a chip that
+holds either block in one slot balances its tree for each. The reset
+assertion delay to shot_ready is 5.89 ns at most at the slow corner and
+2.35 ns at the fast one, and to corr_valid 4.82 ns at the slow corner
+(``make hmc8lp-reset-arrival``).
