@@ -434,9 +434,9 @@ T1     The plan expects 8.52 mW from the gated      M    Section 17.4 gives the 
 T2     No proof ties hmc8lp's RTL to hmc8's at the  M    make output-proof proves by k-induction     make hmc8lp-output-proof    passes
        ports. Three runs of the equivalence              from reset that idle stages carry tag zero  (also in CI and in
        checker of hmc8's RTL against hmc8lp's            and no result and that corr_tag and         hmc8lp's checks); seen
-       netlist ended undecided, pointing at              corr_data are zero while corr_valid is      undecided on a gate without
-       corr_tag and corr_data, whose equality            low, which makes the output gate exact.     the cycle after a response
-       rests on the output register's invariant          Section 17.5 states what the equality at
+       netlist ended undecided, pointing at              corr_data are zero while corr_valid is      undecided on a gate that
+       corr_tag and corr_data, whose equality            low, which makes the output gate exact.     drops the cycle after a
+       rests on the output register's invariant          Section 17.5 states what the equality at    response
                                                          the ports rests on
 T3     The slow clock check on record was the run   M    The check was run again on the final        make signoff-hmc8lp (run    fixed
        on the copy with one gate cut, written            layout by make signoff-hmc8lp (gated        020)
@@ -454,10 +454,10 @@ T6     in_data is unknown from reset to the first   L    Section 17.5 states it.
        shot, and the check from X sends no shot          in_data is qualified by in_valid, which     make hmc8lp-xcheck
                                                          is reset, acc_notice included
 T7     17.2 gives about 2.9 uW for a quiet          L    Corrected to 5.1 uW on the free clock,      section 17.2 and 17.4       fixed
-       flip-flop (5.1 to 5.3 uW on the free clock),      and the method stated
-       and 17.4's text names clock-pin power and
-       leaf share where the table uses whole
-       register power
+       flip-flop (5.1 to 5.3 uW on the free              and the method stated
+       clock), and 17.4's text names clock-pin
+       power and leaf share where the table uses
+       whole register power
 T8     Section 8.1 lists three clock gates, and     L    Section 8.1 names the 51 more of hmc8lp,    this section                fixed
        this review has no rows                           and this section lists the review
 =====  ===========================================  ===  ==========================================  ==========================  ==========

@@ -1857,15 +1857,15 @@ and pin activity of the release 1.3 layout (run 018) by
 add up to the sign-off's total. The groups are listed in the following
 table, in mW.
 
-=============  =====  ========  =========  ========  ======  =====
-Group          Cells  Internal  Switching  Leakage   Total   Share
-=============  =====  ========  =========  ========  ======  =====
-Clock network  914    3.268     3.560      0.0004    6.828   18.4%
-Registers      4,777  15.149    0.568      0.0033    15.720  42.3%
-Combinational  36,644 1.297     2.824      0.0043    4.126   11.1%
-Macros         8      10.442    0.027      0.0012    10.470  28.2%
-Total                 30.156    6.980      0.0093    37.145
-=============  =====  ========  =========  ========  ======  =====
+==============  ======  ========  =========  ========  ======  =====
+Group           Cells   Internal  Switching  Leakage   Total   Share
+==============  ======  ========  =========  ========  ======  =====
+Clock network   914     3.268     3.560      0.0004    6.828   18.4%
+Registers       4,777   15.149    0.568      0.0033    15.720  42.3%
+Combinational   36,644  1.297     2.824      0.0043    4.126   11.1%
+Macros          8       10.442    0.027      0.0012    10.470  28.2%
+Total                   30.156    6.980      0.0093    37.145
+==============  ======  ========  =========  ========  ======  =====
 
 Registers draw the most, and nearly all of it is internal power at the
 clock pin, which a flip-flop of the kit spends on every edge whether its
@@ -1882,19 +1882,19 @@ buffers that drive them.
 The power by unit is listed in the following table, in mW. The clock tree
 row holds the buffers of the tree, and each clock gate counts in its unit.
 
-==============================  =====  ======
-Unit                            Cells  Total
-==============================  =====  ======
-Evaluator, without the array    14,113 6.595
-Multiply-add array              1,337  3.623
-Refresher                       6,422  3.869
-Patch macros (both)             595    8.908
-Ingest, FIFOs and acc macros    4,298  3.549
-Fitter and height macros        6,619  2.035
-Spares                          1,715  0.466
-Clock tree                      911    6.821
-Others                          61,495 1.279
-==============================  =====  ======
+==============================  ======  ======
+Unit                            Cells   Total
+==============================  ======  ======
+Evaluator, without the array    14,113  6.595
+Multiply-add array              1,337   3.623
+Refresher                       6,422   3.869
+Patch macros (both)             595     8.908
+Ingest, FIFOs and acc macros    4,298   3.549
+Fitter and height macros        6,619   2.035
+Spares                          1,715   0.466
+Clock tree                      911     6.821
+Others                          61,495  1.279
+==============================  ======  ======
 
 The accesses of the macros are listed in the following table, as the
 share of clk cycles in which MEN is high and the energy that the Liberty
@@ -2116,15 +2116,15 @@ The sign-off's power of hmc8lp by group is listed in the following table
 against hmc8's, in mW, for the workload, mode, corner and window of
 section 17.1.
 
-=============  =====  ======  ======
-Group          hmc8   hmc8lp  Change
-=============  =====  ======  ======
-Clock network  6.828  4.982   -1.846
-Registers      15.720 8.623   -7.097
-Combinational  4.126  3.623   -0.503
-Macros         10.470 10.468  -0.002
-Total          37.145 27.696  -9.449
-=============  =====  ======  ======
+=============  ======  ======  ======
+Group          hmc8    hmc8lp  Change
+=============  ======  ======  ======
+Clock network  6.828   4.982   -1.846
+Registers      15.720  8.623   -7.097
+Combinational  4.126   3.623   -0.503
+Macros         10.470  10.468  -0.002
+Total          37.145  27.696  -9.449
+=============  ======  ======  ======
 
 By unit the evaluator without its array fell from 6.60 to 3.46 mW, the
 array from 3.62 to 3.01 mW, the refresher from 3.87 to 2.39 mW, the ingest
