@@ -461,9 +461,9 @@ signoff-b: final
 	signoff run signoff/hmc_b.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory revb-checks views-b revb-reset-arrival
 
-# Every configuration keeps the layouts of release 1.3, DEF and GDS
-RELEASE_LAYOUTS := runs/release_1.3_layouts.txt
-RELEASE_LEVELS  := hmc hmc_b hmc8 hmc8f hmc8c
+# Every configuration keeps the layouts of release 1.4, DEF and GDS
+RELEASE_LAYOUTS := runs/release_1.4_layouts.txt
+RELEASE_LEVELS  := hmc hmc_b hmc8 hmc8f hmc8c hmc8lp
 
 .PHONY: check-release-layouts
 check-release-layouts:

@@ -38,7 +38,9 @@ is release 1.3 of all five configurations. Its row gives hmc8c, and the
 figures of the other four equal those of run 015. Run 019 traced the
 views' hold against the sign-off's on the release 1.3 layouts and changed
 no layout, so it has no row. Run 020 is the low-power grade hmc8lp: 020a
-its only final layout and 020b its sign-off at 27.70 mW.
+its only final layout and 020b its sign-off at 27.70 mW. Run 021 is
+release 1.4 of all six configurations. Its row gives hmc8lp, and the
+figures of the other five equal those of run 018.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
@@ -75,4 +77,5 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC 
 018    release     8 (8c)     +0.683    0.000     +0.069        n/a         0            667,737
 020a   final       8 (8lp)    +0.800    0.000     +0.061        0           0            635,273
 020b   sign-off    8 (8lp)    +0.836    0.000     +0.062        n/a         0            635,272
+021    release     8 (8lp)    +0.836    0.000     +0.062        n/a         0            635,272
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============

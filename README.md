@@ -26,17 +26,18 @@ Six configurations are **signed off**: revision A (`hmc`), revision B
 hmc8f (hmc8 at 7.407 ns), its compact outline hmc8c (hmc8 at 120 MHz in
 a die of 1,886,615 um2, 90.0% of hmc8's) and its low-power grade hmc8lp
 (hmc8 at 27.70 mW on the workload against 37.15 mW, goal at most 33.4 mW;
-`SIGNOFF PASS hmc8lp: 29 passed` with `--record`, run 020). **Release 1.3** is commit
-1ef94f0. From a clean clone of it with an empty build folder, one
-`make signoff SIGNOFF_FLAGS=--release` built all five configurations in
-185 minutes, and each sign-off, run as a release run, ended with
-`SIGNOFF PASS hmc: 30 passed`, `SIGNOFF PASS hmc_b: 31 passed`,
-`SIGNOFF PASS hmc8: 30 passed`, `SIGNOFF PASS hmc8f: 30 passed` and
-`SIGNOFF PASS hmc8c: 30 passed`, with the recorded figures (run 018).
-hmc, hmc_b, hmc8 and hmc8f keep the layouts of release 1.2: `make
-check-release-layouts` found their DEF and GDS equal to those of that
-release, dates aside, and now holds all five layouts of release 1.3
-(`runs/release_1.3_layouts.txt`). hmc8c's layout is that of run 017c.
+`SIGNOFF PASS hmc8lp: 29 passed` with `--record`, run 020). **Release 1.4** is commit
+c80bf8d. From a clean clone of it with an empty build folder, one
+`make signoff SIGNOFF_FLAGS=--release NUM_CORES=14` built all six
+configurations in 169 minutes, and each sign-off, run as a release run,
+ended with `SIGNOFF PASS hmc: 30 passed`, `SIGNOFF PASS hmc_b: 31 passed`,
+`SIGNOFF PASS hmc8: 30 passed`, `SIGNOFF PASS hmc8f: 30 passed`,
+`SIGNOFF PASS hmc8c: 30 passed` and `SIGNOFF PASS hmc8lp: 30 passed`, with
+the recorded figures (run 021). hmc, hmc_b, hmc8, hmc8f and hmc8c keep the
+layouts of release 1.3: `make check-release-layouts` found their DEF and
+GDS equal to those of that release, dates aside, and now holds all six
+layouts of release 1.4 (`runs/release_1.4_layouts.txt`). hmc8lp's layout
+is that of run 020.
 
 The releases are listed in the following table. A clone carries no tags,
 so each release is named by its commit. Runs 008 and 013 name the same
@@ -48,6 +49,7 @@ commits by the tags `v1.0` and `v1.1`.
 | 1.1 | 6b8ca8f | hmc, hmc_b, hmc8 | `runs/013_release.rst` |
 | 1.2 | 17ddb28 | hmc, hmc_b, hmc8, hmc8f | `runs/015_release.rst` |
 | 1.3 | 1ef94f0 | hmc, hmc_b, hmc8, hmc8f, hmc8c | `runs/018_release.rst` |
+| 1.4 | c80bf8d | hmc, hmc_b, hmc8, hmc8f, hmc8c, hmc8lp | `runs/021_release.rst` |
 
 The targets of the specification and the measured results are listed
 below. Each figure names its run (records in `runs/`). Run 015 was made at
@@ -55,7 +57,8 @@ commit 17ddb28, run 014 at 85c9458, run 012 at 6fa6c6d and run 017c/d at
 e346785. hmc8f's layout is the same in runs 014 and 015, and hmc8c's in
 runs 017c and 018. Run 018, release 1.3 at commit 1ef94f0, gave the same
 figures for all five configurations. Run 020 (hmc8lp) was made at
-commit 1528a69 and signed off at 4fd1e8c. CI (`.ci/run`) from a clean
+commit 1528a69 and signed off at 4fd1e8c. Run 021, release 1.4 at commit
+c80bf8d, gave the same figures for all six configurations. CI (`.ci/run`) from a clean
 clone of affc5cc, alone at its default 8 threads, passed 24 of 24 steps in
 974 s, hmc8lp's bench 892 s and its flow through placement with the
 placed-netlist proof 117 s among them.
@@ -67,7 +70,7 @@ placed-netlist proof 117 s among them.
 | Shift and capture at 40 ns, scan_en free | met at both corners | setup +5.349 ns, hold +0.066 ns | same | setup +5.668 ns, hold +0.057 ns | setup +4.413 ns, hold +0.050 ns | setup +5.638 ns, hold +0.069 ns | setup +5.745 ns, hold +0.062 ns | 015, 017d, 020 |
 | Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | met | met | met | 015, 017d, 020 |
 | Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 28, 4, 8 (29.63 ns a shot) | 28, 4, 8 | 28, 4, 8 | 015, 017d, 020 |
-| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 38,095 with buffers | 37,764 with buffers | 32,083 | 015, 017d, 020 |
+| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,152 | 34,129 | 37,764 with buffers (36,136 logic) | 38,095 with buffers | 37,764 with buffers | 33,158 with buffers (32,081 logic) | 015, 017d, 020 |
 | Cell area, final |  | 609,810 um2 | 609,810 um2 | 667,795 um2 | 668,824 um2 | 667,737 um2 | 635,272 um2 | 015, 017d, 020 |
 | Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2; hmc8c at most 1,886,800 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | hmc8's | 1,739.04 x 1,084.86 um, 1,886,615 um2 (90.0% of hmc8's) | hmc8's | 015, 017d, 020 |
 | Starting utilization (cells after scan over core less macros and halos) | 53% for hmc and hmc8; hmc8c from its die | 53.5% | same | 53.3% | hmc8's | 58.9% (67.3% beyond the flow's soft keep-outs; hmc8 57.4%) | hmc8's floorplan | 017c, 020 |
@@ -134,7 +137,7 @@ group (`tools/README.rst` section 10); no proof of hmc8lp's RTL against
 hmc8's came to an end, and the equality at the ports rests on the gates'
 enables, the output-register proof and the bench; test_mode holds the
 gates open in capture as well as shift; the setup slack of +0.836 ns is
-left, since downsizing was not tried. Open for hmc8lp: release 1.4.
+left, since downsizing was not tried. Closed for hmc8lp: release 1.4 (run 021).
 
 Not run, for all five: metal fill and the kit's density rules. Every
 configuration is handed off unfilled, and the chip fills every layer over
@@ -201,7 +204,7 @@ step stops at its start (seen once, exit -11).
 | `make hmc8-bench`, `make hmc8-final`, `make hmc8-early` | The derivative's testbench, layout to GDS, and early sign-off |
 | `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8, hmc8f, hmc8c and hmc8lp likewise; then `check-release-layouts` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same, with each sign-off a release run that allows no open item |
-| `make check-release-layouts` | hmc, hmc_b, hmc8, hmc8f and hmc8c against the DEF and GDS digests of release 1.3 (`runs/release_1.3_layouts.txt`) |
+| `make check-release-layouts` | hmc, hmc_b, hmc8, hmc8f, hmc8c and hmc8lp against the DEF and GDS digests of release 1.4 (`runs/release_1.4_layouts.txt`) |
 | `make reset-arrival`, `make revb-reset-arrival`, `make hmc8f-macro-pins` | Reset assertion delay to every output at the slow and fast corners, on revision A's or revision B's final layout; setup slack of every SRAM pin class (`FROM=` names another build's layout) |
 | `make hmc8f-TARGET`, `make signoff-hmc8f`, `make hmc8f-retime FROM=build/hmc8` | Any target on the speed grade, its sign-off with its checks and views, and another level's layout timed at its constraints |
 | `make hmc8c-TARGET`, `make signoff-hmc8c` | Any target on the compact outline (plan `flow/plan_hmc8c.tcl`), and its sign-off with its checks, views, reset arrival and SRAM pin report |
