@@ -233,8 +233,11 @@ module hmc_window (
 
   assign wait_outside = wait_row[6] | wait_row[5];
   assign wait_slot    = wait_row[1:0];
-  assign next_ready   = wait_outside
-                      | ((slot_row[5*wait_slot +: 5] == wait_row[4:0]) & slot_filled[wait_slot]);
+  // The rows and filled flags are still the old window's in the cycle of a
+  // restart, which empties the window at its edge
+  assign next_ready   = ~restart
+                      & (wait_outside
+                         | ((slot_row[5*wait_slot +: 5] == wait_row[4:0]) & slot_filled[wait_slot]));
 
   // --------------------------------------------------------------------------
   // Fill order

@@ -2217,6 +2217,13 @@ module hmc_tb;
       expect_window_settled();
     end
 
+    // A shot that waits through a clear is taken only once row 0 is filled
+    for (int round = 0; round < 3; round++) begin
+      issue_clear();
+      send_hit_shot(0, accepted);
+      expect_window_settled();
+    end
+
     // Fitter stop and restart against the model
     for (int node = 0; node < NODES; node++) begin
       write_height(node, random_range(-4000, 4000));
