@@ -11,6 +11,7 @@ if {[info exists ::env(HMC_CLK_PERIOD)] && $::env(HMC_CLK_PERIOD) ne ""} {
   set clk_period 8.333
 }
 set sens_clk_period 40.0
+set sens_clk_offset 0.0
 set scan_enable     0
 set test_enable     0
 

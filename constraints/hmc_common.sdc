@@ -19,8 +19,11 @@ if {[info exists ::env(HMC_CROSSING_NS)] && $::env(HMC_CROSSING_NS) ne ""} {
 # Clocks
 # -----------------------------------------------------------------------------
 
+# sens_clk rises sens_clk_offset after clk: zero in functional mode, where
+# the two clocks are unrelated, and the tester's phase in shift mode
 create_clock -name clk      -period $clk_period      [get_ports clk]
-create_clock -name sens_clk -period $sens_clk_period [get_ports sens_clk]
+create_clock -name sens_clk -period $sens_clk_period \
+  -waveform [list $sens_clk_offset [expr {$sens_clk_offset + $sens_clk_period / 2.0}]] [get_ports sens_clk]
 
 set_clock_uncertainty -setup 0.25 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -147,28 +150,36 @@ set entries     [get_cells {u_fifo_cap.entry* u_fifo_opt.entry*}]
 set clearing    [get_cells u_clear.clearing*]
 set block_sync  [get_pins u_block_sync.stage1*/D]
 
+# Every crossing keeps its bound in both modes. In functional mode the two
+# clocks are unrelated, so no hold check applies. In shift mode both come
+# from the tester at one period with sens_clk a quarter period ahead of
+# clk, so the hold of each crossing is timed against that relation.
+
 # Write pointers reach clk in Gray code through two-stage synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from $write_gray -to $write_sync
 
-# Gray pointer crossing, launched and captured by unrelated clocks
-set_false_path -hold -from $write_gray -to $write_sync
-
 # Read pointers reach sens_clk in Gray code through two-stage synchronizers
 set_max_delay $crossing_bound -ignore_clock_latency -from $read_gray -to $read_sync
-
-# Gray pointer crossing, launched and captured by unrelated clocks
-set_false_path -hold -from $read_gray -to $read_sync
 
 # A FIFO entry is read in clk only once the synchronized write pointer shows
 # it full, so it has been stable for at least two clk edges
 set_max_delay $crossing_bound -ignore_clock_latency -from $entries -to [get_clocks clk]
 
-# FIFO entries are held while they are read, whatever the two clocks do
-set_false_path -hold -from $entries -to [get_clocks clk]
-
 # The reset-or-clearing flag is a level that reaches sens_clk through
 # u_block_sync
 set_max_delay $crossing_bound -ignore_clock_latency -from $clearing -to $block_sync
 
-# Level synchronizer input, launched and captured by unrelated clocks
-set_false_path -hold -from $clearing -to $block_sync
+if {!$test_enable} {
+  # Gray pointer crossing, launched and captured by unrelated clocks
+  set_false_path -hold -from $write_gray -to $write_sync
+
+  # Gray pointer crossing, launched and captured by unrelated clocks
+  set_false_path -hold -from $read_gray -to $read_sync
+
+  # FIFO entries are held while they are read, whatever the two unrelated
+  # clocks do
+  set_false_path -hold -from $entries -to [get_clocks clk]
+
+  # Level synchronizer input, launched and captured by unrelated clocks
+  set_false_path -hold -from $clearing -to $block_sync
+}

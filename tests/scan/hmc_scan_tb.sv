@@ -15,7 +15,7 @@ module hmc_scan_tb;
   localparam int  MARGIN         = 64;
   localparam int  SEED_SPACING   = 8192;
   localparam real HALF_PERIOD_NS = 20.0;
-  localparam real SENS_DELAY_NS  = 10.0;
+  localparam real SENS_DELAY_NS  = 30.0;
 
   // --------------------------------------------------------------------------
   // Design under test
@@ -60,8 +60,8 @@ module hmc_scan_tb;
   // Shift clocks
   // --------------------------------------------------------------------------
 
-  // Both clocks run at 40 ns. sens_clk lags by a quarter period, so that
-  // the two domains never share an edge.
+  // Both clocks run at 40 ns, each rise of sens_clk a quarter period ahead
+  // of one of clk, as the shift mode's constraints time them
   initial begin
     forever begin
       #(HALF_PERIOD_NS) clk = ~clk;
