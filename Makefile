@@ -273,6 +273,42 @@ reset-arrival:
 	@$(call reset_arrival,slow,$(SLOW_LIBS))
 	@$(call reset_arrival,fast,$(FAST_LIBS))
 
+# Shift-mode hold and setup slack of each crossing group, at the slow and
+# the fast corner with the views' wires, one a session. BEFORE=COMMIT times
+# them under that commit's constraints with the crossings' hold cuts taken
+# out. It reads the final layout and its views as they are.
+BEFORE       ?=
+CROSSING_OUT  = $(BUILD)/reports/crossing_hold$(if $(BEFORE),_before)
+CROSSING_SDC  = $(if $(BEFORE),$(CROSSING_OUT)/constraints/shift.sdc,constraints/shift.sdc)
+
+# A corner passes with exit status 0 and no negative slack in any group
+# $(call crossing_hold,CORNER,LIBRARIES)
+define crossing_hold
+	$(call layout_script,flow/crossing_hold.tcl,$(CROSSING_OUT)/$(1).txt,HMC_LIBS="$(2)" HMC_CORNER=$(1) \
+	  HMC_DB=$(BUILD)/final/hmc.odb HMC_SPEF=$(VIEWS)/hmc_$(1).spef HMC_SDC=$(CROSSING_SDC)); status=$$?; \
+	  grep -E "^(corner|write_pointer|read_pointer|entries|clearing|FAIL|crossing-hold)" $(CROSSING_OUT)/$(1).txt; \
+	  if [ $$status -ne 0 ] || ! grep -q "^crossing-hold $(1): 0 of the groups failed" $(CROSSING_OUT)/$(1).txt; then \
+	    grep -q "^crossing-hold $(1):" $(CROSSING_OUT)/$(1).txt || tail -5 $(CROSSING_OUT)/$(1).txt; false; fi
+endef
+
+.PHONY: crossing-hold
+crossing-hold:
+	@cmp -s $(BUILD)/final/hmc.v $(VIEWS)/hmc.v || { echo "FAIL no views of the final layout in $(VIEWS)"; exit 1; }
+	@rm -rf $(CROSSING_OUT) && mkdir -p $(CROSSING_OUT)/constraints
+	@if [ -n "$(BEFORE)" ]; then \
+	  for file in shift.sdc hmc_common.sdc; do \
+	    git show $(BEFORE):constraints/$$file > $(CROSSING_OUT)/constraints/$$file || exit 1; \
+	  done; \
+	  sed -i 's|^source constraints/hmc_common.sdc|source $(CROSSING_OUT)/constraints/hmc_common.sdc|' \
+	    $(CROSSING_OUT)/constraints/shift.sdc; \
+	  sed -i -E '/^ *set_false_path -hold -from \$$(write_gray|read_gray|entries|clearing) /d' \
+	    $(CROSSING_OUT)/constraints/hmc_common.sdc; \
+	fi
+	@$(call crossing_hold,slow,$(SLOW_LIBS)); slow=$$?; \
+	$(call crossing_hold,fast,$(FAST_LIBS)); fast=$$?; \
+	[ $$slow -eq 0 ] && [ $$fast -eq 0 ] && echo "PASS crossing-hold of $(LEVEL)" || \
+	  { echo "FAIL crossing-hold of $(LEVEL)"; exit 1; }
+
 # Setup slack at the SRAM pins by class, and the worst read and write
 # paths, at the slow corner with the views' wires. FROM names another
 # build's final layout to be timed under this level's constraints
@@ -454,15 +490,15 @@ signoff: signoff-a signoff-b signoff-hmc8 signoff-hmc8f signoff-hmc8c signoff-hm
 signoff-a: final
 	signoff run signoff/hmc.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-spares check-clocks model-check views \
-	  reset-arrival
+	  reset-arrival crossing-hold
 
 signoff-b: final
 	@$(MAKE) --no-print-directory eco revb-synth
 	signoff run signoff/hmc_b.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
-	@$(MAKE) --no-print-directory revb-checks views-b revb-reset-arrival
+	@$(MAKE) --no-print-directory revb-checks views-b revb-reset-arrival revb-crossing-hold
 
-# Every configuration keeps the layouts of release 1.4, DEF and GDS
-RELEASE_LAYOUTS := runs/release_1.4_layouts.txt
+# Every configuration keeps the layouts that run 022 signed off, DEF and GDS
+RELEASE_LAYOUTS := runs/022_layouts.txt
 RELEASE_LEVELS  := hmc hmc_b hmc8 hmc8f hmc8c hmc8lp
 
 .PHONY: check-release-layouts
@@ -471,7 +507,8 @@ check-release-layouts:
 	  $(foreach level,$(RELEASE_LEVELS),$(foreach kind,def gds,$(level)/final/hmc.$(kind)=build/$(level)/final/hmc.$(kind)))
 
 # The derivative's checks read its final layout as it is
-HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views reset-arrival
+HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views reset-arrival \
+              crossing-hold
 
 # The equivalence proof of hmc8's routed netlist runs beside the sign-off,
 # which reads the same layout and writes nothing into it
@@ -488,6 +525,11 @@ signoff-hmc8:
 .PHONY: revb-reset-arrival
 revb-reset-arrival:
 	@$(MAKE) --no-print-directory LEVEL=hmc_b PLAN=flow/plan_hmc.tcl BUILD=$(REVB) reset-arrival
+
+# Revision B's shift-mode crossings, on its final layout and views
+.PHONY: revb-crossing-hold
+revb-crossing-hold:
+	@$(MAKE) --no-print-directory LEVEL=hmc_b PLAN=flow/plan_hmc.tcl BUILD=$(REVB) crossing-hold
 
 # Revision B's views come from its final layout alone
 views-b:
@@ -697,7 +739,7 @@ hmc8f-%: hmc8f-sources
 # proof and the stricter antenna deck run beside the sign-off, which reads
 # the same layout and writes nothing into it.
 HMC8F_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views \
-               reset-arrival macro-pins
+               reset-arrival macro-pins crossing-hold
 HMC8F_BESIDE = equiv-final antenna-strict
 
 signoff-hmc8f:
@@ -741,7 +783,7 @@ hmc8c-%: hmc8c-sources
 # routed-netlist proof and the stricter antenna deck run beside the
 # sign-off. The reset arrival and the SRAM pin report read the views' wires.
 HMC8C_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views \
-               reset-arrival macro-pins
+               reset-arrival macro-pins crossing-hold
 HMC8C_BESIDE = equiv-final antenna-strict
 
 signoff-hmc8c:
@@ -790,7 +832,7 @@ hmc8lp-%: hmc8lp-sources
 # routed-netlist proof and the stricter antenna deck run beside the
 # sign-off. The reset arrival and the SRAM pin report read the views' wires.
 HMC8LP_CHECKS = equiv-final antenna-strict output-proof scan-sim xcheck check-floorplan check-spares \
-                check-clocks views reset-arrival macro-pins
+                check-clocks views reset-arrival macro-pins crossing-hold
 HMC8LP_BESIDE = equiv-final antenna-strict
 
 .PHONY: signoff-hmc8lp
