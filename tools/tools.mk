@@ -22,7 +22,7 @@ ORFS          = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                 HMC_CTS_ARGS='-max_skew $$(HMC_CTS_MAX_SKEW)'
 
 LAYOUT_ENV    = HMC_SLOW_LIBS="$(SLOW_LIBS)" HMC_PLATFORM=$(PLATFORM_DIR) HMC_FLOW=$(CURDIR)/flow \
-                HMC_SDC=$(FUNC_SDC)
+                HMC_SDC=$(FUNC_SDC) HMC_LEFS="$(LEFS)"
 
 # -----------------------------------------------------------------------------
 # Synthesis
