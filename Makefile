@@ -91,7 +91,8 @@ REPORT_INPUTS    = $(SDC_FILES) tools/tools.mk flow/config.mk flow/export.tcl fl
                    flow/extraction.tcl flow/arrival.tcl flow/image.tcl
 CTS_INPUTS       = $(BUILD)/place/hmc.odb $(REPORT_INPUTS) flow/cts_pre.tcl flow/cts_post.tcl \
                    flow/macro_clock.tcl flow/macro_hold.tcl
-ROUTE_INPUTS     = $(BUILD)/cts/hmc.odb $(BUILD)/cts/hmc.sdc $(REPORT_INPUTS) flow/grt_pre.tcl flow/macro_hold.tcl
+ROUTE_INPUTS     = $(BUILD)/cts/hmc.odb $(BUILD)/cts/hmc.sdc $(REPORT_INPUTS) flow/grt_pre.tcl flow/macro_hold.tcl \
+                   flow/drt_post.tcl flow/wire_pieces.tcl
 FINAL_INPUTS     = $(BUILD)/route/hmc.odb $(BUILD)/route/hmc.sdc $(REPORT_INPUTS)
 
 .PHONY: synth floorplan place cts route final equiv equiv-place image check-floorplan layout-checks ci-flow
@@ -585,7 +586,8 @@ REVB_RTL      = $(wildcard $(REVB_SRC)/rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wil
 REVB_FINAL    = $(addprefix $(REVB)/final/,hmc.odb hmc.def hmc.v hmc.gds hmc.sdc)
 ECO_LISTS     = $(REVB)/eco/eco1.txt $(REVB)/eco/eco2.txt
 ECO_INPUTS    = $(addprefix $(BUILD)/final/,hmc.odb hmc.sdc timing_func.txt timing_shift.txt) \
-                $(REPORT_INPUTS) flow/eco.tcl flow/grt_pre.tcl flow/macro_hold.tcl
+                $(REPORT_INPUTS) flow/eco.tcl flow/grt_pre.tcl flow/macro_hold.tcl flow/drt_post.tcl \
+                flow/wire_pieces.tcl
 ECO_MOST      = 30
 
 .PHONY: eco revb-synth equiv-eco eco-cells xor-base revb-checks

@@ -101,6 +101,7 @@ export HOLD_SLACK_MARGIN      = 0.1
 export MIN_ROUTING_LAYER      = Metal2
 export MAX_ROUTING_LAYER      = Metal5
 export PRE_GLOBAL_ROUTE_TCL   = $(HMC_FLOW)/grt_pre.tcl
+export POST_DETAIL_ROUTE_TCL  = $(HMC_FLOW)/drt_post.tcl
 
 # -----------------------------------------------------------------------------
 # Fill and stream

@@ -539,6 +539,10 @@ global_route -end_incremental
 # Antennas are mended with metal alone, since a diode would change the base
 # layers
 detailed_route -bridge_antennas -output_drc $out/route_drc.rpt -verbose 1
+
+# Nets that the DEF gives in pieces are routed again apart
+set ::env(HMC_PIECES_WORK) $out/wire_pieces
+source $::env(HMC_FLOW)/drt_post.tcl
 set antennas [check_antennas -report_file $out/antennas.txt]
 utl::info FLW 956 "Antenna violations after the change: $antennas"
 
