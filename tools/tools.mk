@@ -459,3 +459,23 @@ do-power-activity:
 	  if [ $$status -ne 0 ] || ! grep -q "^BENCH PASS$$" $(POWER_OUT)/sim.log; then \
 	    tail -5 $(POWER_OUT)/sim.log; rm -f $(POWER_OUT)/workload.vcd; echo "FAIL workload run of $(LEVEL)"; exit 1; fi
 	$(PYTHON) scripts/vcd_activity.py $(POWER_OUT)/workload.vcd --scope hmc_tb.dut --out $(POWER_WRITTEN)
+
+# -----------------------------------------------------------------------------
+# Row fill times
+# -----------------------------------------------------------------------------
+
+# The measuring bench on the level's RTL, one run a traffic mode. A mode
+# counts only with exit status 0 and its closing line.
+POPPY_MEASURE = $(POPPY) sim --threads 1 --build-threads $(NUM_CORES) -nospecify --seed $(SIM_SEED)
+
+.PHONY: do-fill-times
+do-fill-times:
+	@test -n "$(RTL_FILES)" || { echo "FAIL no RTL files for $(LEVEL)"; exit 1; }
+	@mkdir -p $(FILL_OUT)
+	@failed=0; for mode in $(FILL_MODES); do \
+	  $(POPPY_MEASURE) --top fill_tb $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tests/measure/fill_tb.sv \
+	    +mode=$$mode +seed=$(SIM_SEED) +rounds=$(FILL_ROUNDS) > $(FILL_OUT)/mode$$mode.log 2>&1; status=$$?; \
+	  line=$$(grep "^done:" $(FILL_OUT)/mode$$mode.log); \
+	  if [ $$status -ne 0 ] || [ -z "$$line" ]; then tail -3 $(FILL_OUT)/mode$$mode.log; failed=1; \
+	  else echo "mode $$mode: $${line#done: }"; fi; \
+	done; [ $$failed -eq 0 ] || { echo "FAIL fill-times of $(LEVEL)"; exit 1; }
