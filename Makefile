@@ -239,6 +239,21 @@ power-breakdown:
 	  { tail -3 $(BREAKDOWN_OUT); exit 1; }
 	@echo "power-breakdown: $(BREAKDOWN_OUT)"
 
+# Longest row fills of the patch window on the level's RTL, with packets
+# and shots at every II (tests/measure/fill_tb.sv): make fill-times, make
+# revb-fill-times, make hmc8-fill-times. A measurement, not a check.
+FILL_OUT    = $(BUILD)/reports/fill_times
+FILL_MODES ?= 0 1 2 3 4 5
+FILL_ROUNDS ?= 1500
+
+.PHONY: fill-times revb-fill-times
+fill-times:
+	@$(MAKE) --no-print-directory FILL_MODES="0 1 2" FILL_ROUNDS=1500 do-fill-times
+	@$(MAKE) --no-print-directory FILL_MODES="3 4 5" FILL_ROUNDS=400 FILL_OUT=$(FILL_OUT)/idle do-fill-times
+
+revb-fill-times: revb-sources
+	@$(MAKE) --no-print-directory LEVEL=hmc_b BUILD=$(REVB) RTL_FILES="$(REVB_RTL)" fill-times
+
 # Worst setup slack by start and end unit of the placement
 .PHONY: path-groups path-groups-final
 path-groups: place
