@@ -283,8 +283,10 @@ Meeting                         Outcome
 CLEAR write during a clear      Ignored
 CLEAR write and samples         Samples in the FIFOs wait and are accumulated into the
                                 cleared grid after the clear. The sensor readies are low
-                                from at most the fifth sens_clk edge after the decode
-                                (the flag crosses a synchronizer) until the clear ends
+                                from at most the fifth sens_clk edge after the clk edge
+                                that ends the decode cycle (a transfer at that edge may
+                                still be taken; the flag crosses a synchronizer) until
+                                the clear ends
 CLEAR write and the fitter      The node in flight finishes, then the fitter waits. After
                                 the clear it restarts at node 0 if FIT_CTRL says run
 CLEAR write and the refresher   The patch in flight finishes. It never sets a filled flag.

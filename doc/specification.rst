@@ -72,6 +72,8 @@ sens_clk    40 ns       25 MHz       +/-100 ppm  Sensor ports, FIFO write pointe
 
 The timing is signed off at the periods in the table. The tolerances bound
 the ratio of the two clocks, which sets the FIFO fill rate of section 6.
+sens_clk runs while rst_n is low and may stop at any other time. Samples in
+the FIFOs are kept.
 
 Only the two sensor FIFOs, the reset synchronizers and two level
 synchronizers cross between the domains. The FIFO pointers cross in Gray code
@@ -120,10 +122,10 @@ rst_n         4 sens_clk periods, 160 ns   The sens_clk synchronizer must see it
 sens_rst_n    2 sens_clk periods, 80 ns    The clk side must see it and flush
 ============  ===========================  ============================================
 
-With no packet waiting and REFRESH_CTRL at its reset value, shot_ready rises
-at the 663rd rising edge of clk after the release of rst_n (two edges of the
-reset synchronizer, the clear of 512 cycles and the fill of row 0), so the
-first transfer can come at the 664th edge.
+With REFRESH_CTRL at its reset value, shot_ready rises at the 663rd rising
+edge of clk after the release of rst_n, whether or not a packet waits (two
+edges of the reset synchronizer, the clear of 512 cycles and the fill of
+row 0), so the first transfer can come at the 664th edge.
 
 Both resets may be asserted and released in any order and at any time with
 respect to either clock. A transfer on a stream is never accepted while the
@@ -168,7 +170,8 @@ Each node (row, column) has one 32-bit word: a signed 24-bit sum in bits 23:0
 and an unsigned 8-bit count in bits 31:24. A sample adds cal to the sum and 1
 to the count. A sample whose node already has a count of 255 is dropped and
 the word is unchanged, so that the mean stays consistent. The sum cannot
-overflow, because 255 x 32768 is below 2^23.
+overflow, because 255 x 32768 is below 2^23. A sum loaded by a packet wraps
+modulo 2^24.
 
 4.3 Fitter update
 -----------------
@@ -448,7 +451,13 @@ no shot reads a slot that is not filled.
 REFRESH_PASSES counts the patch rows written completely: a fill when its
 filled flag sets, a rewrite when its column 31 is written. The base moves in
 the cycle after the hit that moves it. The refresher takes 4 cycles a patch
-along a row, 12 at a row start, and about 138 cycles a row fill.
+along a row, 12 at a row start, and about 138 cycles a row fill. No packet
+or shot is taken while shot_ready waits for a row, and the fitter yields
+the height banks to the refresher, so that wait was at most 147 cycles
+whatever came before it. With a packet on the height banks or a shot into
+the slot of a filling row at every II, the four rows after a window event
+were filled within 569 cycles in revision A, 614 in revision B and 560 in
+hmc8 (longest of each, run 023).
 
 5.5 Clear sequencer
 -------------------
@@ -462,8 +471,9 @@ slot empty, no last_row, waiting for row 0 whatever SWEEP_START holds),
 sweep_count and REFRESH_PASSES return to 0, the
 fitter restarts at node 0 if FIT_CTRL says run, and the refresher fills from
 an empty window. shot_ready is low from the cycle after the clear command is
-decoded until the clear ends, and the sensor readies from at most five
-sens_clk edges after the decode. Registers and sticky bits keep their values.
+decoded until the clear ends, and the sensor readies from at most the fifth
+sens_clk edge after the clk edge that ends the decode cycle (a transfer at
+that edge may still be taken). Registers and sticky bits keep their values.
 
 5.6 Evaluator
 -------------
@@ -475,7 +485,7 @@ REFRESH_CTRL.FILL is set, while the row after last_row in the sweep direction
 FILL clear no row can fill, so shots are not held and are answered as misses
 unless their row is still filled. After SWEEP_START the first shot waits for
 row F, and the second for row F + 1, about 138 cycles later. A sweep that moves at most one row ahead of
-last_row, and never behind the base, therefore never misses.
+last_row, and never behind the base or the first row F, therefore never misses.
 
 The cycles of the evaluator pipeline are counted from the transfer, which
 happens at the end of cycle 0. They are listed in the following table for
