@@ -254,6 +254,17 @@ fill-times:
 revb-fill-times: revb-sources
 	@$(MAKE) --no-print-directory LEVEL=hmc_b BUILD=$(REVB) RTL_FILES="$(REVB_RTL)" fill-times
 
+# Refresher properties (tests/refresher/) under the traffic of mode 0 of the
+# fill measurement, on the level's RTL. Any $error fails it.
+.PHONY: window-props revb-window-props
+window-props:
+	@$(MAKE) --no-print-directory FILL_MODES=0 FILL_ROUNDS=600 FILL_OUT=$(BUILD)/reports/window_props \
+	  RTL_FILES="$(RTL_FILES) tests/refresher/hmc_refresher_props.sv" do-fill-times
+	@echo "PASS window-props of $(LEVEL)"
+
+revb-window-props: revb-sources
+	@$(MAKE) --no-print-directory LEVEL=hmc_b BUILD=$(REVB) RTL_FILES="$(REVB_RTL)" window-props
+
 # Worst setup slack by start and end unit of the placement
 .PHONY: path-groups path-groups-final
 path-groups: place
@@ -455,7 +466,7 @@ check-commands:
 # bench's compile alone takes about 14 minutes of the run.
 CI_LANES = "bench" "hmc8-bench-only" "hmc8f-bench-only" "revb-bench" "hmc8lp-bench-only" \
            "vectors-check schedule-check model-check ci-flow early check-floorplan scan-sim xcheck \
-            hmc8c-early hmc8c-check-floorplan" \
+            hmc8c-early hmc8c-check-floorplan window-props hmc8-window-props" \
            "hmc8-ci-flow hmc8-early hmc8-check-floorplan hmc8f-early" \
            "hmc8lp-tb-check hmc8lp-output-proof hmc8lp-ci-flow hmc8lp-early hmc8lp-check-floorplan"
 
@@ -506,12 +517,12 @@ signoff: signoff-a signoff-b signoff-hmc8 signoff-hmc8f signoff-hmc8c signoff-hm
 signoff-a: final
 	signoff run signoff/hmc.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory equiv-final scan-sim xcheck check-floorplan check-spares check-clocks model-check views \
-	  reset-arrival crossing-hold
+	  reset-arrival crossing-hold window-props
 
 signoff-b: final
 	@$(MAKE) --no-print-directory eco revb-synth
 	signoff run signoff/hmc_b.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
-	@$(MAKE) --no-print-directory revb-checks views-b revb-reset-arrival revb-crossing-hold
+	@$(MAKE) --no-print-directory revb-checks views-b revb-reset-arrival revb-crossing-hold revb-window-props
 
 # Every configuration keeps the layouts that run 022 signed off, DEF and GDS
 RELEASE_LAYOUTS := runs/022_layouts.txt
@@ -524,7 +535,7 @@ check-release-layouts:
 
 # The derivative's checks read its final layout as it is
 HMC8_CHECKS = equiv-final scan-sim xcheck check-floorplan check-spares check-clocks views reset-arrival \
-              crossing-hold
+              crossing-hold window-props
 
 # The equivalence proof of hmc8's routed netlist runs beside the sign-off,
 # which reads the same layout and writes nothing into it
@@ -756,7 +767,7 @@ hmc8f-%: hmc8f-sources
 # proof and the stricter antenna deck run beside the sign-off, which reads
 # the same layout and writes nothing into it.
 HMC8F_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views \
-               reset-arrival macro-pins crossing-hold
+               reset-arrival macro-pins crossing-hold window-props
 HMC8F_BESIDE = equiv-final antenna-strict
 
 signoff-hmc8f:
@@ -800,7 +811,7 @@ hmc8c-%: hmc8c-sources
 # routed-netlist proof and the stricter antenna deck run beside the
 # sign-off. The reset arrival and the SRAM pin report read the views' wires.
 HMC8C_CHECKS = equiv-final antenna-strict scan-sim xcheck check-floorplan check-spares check-clocks views \
-               reset-arrival macro-pins crossing-hold
+               reset-arrival macro-pins crossing-hold window-props
 HMC8C_BESIDE = equiv-final antenna-strict
 
 signoff-hmc8c:
@@ -849,7 +860,7 @@ hmc8lp-%: hmc8lp-sources
 # routed-netlist proof and the stricter antenna deck run beside the
 # sign-off. The reset arrival and the SRAM pin report read the views' wires.
 HMC8LP_CHECKS = equiv-final antenna-strict output-proof scan-sim xcheck check-floorplan check-spares \
-                check-clocks views reset-arrival macro-pins crossing-hold
+                check-clocks views reset-arrival macro-pins crossing-hold window-props
 HMC8LP_BESIDE = equiv-final antenna-strict
 
 .PHONY: signoff-hmc8lp
