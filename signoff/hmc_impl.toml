@@ -90,3 +90,12 @@ reason = "a FIFO word is read in clk only at an entry that the synchronized writ
 name      = "rst_n"
 modes     = ["shift"]
 input_pct = [0.0, 40.0]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The kit's main rules, without its extra rules, in every run, as a release
+# run takes them for a block of over 10,000 cells
+[decks]
+extra_rules = false
