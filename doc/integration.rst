@@ -121,7 +121,9 @@ sens_rst_n               mode                           every flip-flop
 
 The block has eight scan chains, each from scan_in[n] to scan_out[n]. Chains
 0 to 6 are on clk with 553 or 554 flip-flops each, and chain 7 is on sens_clk with
-544. During test, test_mode is 1 and both clocks run at 40 ns. Every bit
+544. During test, test_mode is 1 and both clocks run at 40 ns, in shift and
+in capture, with each rising edge of sens_clk 10 ns (a quarter period) ahead
+of a rising edge of clk. The tester must keep that phase. Every bit
 appears at scan_out after exactly its chain's length. test_mode also bypasses the
 reset synchronizers, opens every clock gate and holds the SRAMs disabled.
 The SRAMs' built-in self-test pins are tied off inside the block. In
@@ -138,26 +140,37 @@ functional side of every scan multiplexer is timed at 40 ns. Because the synchro
 rst_n and sens_rst_n reach the reset pin of every flip-flop directly, and
 their recovery and removal are timed there. The tester must change scan_en,
 rst_n and sens_rst_n, like scan_in[0] to scan_in[6], between 0 and 16 ns
-after the mean clk arrival at the registers. In functional mode the resets
+after the mean clk arrival at the registers, so they settle before the next
+sens_clk edge, 30 ns after the clk edge. In functional mode the resets
 stay asynchronous, with the bound of section 4 and no hold check.
 
-The worst slacks of the shift mode are listed in the following table. They
-were measured with the flow's extraction on a trial layout built with these
-constraints and the spares of section 6, before run 005, and no endpoint is
-unconstrained in either mode. Run 005's sign-off gives setup +5.349 and
-+7.048 ns, hold +0.233 and +0.066 ns and removal +0.808 and +0.310 ns in
-shift mode at the slow and fast corners.
+The crossings between the domains (the FIFO pointers and entries and the
+clearing flag) keep their bound of section 4 in both modes. In functional
+mode the clocks are unrelated and these paths have no hold check. In shift
+mode constraints/shift.sdc gives sens_clk the tester's phase, and their
+setup and hold are timed against it: a path from sens_clk to clk has 10 ns
+from its launch to the next clk edge and 30 ns after the previous one, and
+one from clk to sens_clk 30 ns and 10 ns. The hand-off constraints
+(hmc_shift.sdc) carry the same clocks. A capture in which the two clocks
+share an edge is outside these constraints: the sens_clk to clk crossings
+then miss hold by up to 0.76 ns at the slow corner (run 022).
 
-=======================  ==================================  =========  =========
-Check                    Worst endpoint at the slow corner   Slow (ns)  Fast (ns)
-=======================  ==================================  =========  =========
-Setup, every path        u_ingest.sample_data[5] (FIFO)      +5.634     +7.061
-Hold, every path         u_evaluator.in_data[46]             +0.235     +0.066
-scan_en setup at SE      u_evaluator.corr_data[15]           +18.676    +21.609
-scan_en hold at SE       u_fitter.lane_a_second[6]           +0.560     +0.194
-Recovery                 u_refresher.u_window.slot_row[0]    +17.414    +21.114
-Removal                  u_rst_core.stage2                   +0.686     +0.258
-=======================  ==================================  =========  =========
+The worst slacks of revision A's shift mode in the sign-off of run 022 are
+listed in the following table, with the crossings' worst hold from
+``make crossing-hold`` on the same layout. No endpoint is unconstrained in
+either mode.
+
+=======================  ===================================  =========  =========
+Check                    Worst endpoint at the slow corner    Slow (ns)  Fast (ns)
+=======================  ===================================  =========  =========
+Setup, every path        u_ingest.sample_data[25] (FIFO)      +5.255     +7.017
+Hold, every path         u_flush_sync.stage1 (sens_rst_n)     +0.248     +0.071
+Recovery                 u_fifo_cap.write_gray[0] (rst_n)     +9.786     +12.170
+Removal                  u_rst_core.stage2 (rst_n)            +1.180     +0.448
+Output hold              scan_out[3]                          +0.473     +0.154
+Hold, sens_clk to clk    FIFO write pointers (crossing)       +29.240    +29.671
+Hold, clk to sens_clk    FIFO read pointers (crossing)        +11.638    +10.617
+=======================  ===================================  =========  =========
 
 The flow repairs timing with constraints/func.sdc, in which scan_en is 0,
 so the SE pins and the reset paths of the shift mode get no repair of their
@@ -210,8 +223,9 @@ The chip must provide the following for either revision.
 - Metal fill of every layer over the block, and the kit's density rules
   over the whole die after that fill (section 10).
 - The test rules of section 5: test_mode and scan_en at 0 in functional
-  mode, and in test mode scan_en, rst_n and sens_rst_n changing within the
-  scan budget after a clk edge.
+  mode, and in test mode both clocks at 40 ns with each rise of sens_clk
+  10 ns ahead of one of clk, and scan_en, rst_n and sens_rst_n changing
+  within the scan budget after a clk edge.
 - The reset rules of the HMC Datasheet, section 3.2: minimum lengths of
   160 ns for rst_n and 80 ns for sens_rst_n.
 - Clocks within 100 ppm of 120 MHz and 25 MHz (HMC Datasheet, section 3.1).
@@ -362,49 +376,51 @@ the sign-off's in the following table, in ns, for functional mode. The
 views' figures come from the check of hmc_func.sdc above (``make views``,
 ``make views-b``, ``make hmc8-views``, ``make hmc8f-views``,
 ``make hmc8c-views`` and ``make hmc8lp-views``), and the sign-off's from its
-timing of the same layouts (run 013 for hmc and hmc_b, run 012 for hmc8,
-run 014 for hmc8f, whose clk period is 7.407 ns, run 017c for hmc8c and
-run 020 for hmc8lp).
+timing of the same layouts, all of run 022 (hmc8f's clk period is
+7.407 ns).
 
 ==========  ======  ===========  ==============  ==========  =============
 Layout      Corner  Views setup  Sign-off setup  Views hold  Sign-off hold
 ==========  ======  ===========  ==============  ==========  =============
-hmc         slow    +0.770       +0.783          +0.229      +0.233
-hmc         typ     +3.267       +3.322          +0.124      +0.128
-hmc         fast    +3.505       +3.544          +0.055      +0.062
-hmc_b       slow    +0.412       +0.436          +0.231      +0.232
-hmc_b       typ     +3.267       +3.322          +0.125      +0.129
-hmc_b       fast    +3.504       +3.545          +0.056      +0.063
-hmc8        slow    +0.798       +0.812          +0.258      +0.255
-hmc8        typ     +3.190       +3.256          +0.136      +0.134
-hmc8        fast    +3.451       +3.512          +0.059      +0.059
-hmc8f       slow    +0.090       +0.161          +0.218      +0.218
-hmc8f       typ     +2.308       +2.386          +0.121      +0.121
-hmc8f       fast    +2.554       +2.607          +0.056      +0.057
-hmc8c       slow    +0.649       +0.683          +0.255      +0.241
-hmc8c       typ     +3.214       +3.236          +0.143      +0.135
-hmc8c       fast    +3.468       +3.483          +0.072      +0.069
-hmc8lp      slow    +0.800       +0.836          +0.232      +0.234
-hmc8lp      typ     +3.154       +3.160          +0.127      +0.129
-hmc8lp      fast    +3.428       +3.498          +0.061      +0.062
+hmc         slow    +0.725       +0.751          +0.257      +0.262
+hmc         typ     +3.270       +3.342          +0.121      +0.124
+hmc         fast    +3.504       +3.554          +0.031      +0.033
+hmc_b       slow    +0.246       +0.253          +0.263      +0.265
+hmc_b       typ     +3.270       +3.344          +0.124      +0.128
+hmc_b       fast    +3.504       +3.554          +0.033      +0.035
+hmc8        slow    +0.807       +0.817          +0.201      +0.202
+hmc8        typ     +2.959       +2.954          +0.114      +0.115
+hmc8        fast    +3.413       +3.459          +0.061      +0.060
+hmc8f       slow    +0.038       +0.088          +0.211      +0.213
+hmc8f       typ     +2.254       +2.307          +0.116      +0.119
+hmc8f       fast    +2.526       +2.559          +0.058      +0.057
+hmc8c       slow    +0.732       +0.768          +0.248      +0.248
+hmc8c       typ     +3.075       +3.075          +0.130      +0.129
+hmc8c       fast    +3.412       +3.464          +0.057      +0.056
+hmc8lp      slow    +0.688       +0.746          +0.220      +0.218
+hmc8lp      typ     +3.123       +3.124          +0.121      +0.119
+hmc8lp      fast    +3.451       +3.489          +0.060      +0.058
 ==========  ======  ===========  ==============  ==========  =============
 
-Every setup figure of the views lies on the safe side of the sign-off's.
+Every setup figure of the views lies on the safe side of the sign-off's
+but hmc8's at the typical corner, 5 ps above it (hmc8c's there is equal).
 The views' constraints refer each port budget to one register for all
 three corners, where the sign-off picks one at each corner, and the flow's
 timer takes that register's early arrival for the capture edge of a setup
 check where the sign-off's takes the late one. At the typical and fast
 corners the worst setup path is an output (corr_data), which therefore
 reads 40 to 55 ps low. At the slow corner the worst paths are SRAM reads.
-On hmc8f the views' worst slow-corner path is the refresher's coefficient
+On run 014's layout of hmc8f the views' worst slow-corner path is the refresher's coefficient
 path (u_refresher.k_load to patch_wdata, about 30 cells of logic), whose
 arrival reads 65 ps later on the views' SPEF than on the sign-off's, so the
 views read 71 ps under the sign-off there. The sign-off's worst path is
 the 2P read of patch_hi at +0.161 ns, and it gives the coefficient path
 +0.164 ns.
 
-The hold figures of hmc8 at the slow and typical corners and of hmc8c at
-all three corners read above the sign-off's. Every worst hold path of
+In run 022 the hold figures of hmc8 and hmc8f at the fast corner, of
+hmc8c at the typical and fast corners and of hmc8lp at all three read 1 to
+2 ps above the sign-off's. On the release 1.3 layouts (run 019) those of
+hmc8 at the slow and typical corners and of hmc8c at all three corners did. Every worst hold path of
 these two layouts is a shot input into its evaluator register
 (shot_data[33] to u_evaluator.in_data[33] on hmc8c, shot_tag[0] and
 shot_data[36] on hmc8). The difference was split in run 019 by timing these paths on
@@ -467,7 +483,8 @@ On top of its hold uncertainty the chip must keep 33 ps at the slow corner,
 21 ps at the typical corner and 11 ps at the fast corner at every input and
 output of the block. Flat timing with hmc.v and the SPEF files, as for
 shift mode, carries the same wire difference and needs the same margin.
-The shift mode views were not compared with the sign-off.
+The arcs were measured on the release 1.3 layouts and not again on those
+of run 022. The shift mode views were not compared with the sign-off.
 
 8. Derivative hmc8
 ==================

@@ -139,8 +139,8 @@ The block has two timing modes.
 =======  =========  ==========  ==================================================
 Mode     scan_en    test_mode   Clocks
 =======  =========  ==========  ==================================================
-func     0          0           clk 8.333 ns, sens_clk 40 ns
-shift    1          1           clk 40 ns, sens_clk 40 ns
+func     0          0           clk 8.333 ns, sens_clk 40 ns, unrelated
+shift    1          1           clk 40 ns, sens_clk 40 ns rising 10 ns before clk
 =======  =========  ==========  ==================================================
 
 test_mode bypasses the reset synchronizers (each domain's reset is then the
@@ -797,14 +797,16 @@ corner (1.08 V, 125 C) and the fast corner, with 5% OCV.
 =================================  =============================================
 Item                               Value
 =================================  =============================================
-clk, sens_clk                      8.333 ns, 40 ns; 40 ns for both in shift mode
+clk, sens_clk                      8.333 ns, 40 ns; 40 ns for both in shift mode,
+                                   sens_clk rising 10 ns before clk
 Uncertainty                        0.25 ns setup, 0.05 ns hold
 OCV                                5% early and late
 shot_*                             3.8 ns input and output delay, on clk
 corr_*                             4.2 ns output delay, on clk
 sens_*                             16 ns input and output delay, on sens_clk
 scan_*                             40% of the clock in each mode
-Crossings and asynchronous inputs  set_max_delay of at most 8.0 ns
+Crossings and asynchronous inputs  set_max_delay of at most 8.0 ns; hold not
+                                   checked in func mode, checked in shift mode
 Drivers and loads                  sg13g2_buf_4, 20 fF on every port
 =================================  =============================================
 
@@ -867,22 +869,21 @@ revision B.
 13. Measured Results
 ====================
 
-The results are those of the whole sign-offs of run 005 (revision A) and
-run 006 (revision B), both of which ended with SIGNOFF PASS, and of the
-project's own checks on the same layouts. They are listed in the following
-table.
+The results are those of the whole sign-offs of run 022 (revision A and
+revision B), both of which ended with SIGNOFF PASS, and of the project's
+own checks on the same layouts. They are listed in the following table.
 
 =================================  ======================  ======================
 Item                               Revision A              Revision B
 =================================  ======================  ======================
-Setup slack, slow corner           +0.783 ns               +0.436 ns
-Hold slack, fast corner            +0.062 ns               +0.063 ns
-Cells at synthesis                 34,152                  same cells
-Standard-cell area, final          609,810 um2             609,810 um2
+Setup slack, slow corner           +0.751 ns               +0.253 ns
+Hold slack, fast corner            +0.033 ns               +0.035 ns
+Cells at synthesis                 34,073                  34,335 (its own)
+Standard-cell area, final          609,468 um2             609,468 um2
 Starting utilization               53.4%                   same placement
-Spares                             3.08% of the cells      30 cells used
-Clock skew, clk, slow corner       0.12 ns or less         0.124 ns
-Static IR drop                     0.21% at 31.3 mW        0.21% at 31.3 mW
+Spares                             3.07% of the cells      30 spares used
+Clock skew, clk, slow corner       0.117 ns                0.117 ns
+Static IR drop                     0.20% at 31.3 mW        0.20% at 31.3 mW
 Shot spacing and latency           6 and 28 cycles         6 and 28 cycles
 DRC and LVS                        clean                   clean
 =================================  ======================  ======================
