@@ -40,7 +40,14 @@ views' hold against the sign-off's on the release 1.3 layouts and changed
 no layout, so it has no row. Run 020 is the low-power grade hmc8lp: 020a
 its only final layout and 020b its sign-off at 27.70 mW. Run 021 is
 release 1.4 of all six configurations. Its row gives hmc8lp, and the
-figures of the other five equal those of run 018.
+figures of the other five equal those of run 018. Run 022 laid out all six
+configurations again with the window's restart and the shift-mode
+crossings: 022a the first final layouts, whose sign-off of revision A
+failed its parasitics check on one net that the DEF gives in pieces, 022b
+the layouts with such nets rerouted in the route step (the flow's final
+timing, one row a configuration), and 022c their sign-offs, one row a
+configuration. Run 023 measured the row fill times on the RTL and changed
+no layout, so it has no row.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
@@ -78,4 +85,17 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC 
 020a   final       8 (8lp)    +0.800    0.000     +0.061        0           0            635,273
 020b   sign-off    8 (8lp)    +0.836    0.000     +0.062        n/a         0            635,272
 021    release     8 (8lp)    +0.836    0.000     +0.062        n/a         0            635,272
+022a   final       6          +0.725    0.000     +0.031        0           0            not kept
+022b   final       6          +0.725    0.000     +0.031        0           0            609,468
+022b   ECO, B      6          +0.246    0.000     +0.033        n/a         0            609,468
+022b   final       8          +0.807    0.000     +0.060        0           0            666,899
+022b   final       8 (8f)     +0.038    0.000     +0.057        0           0            668,316
+022b   final       8 (8c)     +0.732    0.000     +0.056        0           0            666,128
+022b   final       8 (8lp)    +0.688    0.000     +0.058        0           0            630,646
+022c   sign-off    6          +0.751    0.000     +0.033        n/a         0            609,468
+022c   sign-off    6 (B)      +0.253    0.000     +0.035        n/a         0            609,468
+022c   sign-off    8          +0.817    0.000     +0.060        n/a         0            666,899
+022c   sign-off    8 (8f)     +0.088    0.000     +0.057        n/a         0            668,316
+022c   sign-off    8 (8c)     +0.768    0.000     +0.056        n/a         0            666,128
+022c   sign-off    8 (8lp)    +0.746    0.000     +0.058        n/a         0            630,646
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
