@@ -31,10 +31,10 @@ carry two repairs in every configuration: shot_ready stays low at the end
 of a clear until row 0 is filled (`rtl/hmc_window.sv`), and the shift mode
 times the hold of the sensor crossings with sens_clk a quarter period ahead
 of clk, as the tester must run them (`constraints/`, `doc/integration.rst`
-section 5). One `make signoff SIGNOFF_FLAGS=--record NUM_CORES=14` laid out
-hmc, hmc8, hmc8f, hmc8c and hmc8lp from synthesis, made revision B again by
-the ECO stage from revision A's new layout, and ended each whole sign-off
-with `SIGNOFF PASS hmc: 29 passed`, `SIGNOFF PASS hmc_b: 30 passed`,
+section 5). hmc, hmc8, hmc8f, hmc8c and hmc8lp were laid out again from
+synthesis and revision B made again by the ECO stage from revision A's new
+layout, and one `make signoff SIGNOFF_FLAGS=--record NUM_CORES=14` ended
+each whole sign-off with `SIGNOFF PASS hmc: 29 passed`, `SIGNOFF PASS hmc_b: 30 passed`,
 `SIGNOFF PASS hmc8: 29 passed`, `SIGNOFF PASS hmc8f: 29 passed`,
 `SIGNOFF PASS hmc8c: 29 passed` and `SIGNOFF PASS hmc8lp: 29 passed`, then
 the project's own checks, views and `check-release-layouts`, which now
