@@ -289,8 +289,8 @@ module hmc_window (
   end
 
   // The choice is taken from the registered order. It is held back in the
-  // cycle after a window event, while the order still shows the old rows,
-  // and it is dropped if its slot has been filled or issued meanwhile.
+  // cycle after a flush, while the order may still show the old rows, and
+  // it is dropped if its slot has been filled or issued meanwhile.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       target_found <= 1'b0;
@@ -311,11 +311,14 @@ module hmc_window (
   // Rewrite order
   // --------------------------------------------------------------------------
 
+  // The search is held back with the fill choice in the cycle after a flush,
+  // so that a rewrite never goes ahead of a fill that the order has not yet
+  // shown
   always_comb begin
     rewrite_found = 1'b0;
     rewrite_slot  = rewrite_ptr;
     for (int step = 3; step >= 0; step--) begin
-      if (slot_filled[rewrite_ptr + 2'(step)]) begin
+      if (slot_filled[rewrite_ptr + 2'(step)] && !after_flush) begin
         rewrite_found = 1'b1;
         rewrite_slot  = rewrite_ptr + 2'(step);
       end

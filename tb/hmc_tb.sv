@@ -2474,6 +2474,7 @@ module hmc_tb;
     bit          accepted;
     int          id;
     int          node;
+    longint      row_xfer [2][6];
 
     expect_window_settled();
 
@@ -2632,6 +2633,35 @@ module hmc_tb;
     for (int count = 0; count < 12; count++) begin
       send_hit_shot(pick_sweep_row(23), accepted);
     end
+    expect_window_settled();
+
+    // Fills come before rewrites, so a sweep that shoots each row as soon as
+    // shot_ready allows waits as long for each row with REWRITE set as with
+    // it clear
+    for (int rewrite = 0; rewrite < 2; rewrite++) begin
+      write_register(REG_REFRESH_CTRL, (rewrite == 1) ? 32'h0000_0003 : 32'h0000_0001);
+      wait_cycles(random_range(64, 600));
+      start_sweep(0, 1'b0);
+      for (int count = 0; count < 6; count++) begin
+        send_hit_shot(count, accepted);
+        row_xfer[rewrite][count] = last_xfer_cycle;
+      end
+    end
+    for (int count = 2; count < 6; count++) begin
+      if (row_xfer[1][count] - row_xfer[1][count - 1] > row_xfer[0][count] - row_xfer[0][count - 1]) begin
+        fail($sformatf("row %0d taken %0d cycles after row %0d with REWRITE set, %0d with it clear",
+                       count, row_xfer[1][count] - row_xfer[1][count - 1], count - 1,
+                       row_xfer[0][count] - row_xfer[0][count - 1]));
+      end
+    end
+    write_register(REG_REFRESH_CTRL, 32'h0000_0001);
+    waited = 0;
+    do begin
+      wait_cycles(64);
+      read_status(status);
+      waited++;
+    end while (status[STATUS_REFRESHING] && waited < 60);
+    window_passes = int'(status[55:48]);
     expect_window_settled();
     $display("CHECK window: %0d passes counted", window_passes);
   endtask
