@@ -243,13 +243,18 @@ power-breakdown:
 # and shots at every II (tests/measure/fill_tb.sv): make fill-times, make
 # revb-fill-times, make hmc8-fill-times. A measurement, not a check.
 FILL_OUT    = $(BUILD)/reports/fill_times
-FILL_MODES ?= 0 1 2 3 4 5
+FILL_MODES ?= 0 1 2 3 4 5 6 7 8
 FILL_ROUNDS ?= 1500
+
+# Modes plus 10 set REWRITE. Revision A allows rewrites only while no shots
+# stream (datasheet 5.4), so its runs with REWRITE set are those without shots.
+FILL_BUSY = 0 1 2 $(if $(filter hmc,$(LEVEL)),,10 11 12)
+FILL_IDLE = 3 4 5 6 7 8 $(if $(filter hmc,$(LEVEL)),14 16,13 14 15 16 17 18)
 
 .PHONY: fill-times revb-fill-times
 fill-times:
-	@$(MAKE) --no-print-directory FILL_MODES="0 1 2" FILL_ROUNDS=1500 do-fill-times
-	@$(MAKE) --no-print-directory FILL_MODES="3 4 5" FILL_ROUNDS=400 FILL_OUT=$(FILL_OUT)/idle do-fill-times
+	@$(MAKE) --no-print-directory FILL_MODES="$(FILL_BUSY)" FILL_ROUNDS=1500 do-fill-times
+	@$(MAKE) --no-print-directory FILL_MODES="$(FILL_IDLE)" FILL_ROUNDS=400 FILL_OUT=$(FILL_OUT)/idle do-fill-times
 
 revb-fill-times: revb-sources
 	@$(MAKE) --no-print-directory LEVEL=hmc_b BUILD=$(REVB) RTL_FILES="$(REVB_RTL)" fill-times

@@ -12,7 +12,12 @@
 //   3  misses into the slot of a row ahead of row F, and nothing else
 //   4  height reads, and nothing else
 //   5  height reads and misses into the slot of an unfilled row
-// Modes 3 to 5 leave 800 idle cycles after each round.
+//   6  nothing: each first row and direction in turn
+//   7  a miss into the slot of each fill patch, timed to its write start
+//   8  as 7, with height reads at random in the other cycles
+// Modes 3 to 8 leave 800 idle cycles after each round. A mode plus 10 runs
+// the same traffic with REFRESH_CTRL = 3 (FILL and REWRITE) in place of the
+// reset value.
 `timescale 1ns/1ps
 module fill_tb;
   logic clk = 0, sens_clk = 0, rst_n = 0, sens_rst_n = 0;
@@ -84,8 +89,11 @@ module fill_tb;
     int mode;
     int seed;
     int rounds;
+    bit rewrite;
     for (int s = 0; s < 4; s++) slot_age[s] = -1;
     if (!$value$plusargs("mode=%d", mode)) mode = 0;
+    rewrite = (mode >= 10);
+    mode    = mode % 10;
     if (!$value$plusargs("rounds=%d", rounds)) rounds = 200;
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     repeat (10) @(posedge clk);
@@ -95,18 +103,33 @@ module fill_tb;
       while (!shot_ready) @(posedge clk);
       $display("first ready after %0d cycles", cycle - start);
     end
+    if (rewrite) send(2'd1, {8'h00, 8'h05, 32'd3});
     armed = 1;
     for (int round = 0; round < rounds; round++) begin
       int first; bit desc; int actions;
       first = $urandom_range(0, 31); desc = $urandom_range(0, 1);
       if (mode == 2) begin first = desc ? $urandom_range(0, 2) : $urandom_range(29, 31); end
+      if (mode == 6) begin first = round % 32; desc = (round / 32) % 2; end
       send(2'd1, {8'h00, 8'h06, 23'd0, desc, 3'd0, 5'(first)});
       last_row = first;
-      actions = (mode >= 3) ? 200 : $urandom_range(20, 400);
+      actions = (mode == 6) ? 0 : (mode >= 7) ? 1200 : (mode >= 3) ? 200 : $urandom_range(20, 400);
       for (int a = 0; a < actions; a++) begin
         int kind; int row;
         kind = $urandom_range(0, 9);
-        if (mode == 5) begin
+        if (mode == 7 || mode == 8) begin
+          // one cycle an action: a miss into the slot of the fill patch whose
+          // write start comes in the next cycle, so that the shot is in cycle
+          // 1 at that start; in mode 8 a height read in some other cycles
+          @(negedge clk);
+          if (dut.u_refresher.prep && !dut.u_refresher.win_rewrite && shot_ready) begin
+            row = (dut.u_refresher.u_window.slot_row[5*dut.u_refresher.win_slot +: 5] + 4 * $urandom_range(1, 7)) % 32;
+            shot_valid = 1; shot_tag = 2'd0; shot_data = shot_body(row, $urandom_range(0, 31));
+            @(negedge clk); shot_valid = 0;
+          end else if (mode == 8 && shot_ready && $urandom_range(0, 3) == 0) begin
+            shot_valid = 1; shot_tag = 2'd2; shot_data = {16'h2000 | 16'($urandom_range(0, 1023)), 32'd0};
+            @(negedge clk); shot_valid = 0;
+          end
+        end else if (mode == 5) begin
           // a height read or a miss into the slot of an unfilled row, at every II
           if ($urandom_range(0, 1)) begin
             send(2'd2, {16'h2000 | 16'($urandom_range(0, 1023)), 32'd0});
