@@ -850,7 +850,7 @@ anywhere from its first cycle in the block (cycle 1) to its last patch read
 exist in revision A, where synthesis and the floorplan keep those of cycles
 2 to 6 although nothing reads them. Revision A's grant already compares
 cycle 1, so the change adds five 2-bit compares and an AND with the old
-grant, 27 spare gates, and moves the grant's two loads to the new gate. The
+grant, 28 spare gates, and moves the grant's two loads to the new gate. The
 refresher already moves on when a rewrite start is refused, so it is never
 held on a row that shots keep reading.
 

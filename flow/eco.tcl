@@ -298,25 +298,22 @@ for {set k 2} {$k <= $last_cycle} {incr k} {
   gate 1 nor2_1 [list A eco1_slot_differs_${k}_0 B eco1_slot_differs_${k}_1] Y eco1_slot_equal_$k
 }
 
-# The cycles are joined in a chain that holds the grant and the refusal in
-# turn, so that each link is one a21oi or two nand2. The grant of revision A
-# arrives last and joins at the end, through a mux2 that its partner selects.
-set granted eco1_granted_2
-gate 1 nand2_1 [list A $valid(2) B eco1_slot_equal_2] Y $granted
-for {set k 3} {$k <= $last_cycle} {incr k} {
-  if {$k % 2} {
-    gate 1 nand2_1 [list A $valid($k) B eco1_slot_equal_$k] Y eco1_slot_free_$k
-    set refused eco1_refused_$k
-    gate 1 nand2_1 [list A $granted B eco1_slot_free_$k] Y $refused
-  } else {
-    set granted eco1_granted_$k
-    gate 1 a21oi_1 [list A1 $valid($k) A2 eco1_slot_equal_$k B1 $refused] Y $granted
-  }
+# The cycles' refusals meet in a tree of nine gates, so that a late slot
+# compare passes at most five to the new grant: a nand2 for the free slot of
+# each of cycles 2 to 5, a nand2 for each pair, an a21oi that joins cycle 6
+# to the pair of cycles 4 and 5, a nand2 with the grant of revision A, and a
+# nor2 with the pair of cycles 2 and 3.
+if {$last_cycle != 6} {
+  utl::error FLW 951 "The grant tree is written for cycles 2 to 6, not 2 to $last_cycle"
 }
-if {$last_cycle % 2} {
-  utl::error FLW 951 "The grant chain ends on a refusal"
+for {set k 2} {$k <= 5} {incr k} {
+  gate 1 nand2_1 [list A $valid($k) B eco1_slot_equal_$k] Y eco1_slot_free_$k
 }
-gate 1 mux2_1 [list A0 $granted A1 $grant S $granted] X eco1_start_gnt
+gate 1 nand2_1 [list A eco1_slot_free_2 B eco1_slot_free_3] Y eco1_refused_2_3
+gate 1 nand2_1 [list A eco1_slot_free_4 B eco1_slot_free_5] Y eco1_refused_4_5
+gate 1 a21oi_1 [list A1 $valid(6) A2 eco1_slot_equal_6 B1 eco1_refused_4_5] Y eco1_free_4_to_6
+gate 1 nand2_1 [list A eco1_free_4_to_6 B $grant] Y eco1_refused_1_4_to_6
+gate 1 nor2_1 [list A eco1_refused_1_4_to_6 B eco1_refused_2_3] Y eco1_start_gnt
 set new_grant eco1_start_gnt
 set grant_loads [loads $grant]
 
@@ -389,7 +386,14 @@ set flop [nearest sdfrbp_1 [centroid $points]]
 
 # Each gate goes to the nearest free spare of its function from the centre of
 # what it connects, first in order from the inputs and then twice more with
-# every neighbour known
+# every neighbour known. The valid registers of cycles 2 to 6 are left out of
+# the centre: they switch at the clock edge, long before the start slot has
+# passed the compares, and wherever they stand the chain then stays on the
+# start slot's way from the compares to the grant's loads.
+set early {}
+for {set k 2} {$k <= $last_cycle} {incr k} {
+  lappend early $valid($k)
+}
 set chosen {}
 for {set round 0} {$round < 3} {incr round} {
   set index 0
@@ -400,7 +404,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
     set points {}
     foreach {pin signal} [dict get $gate inputs] {
-      lappend points {*}[signal_points $signal]
+      if {$signal ni $early} {
+        lappend points {*}[signal_points $signal]
+      }
     }
     lappend points {*}[signal_points [dict get $gate signal]]
     if {[dict get $gate signal] eq $new_grant} {
