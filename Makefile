@@ -529,8 +529,8 @@ signoff-b: final
 	signoff run signoff/hmc_b.toml $(SIGNOFF_FLAGS) -j $(NUM_CORES)
 	@$(MAKE) --no-print-directory revb-checks views-b revb-reset-arrival revb-crossing-hold revb-window-props
 
-# Every configuration keeps the layouts that run 022 signed off, DEF and GDS
-RELEASE_LAYOUTS := runs/022_layouts.txt
+# Every configuration keeps the layouts that run 025 signed off, DEF and GDS
+RELEASE_LAYOUTS := runs/025_layouts.txt
 RELEASE_LEVELS  := hmc hmc_b hmc8 hmc8f hmc8c hmc8lp
 
 .PHONY: check-release-layouts
