@@ -243,13 +243,13 @@ power-breakdown:
 # and shots at every II (tests/measure/fill_tb.sv): make fill-times, make
 # revb-fill-times, make hmc8-fill-times. A measurement, not a check.
 FILL_OUT    = $(BUILD)/reports/fill_times
-FILL_MODES ?= 0 1 2 3 4 5 6 7 8
+FILL_MODES ?= 0 1 2 3 4 5 6 7 8 9
 FILL_ROUNDS ?= 1500
 
 # Modes plus 10 set REWRITE. Revision A allows rewrites only while no shots
 # stream (datasheet 5.4), so its runs with REWRITE set are those without shots.
 FILL_BUSY = 0 1 2 $(if $(filter hmc,$(LEVEL)),,10 11 12)
-FILL_IDLE = 3 4 5 6 7 8 $(if $(filter hmc,$(LEVEL)),14 16,13 14 15 16 17 18)
+FILL_IDLE = 3 4 5 6 7 8 9 $(if $(filter hmc,$(LEVEL)),14 16,13 14 15 16 17 18 19)
 
 .PHONY: fill-times revb-fill-times
 fill-times:

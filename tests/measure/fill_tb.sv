@@ -15,6 +15,8 @@
 //   6  nothing: each first row and direction in turn
 //   7  a miss into the slot of each fill patch, timed to its write start
 //   8  as 7, with height reads at random in the other cycles
+//   9  nothing, then a hit that moves the base by one or two rows, then
+//      nothing; the fill after the move is counted apart
 // Modes 3 to 8 leave 800 idle cycles after each round. A mode plus 10 runs
 // the same traffic with REFRESH_CTRL = 3 (FILL and REWRITE) in place of the
 // reset value.
@@ -48,12 +50,16 @@ module fill_tb;
   int slot_age [4]; int fill_max = 0;
   bit armed = 0;
   // All four slots: from a window event to the cycle they are all filled
-  longint event_at = -1; int all_max = 0;
+  longint event_at = -1; int all_max = 0; bit event_move = 0; int move_max = 0;
   always @(posedge clk) if (armed) begin
     if (|dut.u_refresher.u_window.slot_event) begin
-      if (event_at < 0) event_at <= cycle;
+      if (event_at < 0) begin
+        event_at   <= cycle;
+        event_move <= (dut.u_refresher.u_window.slot_event != 4'hf);
+      end
     end else if (event_at >= 0 && &dut.u_refresher.u_window.slot_filled) begin
       if (cycle - event_at > all_max) all_max <= int'(cycle - event_at);
+      if (event_move && cycle - event_at > move_max) move_max <= int'(cycle - event_at);
       event_at <= -1;
     end
   end
@@ -110,9 +116,17 @@ module fill_tb;
       first = $urandom_range(0, 31); desc = $urandom_range(0, 1);
       if (mode == 2) begin first = desc ? $urandom_range(0, 2) : $urandom_range(29, 31); end
       if (mode == 6) begin first = round % 32; desc = (round / 32) % 2; end
+      if (mode == 9) begin first = desc ? $urandom_range(6, 31) : $urandom_range(0, 25); end
       send(2'd1, {8'h00, 8'h06, 23'd0, desc, 3'd0, 5'(first)});
       last_row = first;
-      actions = (mode == 6) ? 0 : (mode >= 7) ? 1200 : (mode >= 3) ? 200 : $urandom_range(20, 400);
+      if (mode == 9) begin
+        // the window filled, then a hit two or three rows along the sweep
+        int step;
+        repeat (800) @(posedge clk);
+        step = $urandom_range(2, 3);
+        send(2'd0, shot_body(desc ? first - step : first + step, $urandom_range(0, 31)));
+      end
+      actions = (mode == 6 || mode == 9) ? 0 : (mode >= 7) ? 1200 : (mode >= 3) ? 200 : $urandom_range(20, 400);
       for (int a = 0; a < actions; a++) begin
         int kind; int row;
         kind = $urandom_range(0, 9);
@@ -178,7 +192,7 @@ module fill_tb;
       if (round % 50 == 49) $display("round %0d: longest wait for the next row %0d cycles (at %0d), longest slot fill %0d, four rows %0d",
                                      round + 1, wait_max, wait_max_at, fill_max, all_max);
     end
-    $display("done: longest wait for the next row %0d cycles, longest slot fill %0d, four rows after an event %0d", wait_max, fill_max, all_max);
+    $display("done: longest wait for the next row %0d cycles, longest slot fill %0d, four rows after an event %0d, after a base move %0d", wait_max, fill_max, all_max, move_max);
     $finish;
   end
 endmodule
