@@ -453,11 +453,11 @@ filled flag sets, a rewrite when its column 31 is written. The base moves in
 the cycle after the hit that moves it. The refresher takes 4 cycles a patch
 along a row, 12 at a row start, and about 138 cycles a row fill. No packet
 or shot is taken while shot_ready waits for a row, and the fitter yields
-the height banks to the refresher, so that wait was at most 147 cycles
-whatever came before it. With a packet on the height banks or a shot into
-the slot of a filling row at every II, the four rows after a window event
-were filled within 569 cycles in revision A, 614 in revision B and 560 in
-hmc8 (longest of each, run 023).
+the height banks to the refresher, so that wait was at most 147 cycles,
+with REWRITE set or clear, whatever came before it (run 024). With FILL
+set, the four rows are all filled within 644 cycles of a window event in
+revision A, 759 in revision B and 829 in hmc8 and its grades, whatever the
+packets and shots do until the next event (bounds derived in run 024).
 
 5.5 Clear sequencer
 -------------------
