@@ -47,7 +47,13 @@ failed its parasitics check on one net that the DEF gives in pieces, 022b
 the layouts with such nets rerouted in the route step (the flow's final
 timing, one row a configuration), and 022c their sign-offs, one row a
 configuration. Run 023 measured the row fill times on the RTL and changed
-no layout, so it has no row.
+no layout, so it has no row. Run 024 measured them again on the RTL in
+which fills come before rewrites and derived their bounds, and changed no
+layout, so it has no row. Run 025 laid out all six configurations again
+with fills before rewrites: 025a revision B's first ECO on revision A's new
+layout, with the grant's chain as before, 025b the final layouts and the
+ECO with the grant's tree (the flow's final timing, one row a
+configuration), and 025c their sign-offs, one row a configuration.
 
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
 Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC          Cell area um2
@@ -98,4 +104,17 @@ Run    Stage       NUM_MAC    WNS (ns)  TNS (ns)  Hold (ns)     Overflow    DRC 
 022c   sign-off    8 (8f)     +0.088    0.000     +0.057        n/a         0            668,316
 022c   sign-off    8 (8c)     +0.768    0.000     +0.056        n/a         0            666,128
 022c   sign-off    8 (8lp)    +0.746    0.000     +0.058        n/a         0            630,646
+025a   ECO, B      6          -0.043    -0.043    +0.057        n/a         0            not kept
+025b   final       6          +0.681    0.000     +0.057        0           0            613,496
+025b   ECO, B      6          +0.587    0.000     +0.057        n/a         0            613,496
+025b   final       8          +0.443    0.000     +0.059        0           0            664,230
+025b   final       8 (8f)     +0.099    0.000     +0.064        0           0            672,054
+025b   final       8 (8c)     +0.770    0.000     +0.068        0           0            669,026
+025b   final       8 (8lp)    +0.789    0.000     +0.067        0           0            636,504
+025c   sign-off    6          +0.681    0.000     +0.053        n/a         0            613,496
+025c   sign-off    6 (B)      +0.583    0.000     +0.053        n/a         0            613,496
+025c   sign-off    8          +0.510    0.000     +0.061        n/a         0            664,230
+025c   sign-off    8 (8f)     +0.152    0.000     +0.064        n/a         0            672,054
+025c   sign-off    8 (8c)     +0.770    0.000     +0.069        n/a         0            669,026
+025c   sign-off    8 (8lp)    +0.804    0.000     +0.068        n/a         0            636,504
 =====  ==========  =========  ========  ========  ============  ==========  ===========  =============
