@@ -153,9 +153,9 @@ from its launch to the next clk edge and 30 ns after the previous one, and
 one from clk to sens_clk 30 ns and 10 ns. The hand-off constraints
 (hmc_shift.sdc) carry the same clocks. A capture in which the two clocks
 share an edge is outside these constraints: the sens_clk to clk crossings
-then miss hold by up to 0.76 ns at the slow corner (run 022).
+then miss hold by up to 0.76 ns at the slow corner (run 022's layouts).
 
-The worst slacks of revision A's shift mode in the sign-off of run 022 are
+The worst slacks of revision A's shift mode in the sign-off of run 025 are
 listed in the following table, with the crossings' worst hold from
 ``make crossing-hold`` on the same layout. No endpoint is unconstrained in
 either mode.
@@ -163,13 +163,13 @@ either mode.
 =======================  ===================================  =========  =========
 Check                    Worst endpoint at the slow corner    Slow (ns)  Fast (ns)
 =======================  ===================================  =========  =========
-Setup, every path        u_ingest.sample_data[25] (FIFO)      +5.255     +7.017
-Hold, every path         u_flush_sync.stage1 (sens_rst_n)     +0.248     +0.071
-Recovery                 u_fifo_cap.write_gray[0] (rst_n)     +9.786     +12.170
-Removal                  u_rst_core.stage2 (rst_n)            +1.180     +0.448
-Output hold              scan_out[3]                          +0.473     +0.154
-Hold, sens_clk to clk    FIFO write pointers (crossing)       +29.240    +29.671
-Hold, clk to sens_clk    FIFO read pointers (crossing)        +11.638    +10.617
+Setup, every path        u_ingest.sample_data[27] (FIFO)      +5.440     +7.079
+Hold, every path         u_evaluator.in_data[34] (shot_data)  +0.235     +0.063
+Recovery                 u_fifo_cap.u_read_sync (rst_n)       +10.777    +12.529
+Removal                  u_rst_core.stage1 (rst_n)            +0.590     +0.215
+Output hold              scan_out[0]                          +0.453     +0.156
+Hold, sens_clk to clk    FIFO write pointers (crossing)       +29.548    +29.768
+Hold, clk to sens_clk    FIFO read pointers (crossing)        +11.342    +10.531
 =======================  ===================================  =========  =========
 
 The flow repairs timing with constraints/func.sdc, in which scan_en is 0,
@@ -376,34 +376,37 @@ the sign-off's in the following table, in ns, for functional mode. The
 views' figures come from the check of hmc_func.sdc above (``make views``,
 ``make views-b``, ``make hmc8-views``, ``make hmc8f-views``,
 ``make hmc8c-views`` and ``make hmc8lp-views``), and the sign-off's from its
-timing of the same layouts, all of run 022 (hmc8f's clk period is
+timing of the same layouts, all of run 025 (hmc8f's clk period is
 7.407 ns).
 
 ==========  ======  ===========  ==============  ==========  =============
 Layout      Corner  Views setup  Sign-off setup  Views hold  Sign-off hold
 ==========  ======  ===========  ==============  ==========  =============
-hmc         slow    +0.725       +0.751          +0.257      +0.262
-hmc         typ     +3.270       +3.342          +0.121      +0.124
-hmc         fast    +3.504       +3.554          +0.031      +0.033
-hmc_b       slow    +0.246       +0.253          +0.263      +0.265
-hmc_b       typ     +3.270       +3.344          +0.124      +0.128
-hmc_b       fast    +3.504       +3.554          +0.033      +0.035
-hmc8        slow    +0.807       +0.817          +0.201      +0.202
-hmc8        typ     +2.959       +2.954          +0.114      +0.115
-hmc8        fast    +3.413       +3.459          +0.061      +0.060
-hmc8f       slow    +0.038       +0.088          +0.211      +0.213
-hmc8f       typ     +2.254       +2.307          +0.116      +0.119
-hmc8f       fast    +2.526       +2.559          +0.058      +0.057
-hmc8c       slow    +0.732       +0.768          +0.248      +0.248
-hmc8c       typ     +3.075       +3.075          +0.130      +0.129
-hmc8c       fast    +3.412       +3.464          +0.057      +0.056
-hmc8lp      slow    +0.688       +0.746          +0.220      +0.218
-hmc8lp      typ     +3.123       +3.124          +0.121      +0.119
-hmc8lp      fast    +3.451       +3.489          +0.060      +0.058
+hmc         slow    +0.681       +0.681          +0.234      +0.227
+hmc         typ     +3.192       +3.255          +0.128      +0.121
+hmc         fast    +3.453       +3.502          +0.057      +0.053
+hmc_b       slow    +0.587       +0.583          +0.234      +0.227
+hmc_b       typ     +3.193       +3.255          +0.128      +0.121
+hmc_b       fast    +3.454       +3.502          +0.057      +0.053
+hmc8        slow    +0.443       +0.510          +0.185      +0.170
+hmc8        typ     +3.140       +3.219          +0.104      +0.105
+hmc8        fast    +3.433       +3.488          +0.058      +0.061
+hmc8f       slow    +0.099       +0.152          +0.223      +0.224
+hmc8f       typ     +2.287       +2.360          +0.127      +0.127
+hmc8f       fast    +2.542       +2.591          +0.064      +0.064
+hmc8c       slow    +0.770       +0.770          +0.272      +0.271
+hmc8c       typ     +3.152       +3.215          +0.145      +0.147
+hmc8c       fast    +3.429       +3.480          +0.069      +0.069
+hmc8lp      slow    +0.789       +0.804          +0.246      +0.246
+hmc8lp      typ     +2.802       +2.808          +0.134      +0.137
+hmc8lp      fast    +3.366       +3.368          +0.066      +0.068
 ==========  ======  ===========  ==============  ==========  =============
 
-Every setup figure of the views lies on the safe side of the sign-off's
-but hmc8's at the typical corner, 5 ps above it (hmc8c's there is equal).
+Every setup figure of the views lies on the safe side of the sign-off's or
+equals it but revision B's at the slow corner, 4 ps above it. Revision B's
+worst slow path is the ECO's grant path in both (u_refresher.patch_addr[8]
+to patch_wdata[25]), whose long wires the views' extraction reads with the
+flow's via resistance (run 009).
 The views' constraints refer each port budget to one register for all
 three corners, where the sign-off picks one at each corner, and the flow's
 timer takes that register's early arrival for the capture edge of a setup
@@ -417,9 +420,13 @@ views read 71 ps under the sign-off there. The sign-off's worst path is
 the 2P read of patch_hi at +0.161 ns, and it gives the coefficient path
 +0.164 ns.
 
-In run 022 the hold figures of hmc8 and hmc8f at the fast corner, of
-hmc8c at the typical and fast corners and of hmc8lp at all three read 1 to
-2 ps above the sign-off's. On the release 1.3 layouts (run 019) those of
+In run 025 the views read hold 4 to 7 ps above the sign-off's on hmc and
+hmc_b at all three corners, where the sign-off's worst hold path of both
+is the accumulator's write data into an SRAM (u_evaluator.acc_wdata[23] to
+u_ingest.u_acc1.u_macro/A_DIN[23]), a path inside the block; 15 ps above
+it on hmc8 at the slow corner, where the sign-off's worst path is a shot
+input (shot_data[31] to u_evaluator.in_data[31]); and 1 ps above it on
+hmc8c at the slow corner. The views' paths were not traced. On the release 1.3 layouts (run 019) those of
 hmc8 at the slow and typical corners and of hmc8c at all three corners did. Every worst hold path of
 these two layouts is a shot input into its evaluator register
 (shot_data[33] to u_evaluator.in_data[33] on hmc8c, shot_tag[0] and
@@ -484,7 +491,7 @@ On top of its hold uncertainty the chip must keep 33 ps at the slow corner,
 output of the block. Flat timing with hmc.v and the SPEF files, as for
 shift mode, carries the same wire difference and needs the same margin.
 The arcs were measured on the release 1.3 layouts and not again on those
-of run 022. The shift mode views were not compared with the sign-off.
+of runs 022 and 025. The shift mode views were not compared with the sign-off.
 
 8. Derivative hmc8
 ==================

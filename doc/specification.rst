@@ -869,21 +869,21 @@ revision B.
 13. Measured Results
 ====================
 
-The results are those of the whole sign-offs of run 022 (revision A and
+The results are those of the whole sign-offs of run 025 (revision A and
 revision B), both of which ended with SIGNOFF PASS, and of the project's
 own checks on the same layouts. They are listed in the following table.
 
 =================================  ======================  ======================
 Item                               Revision A              Revision B
 =================================  ======================  ======================
-Setup slack, slow corner           +0.751 ns               +0.253 ns
-Hold slack, fast corner            +0.033 ns               +0.035 ns
-Cells at synthesis                 34,073                  34,335 (its own)
-Standard-cell area, final          609,468 um2             609,468 um2
-Starting utilization               53.4%                   same placement
-Spares                             3.07% of the cells      30 spares used
-Clock skew, clk, slow corner       0.117 ns                0.117 ns
-Static IR drop                     0.20% at 31.3 mW        0.20% at 31.3 mW
+Setup slack, slow corner           +0.681 ns               +0.583 ns
+Hold slack, fast corner            +0.053 ns               +0.053 ns
+Cells at synthesis                 34,203                  34,229 (its own)
+Standard-cell area, final          613,496 um2             613,496 um2
+Starting utilization               53.5%                   same placement
+Spares                             3.06% of the cells      28 and 3 spares used
+Clock skew, clk, slow corner       0.116 ns                0.116 ns
+Static IR drop                     0.22% at 33.1 mW        0.22% at 33.1 mW
 Shot spacing and latency           6 and 28 cycles         6 and 28 cycles
 DRC and LVS                        clean                   clean
 =================================  ======================  ======================

@@ -10,7 +10,7 @@ block, `hmc`, in IHP SG13G2 at 120 MHz, with about 32,000 cells and eight
 SRAM macros. Its speed grade hmc8f runs the eight-unit derivative at
 135 MHz (7.407 ns) in the same outline, its compact outline hmc8c runs
 it at 120 MHz in a die of 90% of hmc8's area, and its low-power grade
-hmc8lp runs it in hmc8's outline at 74.2% of hmc8's power, with 51 more
+hmc8lp runs it in hmc8's outline at 75.9% of hmc8's power, with 51 more
 clock gates on registers that hold.
 
 ![Routed layout of hmc8](runs/hmc8_small.png)
@@ -25,24 +25,27 @@ Six configurations are **signed off**: revision A (`hmc`), revision B
 (eight units, a shot every four cycles, its own outline), its speed grade
 hmc8f (hmc8 at 7.407 ns), its compact outline hmc8c (hmc8 at 120 MHz in
 a die of 1,886,615 um2, 90.0% of hmc8's) and its low-power grade hmc8lp
-(hmc8 at 27.39 mW on the workload against 36.92 mW, goal at most 33.4 mW).
-The layouts signed off now are those of **run 022** (commit 6dddd96), which
-carry two repairs in every configuration: shot_ready stays low at the end
-of a clear until row 0 is filled (`rtl/hmc_window.sv`), and the shift mode
-times the hold of the sensor crossings with sens_clk a quarter period ahead
-of clk, as the tester must run them (`constraints/`, `doc/integration.rst`
-section 5). hmc, hmc8, hmc8f, hmc8c and hmc8lp were laid out again from
-synthesis and revision B made again by the ECO stage from revision A's new
-layout, and one `make signoff SIGNOFF_FLAGS=--record NUM_CORES=14` ended
-each whole sign-off with `SIGNOFF PASS hmc: 29 passed`, `SIGNOFF PASS hmc_b: 30 passed`,
-`SIGNOFF PASS hmc8: 29 passed`, `SIGNOFF PASS hmc8f: 29 passed`,
-`SIGNOFF PASS hmc8c: 29 passed` and `SIGNOFF PASS hmc8lp: 29 passed`, then
-the project's own checks, views and `check-release-layouts`, which now
-holds these six layouts (`runs/022_layouts.txt`). Run 022 left out the
-kit's extra DRC rules, as a release run does at this size (590 rules, no
-marker); they had passed with no marker on every earlier layout. Release
-1.4 (commit c80bf8d, run 021) is the last release; its layouts predate both
-repairs.
+(hmc8 at 27.65 mW on the workload against 36.45 mW, goal at most 33.4 mW).
+The layouts signed off now are those of **run 025** (commit a1a6d1a), which
+carry three repairs in every configuration: after every window event the
+refresher takes the fills before any rewrite, so that shot_ready waits as
+long for a row with REWRITE set as with it clear (`rtl/hmc_window.sv`, run
+025); shot_ready stays low at the end of a clear until row 0 is filled;
+and the shift mode times the hold of the sensor crossings with sens_clk a
+quarter period ahead of clk, as the tester must run them (`constraints/`,
+`doc/integration.rst` section 5; both run 022). hmc, hmc8, hmc8f, hmc8c and
+hmc8lp were laid out again from synthesis and revision B made again by the
+ECO stage from revision A's new layout, whose grant logic is now a tree of
+28 spares (run 025), and one `make signoff SIGNOFF_FLAGS=--record
+NUM_CORES=14` ended each whole sign-off with `SIGNOFF PASS hmc: 29 passed`,
+`SIGNOFF PASS hmc_b: 30 passed`, `SIGNOFF PASS hmc8: 29 passed`,
+`SIGNOFF PASS hmc8f: 29 passed`, `SIGNOFF PASS hmc8c: 29 passed` and
+`SIGNOFF PASS hmc8lp: 29 passed`, then the project's own checks, views and
+`check-release-layouts`, which now holds these six layouts
+(`runs/025_layouts.txt`). Run 025 left out the kit's extra DRC rules, as a
+release run does at this size (590 rules, no marker); they had passed with
+no marker on every layout up to release 1.4. Release 1.4 (commit c80bf8d,
+run 021) is the last release; its layouts predate the three repairs.
 
 The releases are listed in the following table. A clone carries no tags,
 so each release is named by its commit. Runs 008 and 013 name the same
@@ -57,39 +60,46 @@ commits by the tags `v1.0` and `v1.1`.
 | 1.4 | c80bf8d | hmc, hmc_b, hmc8, hmc8f, hmc8c, hmc8lp | `runs/021_release.rst` |
 
 The targets of the specification and the measured results are listed
-below. Each figure names its run (records in `runs/`). Run 022 laid out
-and signed off all six configurations at commit 6dddd96, with the
-layouts built at commit e319779; the outlines, floorplans, pins and grids
-are those of the earlier runs named in the table. CI (`.ci/run`) from a
-clean clone of c5d0e0f at its default 8 threads, beside three single-thread
-antenna decks, passed 26 of 26 steps in 537 s (9 minutes).
+below. Each figure names its run (records in `runs/`). Run 025 laid out
+and signed off all six configurations at commit a1a6d1a, with the layouts
+built at commits 3c4a991 (revision A and the hmc8 family) and 3f94fee
+(revision B's ECO); the outlines, floorplans, pins and grids are those of
+the earlier runs named in the table. CI (`.ci/run`) from a clean clone of
+e3030d7 with an empty HOME, at its default 8 threads, passed 26 of 26
+steps in 565 s (9 minutes).
 
 | Target | Specification | hmc (A) | hmc_b (B) | hmc8 | hmc8f | hmc8c | hmc8lp | Run |
 |---|---|---|---|---|---|---|---|---|
-| Core clock, func, slow corner with OCV | 8.333 ns (hmc8f 7.407 ns), setup slack >= 0 | +0.751 ns | +0.253 ns | +0.817 ns | +0.088 ns at 7.407 ns | +0.768 ns | +0.746 ns | 022 |
-| Hold, fast corner, both modes | >= 0 | +0.033 ns | +0.035 ns | +0.060 ns | +0.057 ns | +0.056 ns | +0.058 ns | 022 |
-| Shift and capture at 40 ns, sens_clk 10 ns ahead of clk, scan_en free, the crossings' hold included | met at both corners | setup +5.255 ns, hold +0.071 ns; crossings' hold +10.62 ns or more | setup +5.255 ns, hold +0.070 ns; crossings +10.62 ns | setup +5.276 ns, hold +0.060 ns; crossings +10.50 ns | setup +4.412 ns, hold +0.057 ns; crossings +10.61 ns | setup +5.412 ns, hold +0.056 ns; crossings +10.62 ns | setup +5.427 ns, hold +0.058 ns; crossings +10.66 ns | 022 |
-| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | met | met | met | 022 |
-| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 28, 4, 8 (29.63 ns a shot) | 28, 4, 8 | 28, 4, 8 | 022 |
-| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,073 | 34,335 | 37,903 with buffers (36,287 logic) | 38,088 with buffers | 37,903 with buffers | 33,192 with buffers (32,124 logic) | 022 |
-| Cell area, final |  | 609,468 um2 | 609,468 um2 | 666,899 um2 | 668,316 um2 | 666,128 um2 | 630,646 um2 | 022 |
+| Core clock, func, slow corner with OCV | 8.333 ns (hmc8f 7.407 ns), setup slack >= 0 | +0.681 ns | +0.583 ns | +0.510 ns | +0.152 ns at 7.407 ns | +0.770 ns | +0.804 ns | 025 |
+| Hold, fast corner, both modes | >= 0 | +0.053 ns | +0.053 ns | +0.061 ns | +0.064 ns | +0.069 ns | +0.068 ns | 025 |
+| Shift and capture at 40 ns, sens_clk 10 ns ahead of clk, scan_en free, the crossings' hold included | met at both corners | setup +5.440 ns, hold +0.063 ns; crossings' hold +10.53 ns or more | setup +5.440 ns, hold +0.063 ns; crossings +10.53 ns | setup +5.636 ns, hold +0.061 ns; crossings +10.54 ns | setup +4.473 ns, hold +0.064 ns; crossings +10.56 ns | setup +5.415 ns, hold +0.069 ns; crossings +10.55 ns | setup +5.448 ns, hold +0.068 ns; crossings +10.79 ns | 025 |
+| Port budgets | shot 3.8 ns, corr 4.2 ns, sens 16 ns | met | met | met | met | met | met | 025 |
+| Latency, shot spacing, units | 28 cycles; 6 cycles at six units, 4 at eight | 28, 6, 6 | 28, 6, 6 | 28, 4, 8 | 28, 4, 8 (29.63 ns a shot) | 28, 4, 8 | 28, 4, 8 | 025 |
+| Cells at synthesis | about 32,000 (hmc8: estimate 38,000) | 34,203 | 34,229 | 37,908 with buffers (36,157 logic) | 38,194 with buffers | 37,908 with buffers | 33,186 with buffers (32,154 logic) | 025 |
+| Cell area, final |  | 613,496 um2 | 613,496 um2 | 664,230 um2 | 672,054 um2 | 669,026 um2 | 636,504 um2 | 025 |
 | Outline | hmc fixed; hmc8 goal 2,095,500 to 2,097,600 um2; hmc8c at most 1,886,800 um2 | 1,774.08 x 1,118.88 um | same | 1,824.48 x 1,149.12 um, 2,096,546 um2 | hmc8's | 1,739.04 x 1,084.86 um, 1,886,615 um2 (90.0% of hmc8's) | hmc8's | 005, 012, 017c |
-| Starting utilization (cells after scan over core less macros and halos) | 53% for hmc and hmc8; hmc8c from its die | 53.4% | same | 53.4% | 53.6% | 59.0% (hmc8c's soft keep-outs: see below) | 50.5% | 022 |
-| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | same | same | same | 022 |
-| Static IR drop | 3% per rail | 0.20% at 31.3 mW | 0.20% at 31.3 mW | 0.20% at 36.9 mW | 0.24% at 41.2 mW | 0.22% at 36.5 mW | 0.17% at 27.4 mW | 022 |
-| Spare cells | 3% of the final cell area, within 100 um on the rows | 3.07%, 92.4 um | 30 spares used | 3.08%, 96.8 um | 3.09%, 96.1 um | 3.08%, 95.3 um | 3.08%, 96.9 um | 022 |
-| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 29 and 4 cells, XOR empty on 51 base layers | n/a | n/a | n/a | n/a | 022 |
-| DRC, LVS, antennas | clean (density is the chip's check) | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 022 (590 rules; the kit's extra rules not run) |
-| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 022 |
-| Power on the workload (func, typical corner, whole run) | hmc8lp at most 33.4 mW | 31.3 mW | 31.3 mW | 36.92 mW (clock 6.60, registers 15.74, logic 4.11, macros 10.47) | 41.2 mW | 36.50 mW | 27.39 mW (clock 4.67, registers 8.60, logic 3.65, macros 10.47) | 022 |
-| Views against sign-off, slow setup | on the safe side | +0.725 against +0.751 ns | +0.246 against +0.253 ns | +0.807 against +0.817 ns | +0.038 against +0.088 ns | +0.732 against +0.768 ns | +0.688 against +0.746 ns | `doc/integration.rst` 7.5 |
+| Starting utilization (cells after scan over core less macros and halos) | 53% for hmc and hmc8; hmc8c from its die | 53.5% | same | 53.3% | 53.7% | 58.9% (hmc8c's soft keep-outs: see below) | 50.6% | 025 |
+| Routing layers | Metal1 to Metal5, grid on Metal5 and TopMetal1 | Metal2 to Metal5 | same | same | same | same | same | 025 |
+| Static IR drop | 3% per rail | 0.22% at 33.1 mW | 0.22% at 33.1 mW | 0.21% at 36.4 mW | 0.25% at 41.8 mW | 0.23% at 37.3 mW | 0.17% at 27.7 mW | 025 |
+| Spare cells | 3% of the final cell area, within 100 um on the rows | 3.06%, 93.1 um | 31 spares used | 3.09%, 95.7 um | 3.08%, 96.4 um | 3.07%, 94.7 um | 3.06%, 92.5 um | 025 |
+| Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 30 and 4 cells changed (28 and 3 spares), XOR empty on 51 base layers | n/a | n/a | n/a | n/a | 025 |
+| DRC, LVS, antennas | clean (density is the chip's check) | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 025 (590 rules; the kit's extra rules not run) |
+| Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 025 |
+| Power on the workload (func, typical corner, whole run) | hmc8lp at most 33.4 mW | 33.1 mW | 33.1 mW | 36.45 mW (clock 6.16, registers 15.69, logic 4.13, macros 10.47) | 41.8 mW | 37.30 mW | 27.65 mW (clock 4.84, registers 8.64, logic 3.70, macros 10.47) | 025 |
+| Views against sign-off, slow setup | on the safe side | +0.681 against +0.681 ns | +0.587 against +0.583 ns, 4 ps above | +0.443 against +0.510 ns | +0.099 against +0.152 ns | +0.770 against +0.770 ns | +0.789 against +0.804 ns | `doc/integration.rst` 7.5 |
 
-Closed for all six (run 022): the sign-offs and the project's own checks
+Closed for all six (run 025): the sign-offs and the project's own checks
 on each final layout (routed-netlist equivalence, scan shift of all eight
 chains, reset from X, clock skew, insertion and macro lead, spares, views,
 reset arrival, the shift-mode crossings, the refresher property), and the
 stage reports, ECO stage, clock check and views' SPEF timed as sign-off
-extracts (run 009, run 012). Closed for all six in run 022: a shot that
+extracts (run 009, run 012). Closed for all six in run 025: after every
+window event the refresher takes the fills before any rewrite, so that a
+shot waits as long for its row with REWRITE set as with it clear (the
+locked bench's window run holds the case); run 024 measured that wait at 147 cycles
+with REWRITE set or clear, and derived the bounds of datasheet 5.4 for the
+fill of the rows after a window event (644, 759 and 829 cycles in revision
+A, revision B and hmc8). Closed for all six in run 022: a shot that
 waits through a clear is taken only once row 0 is filled and hits (the
 locked bench's clear run; revision A's old RTL failed it), and the shift
 mode times the crossings' hold with sens_clk a quarter period ahead of clk,
@@ -98,7 +108,7 @@ sens_clk to clk crossings, which missed hold by up to 0.763 ns when both
 clocks shared an edge, now hold by 29 ns or more, and no hold cut applies
 in shift mode. The route step and revision B's ECO reroute any net that
 the DEF gives in pieces to the sign-off's extraction (one net each on hmc,
-hmc8 and hmc8lp in run 022). The drawn mutant of rtl/hmc_refresher.sv:135
+hmc8 and hmc8lp in run 022, on hmc and hmc8c in run 025). The drawn mutant of rtl/hmc_refresher.sv:135
 that survives the locked bench is caught by `make window-props`
 (`tb/README.rst` section 5). Closed for hmc8: the hold class of the SRAM
 write data (run 012: 0.15 ns of hold uncertainty at the SRAM clock pins in
@@ -113,13 +123,13 @@ every configuration by `make signoff` (`doc/integration.rst` section 3).
 Closed for hmc8c: the compact outline of specification section 16 in a die
 of 1,886,615 um2 (90.0% of hmc8's), sized by its die with 40 um halos on
 the SRAM pin edges and 10 um on the others, its review (design review
-section 7), and its sign-off with the project's own checks (runs 017d
-and 022). The first floorplan
+section 7), and its sign-off with the project's own checks (runs 017d,
+022 and 025). The first floorplan
 closed at placement and global route, and the outline is fixed. Stated
 for hmc8c: the flow's macro step keeps cells 40 um off every macro at
 global placement, so the side halos of 10 um serve the legalizer and the
-repair and clock buffers, and global placement fills 67.4% of the rows
-that it may use (run 022; run 017b tried 10 um and left a global-route
+repair and clock buffers, and global placement fills 67.3% of the rows
+that it may use (run 025; run 017b tried 10 um and left a global-route
 overflow);
 the SRAM clock lead is 0.380 ns at the slow corner, inside the clock
 check's 0.30 to 0.70 ns but below the 0.5 ns of section 8.1, because the
@@ -129,13 +139,17 @@ optimistic at the slow, typical and fast corners, because the views'
 extraction reads 7 to 8 fF more than the sign-off's on stacked shot-input
 wires and the model writer takes no margin from the constraints, so the
 chip keeps that margin at every port (run 019, `doc/integration.rst` 7.5).
+In run 025 the views read revision B's slow setup 4 ps above the
+sign-off's, on the long wires of its ECO's grant path, and their own check
+reads hold up to 7 ps above the sign-off's on hmc and hmc_b and 15 ps above
+it on hmc8 at the slow corner (`doc/integration.rst` 7.5).
 
-Closed for hmc8lp: the power goal, 27.39 mW on hmc8's workload run
-against at most 33.4 mW (hmc8 36.92 mW, run 022), by 51 clock gates
+Closed for hmc8lp: the power goal, 27.65 mW on hmc8's workload run
+against at most 33.4 mW (hmc8 36.45 mW, run 025), by 51 clock gates
 through `hmc_clock_gate` on registers that hold (specification section 17,
 its review in design review section 9), in hmc8's outline, pins,
 floorplan and grid, with the bench unchanged (`make hmc8lp-tb-check`), its
-sign-off and the project's own checks (runs 020 and 022), the
+sign-off and the project's own checks (runs 020, 022 and 025), the
 routed-netlist proof against hmc8lp's RTL and a proof of the output
 register's invariants (`make output-proof`) among them. Stated for
 hmc8lp: the flow's timer charges flip-flops about 60% of the sign-off's
@@ -143,11 +157,11 @@ internal power, so the early estimate is compared group by group
 (`tools/README.rst` section 10); no proof of hmc8lp's RTL against hmc8's
 came to an end, and the equality at the ports rests on the gates'
 enables, the output-register proof and the bench; test_mode holds the
-gates open in capture as well as shift; the setup slack of +0.746 ns is
+gates open in capture as well as shift; the setup slack of +0.804 ns is
 left, since downsizing was not tried.
 
-Not run, for all six: metal fill and the kit's density rules, and in run
-022 the kit's extra DRC rules (`[decks] extra_rules = false` in
+Not run, for all six: metal fill and the kit's density rules, and in runs
+022 and 025 the kit's extra DRC rules (`[decks] extra_rules = false` in
 `signoff/hmc_impl.toml`, as a release run leaves them out at this size;
 they passed with no marker on every earlier layout). Every
 configuration is handed off unfilled, and the chip fills every layer over
@@ -159,7 +173,7 @@ The spare reach is measured on the standard-cell rows (specification
 section 8.4): an ECO changes only cells, and no cell can
 stand inside a macro, so points inside a macro lie up to 159 um from a
 cluster. The sign-off's `rtl` check rests on random cycles for the
-multiplier points (236 of 14,389 on hmc in run 022); the
+multiplier points (232 of 14,353 on hmc in run 025); the
 equivalence checker proves each routed netlist in full. The locked bench
 reaches the slow fill of hmc8's FIFOs only with clk at 5 ns, outside the
 datasheet's 120 MHz, because its packets come at every II; a packet-gap
@@ -208,13 +222,13 @@ step stops at its start (seen once, exit -11).
 
 | Command | What it does |
 |---|---|
-| `make ci` | The CI test command, in eight lanes side by side (`scripts/ci_lanes.py`): hmc's testbench with coverage and mutants, the testbenches of hmc8, hmc8f (at 7.407 ns), revision B and hmc8lp, generated files, model check, flow through placement with its checks and equivalence for hmc, hmc8 and hmc8lp, early sign-off of hmc, hmc8, hmc8f, hmc8c and hmc8lp, floorplan checks, the refresher property on hmc and hmc8, hmc8lp's tb check and output-register proof. From a clean clone of c5d0e0f at 8 threads it passed 26 of 26 steps in 537 s |
+| `make ci` | The CI test command, in eight lanes side by side (`scripts/ci_lanes.py`): hmc's testbench with coverage and mutants, the testbenches of hmc8, hmc8f (at 7.407 ns), revision B and hmc8lp, generated files, model check, flow through placement with its checks and equivalence for hmc, hmc8 and hmc8lp, early sign-off of hmc, hmc8, hmc8f, hmc8c and hmc8lp, floorplan checks, the refresher property on hmc and hmc8, hmc8lp's tb check and output-register proof. From a clean clone of e3030d7 at 8 threads it passed 26 of 26 steps in 565 s |
 | `make synth`, `make place` | Synthesis, floorplan and placement, each stage redone only when its inputs change |
 | `make bench` | The testbench runs under the sign-off command |
 | `make hmc8-bench`, `make hmc8-final`, `make hmc8-early` | The derivative's testbench, layout to GDS, and early sign-off |
 | `make signoff` | Every stage of revision A to GDS, its whole sign-off and the project's own checks and views; then revision B by the ECO stage, its synthesis, whole sign-off, checks and views; then hmc8, hmc8f, hmc8c and hmc8lp likewise; then `check-release-layouts` |
 | `make signoff SIGNOFF_FLAGS=--release` | The same, with each sign-off a release run that allows no open item |
-| `make check-release-layouts` | hmc, hmc_b, hmc8, hmc8f, hmc8c and hmc8lp against the DEF and GDS digests of the layouts that run 022 signed off (`runs/022_layouts.txt`) |
+| `make check-release-layouts` | hmc, hmc_b, hmc8, hmc8f, hmc8c and hmc8lp against the DEF and GDS digests of the layouts that run 025 signed off (`runs/025_layouts.txt`) |
 | `make reset-arrival`, `make revb-reset-arrival`, `make hmc8f-macro-pins` | Reset assertion delay to every output at the slow and fast corners, on revision A's or revision B's final layout; setup slack of every SRAM pin class (`FROM=` names another build's layout) |
 | `make hmc8f-TARGET`, `make signoff-hmc8f`, `make hmc8f-retime FROM=build/hmc8` | Any target on the speed grade, its sign-off with its checks and views, and another level's layout timed at its constraints |
 | `make hmc8c-TARGET`, `make signoff-hmc8c` | Any target on the compact outline (plan `flow/plan_hmc8c.tcl`), and its sign-off with its checks, views, reset arrival and SRAM pin report |
@@ -223,7 +237,7 @@ step stops at its start (seen once, exit -11).
 | `make output-proof` | Proof of the evaluator's output-register invariants by k-induction (`tests/formal/`) |
 | `make crossing-hold`, `make crossing-hold BEFORE=COMMIT` | Shift-mode hold and setup of each crossing group at both corners on the final layout; with BEFORE, under that commit's constraints less the crossings' hold cuts |
 | `make window-props` | The refresher's property (no fill patch on a filled row) under the fill bench's traffic, on the level's RTL |
-| `make fill-times`, `make revb-fill-times`, `make hmc8-fill-times` | Longest row fills of the patch window under packets and shots at every II (a measurement, run 023) |
+| `make fill-times`, `make revb-fill-times`, `make hmc8-fill-times`, `make hmc8lp-fill-times` | Longest row fills of the patch window without traffic, after a base move, and under packets and shots at every II or timed to the fill starts, with REWRITE clear and set (a measurement, run 024, from which the fill bounds of datasheet 5.4 are derived) |
 | `make path-groups-final`, `make check-commands` | Worst setup and hold by start and end unit of the final layout; the commands the build calls |
 | `make eco`, `make revb-checks` | Revision B's layout from revision A's, and its checks (equivalence, XOR, ECO cell count, scan, reset, clocks) |
 | `make antenna-strict`, `make revb-antenna-strict` | The kit's stricter antenna deck on each revision's GDS |
