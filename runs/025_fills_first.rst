@@ -128,7 +128,12 @@ Mutants, control (%)   95.0       95.0       95.0       95.0       95.0       10
 
 The DRC ran the kit's 590 main rules with no marker; the kit's extra
 rules were left out (``[decks] extra_rules = false``, as a release run
-leaves them out at this size). Line and branch coverage were 100% in all
+leaves them out at this size). After the run, the DRC group alone ran on
+each of the six layouts with the extra rules, from a run-time copy of each
+configuration in which signoff/hmc_impl.toml had ``extra_rules = true``
+(``signoff run ... --only drc -j 2 --out build/signoff/NAME.extra``, six
+side by side, 36 to 40 minutes each). Each ran 862 rules and passed with
+no marker (``PASS  drc  3 of 3 items passed``). Line and branch coverage were 100% in all
 six. The drawn mutants that survived the locked bench were those of run
 022: rtl/hmc_clear.sv:39 and rtl/hmc_evaluator.sv:286 (line 292 in the
 patched sources; a control draw, not among hmc8lp's survivors), and

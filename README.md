@@ -42,9 +42,10 @@ NUM_CORES=14` ended each whole sign-off with `SIGNOFF PASS hmc: 29 passed`,
 `SIGNOFF PASS hmc8f: 29 passed`, `SIGNOFF PASS hmc8c: 29 passed` and
 `SIGNOFF PASS hmc8lp: 29 passed`, then the project's own checks, views and
 `check-release-layouts`, which now holds these six layouts
-(`runs/025_layouts.txt`). Run 025 left out the kit's extra DRC rules, as a
-release run does at this size (590 rules, no marker); they had passed with
-no marker on every layout up to release 1.4. Release 1.4 (commit c80bf8d,
+(`runs/025_layouts.txt`). The sign-offs of run 025 left out the kit's
+extra DRC rules, as a release run does at this size (590 rules, no
+marker); the DRC alone with them (862 rules) then found no marker on any
+of the six layouts. Release 1.4 (commit c80bf8d,
 run 021) is the last release; its layouts predate the three repairs.
 
 The releases are listed in the following table. A clone carries no tags,
@@ -83,7 +84,7 @@ steps in 565 s (9 minutes).
 | Static IR drop | 3% per rail | 0.22% at 33.1 mW | 0.22% at 33.1 mW | 0.21% at 36.4 mW | 0.25% at 41.8 mW | 0.23% at 37.3 mW | 0.17% at 27.7 mW | 025 |
 | Spare cells | 3% of the final cell area, within 100 um on the rows | 3.06%, 93.1 um | 31 spares used | 3.09%, 95.7 um | 3.08%, 96.4 um | 3.07%, 94.7 um | 3.06%, 92.5 um | 025 |
 | Metal-only ECOs | at most 30 gates each, base layers unchanged | n/a | 30 and 4 cells changed (28 and 3 spares), XOR empty on 51 base layers | n/a | n/a | n/a | n/a | 025 |
-| DRC, LVS, antennas | clean (density is the chip's check) | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 025 (590 rules; the kit's extra rules not run) |
+| DRC, LVS, antennas | clean (density is the chip's check) | 0 markers, LVS clean | same | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 0 markers, LVS clean | 025 (590 rules in the sign-off; 862 with the kit's extra rules in a DRC-only run) |
 | Stricter antenna deck | no marker | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 0 markers in 31 rules | 025 |
 | Power on the workload (func, typical corner, whole run) | hmc8lp at most 33.4 mW | 33.1 mW | 33.1 mW | 36.45 mW (clock 6.16, registers 15.69, logic 4.13, macros 10.47) | 41.8 mW | 37.30 mW | 27.65 mW (clock 4.84, registers 8.64, logic 3.70, macros 10.47) | 025 |
 | Views against sign-off, slow setup | on the safe side | +0.681 against +0.681 ns | +0.587 against +0.583 ns, 4 ps above | +0.443 against +0.510 ns | +0.099 against +0.152 ns | +0.770 against +0.770 ns | +0.789 against +0.804 ns | `doc/integration.rst` 7.5 |
@@ -160,10 +161,11 @@ enables, the output-register proof and the bench; test_mode holds the
 gates open in capture as well as shift; the setup slack of +0.804 ns is
 left, since downsizing was not tried.
 
-Not run, for all six: metal fill and the kit's density rules, and in runs
-022 and 025 the kit's extra DRC rules (`[decks] extra_rules = false` in
-`signoff/hmc_impl.toml`, as a release run leaves them out at this size;
-they passed with no marker on every earlier layout). Every
+Not run, for all six: metal fill and the kit's density rules. The kit's
+extra DRC rules are left out of every sign-off (`[decks] extra_rules =
+false` in `signoff/hmc_impl.toml`, as a release run leaves them out at
+this size) and were run on run 025's layouts by the DRC group alone
+(run 025). Every
 configuration is handed off unfilled, and the chip fills every layer over
 the block and checks density over the whole die (`doc/integration.rst`
 section 10). TopMetal2 belongs to the chip, and with it empty the kit's
