@@ -455,9 +455,10 @@ along a row, 12 at a row start, and about 138 cycles a row fill. No packet
 or shot is taken while shot_ready waits for a row, and the fitter yields
 the height banks to the refresher, so that wait was at most 147 cycles,
 with REWRITE set or clear, whatever came before it (run 024). With FILL
-set, the four rows are all filled within 644 cycles of a window event in
-revision A, 759 in revision B and 829 in hmc8 and its grades, whatever the
-packets and shots do until the next event (bounds derived in run 024).
+set, the four rows are all filled within 644 cycles of a window event (of
+its end, for a clear) in revision A, 759 in revision B and 829 in hmc8 and
+its grades, whatever the packets and shots do until the next event (bounds
+derived in run 024).
 
 5.5 Clear sequencer
 -------------------
