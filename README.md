@@ -188,7 +188,10 @@ reaches all five, and with clk at 7.5 ns (ratio 5 1/3) it reaches three
 and fails on hmc8's sources. A sens_clk phase step of its own for each
 trial would remove this (`tb/README.rst` section 9). The flow's timer
 reads output paths 40 to 55 ps low at the typical and fast corners (on
-the safe side, `tools/README.rst` section 7).
+the safe side, `tools/README.rst` section 7). The fill bounds of datasheet
+section 5.4 rest on an argument from the RTL's structure, that each cycle
+lost at a refused start or a taken height bank delays the fill by at most
+one cycle, and not on a proof (run 024).
 
 The RTL is frozen. Revision B's change is `eco/revb_rtl.patch`, and hmc8's
 is that patch with `hmc8/rtl.patch`. Both are applied to copies under the
